@@ -11,7 +11,9 @@ follow from the same rules (64 rows of 8 beats).
 Ports
 -----
 
-All ports are registered in a flop next to the pin, except ``m_axis_tready``.
+Every stream and APB port is registered in a flop next to its pin, except
+``m_axis_tready``, which acts on the output register in the cycle of the
+transfer.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pins against the floorplan, budgets across boundaries and corners, the
+clock and power plans, and the hazards of the design. Each finding below was
+shown with a failing case and fixed in the plan (see Design). A second review
+of the labeler and the resets found SR-1 and SR-2. Runs of the testbench are
+named by their plusargs (``test`` and ``seed``) and exist in the testbench now.
+Runs of the flow come later and are marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 9 25 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1 registered ``m_axis_tready`` duplicates or loses records
+     - With ``tready`` registered at its pin the block learns a cycle late
+       whether a record was taken. After ``tready`` low then high, the record
+       taken is presented again. Assuming acceptance instead loses refused
+       records, and halving the rate to stay legal takes the pass to about
+       643 cycles.
+     - high
+     - ``m_axis_tready`` alone has no pin register and drives the output
+       register's load enable and the FIFO pop through buffers, within 4.46
+       ns.
+     - ``test=backpressure,seed=1``, and the ``m_axis_tready`` path in the
+       placed timing report (planned)
+   * - PR-2 32 labels cannot hold the provisional labels before a merge
+     - 31 singles in row 1 (columns 1, 3, ... 61), row 3 at columns 1 and 5,
+       row 4 at columns 2 to 4 joining both. The pixel at (3, 5) needs a 33rd
+       label. The result should be 36 defects and 32 clusters, the last of 5
+       pixels over columns 1 to 5, but 4 pixels over columns 1 to 4 and a
+       false overflow are reported. A V after 31 singles fails alike, and a
+       comb needs 47 live labels.
+     - high
+     - 64 provisional labels, freed on merge. The 32 records are assigned at
+       the end in raster order of first pixels and further clusters are
+       counted.
+     - ``test=labels``
+   * - PR-3 pausing reads by FIFO reservation misses 640 cycles or costs
+       8,000 cells
+     - A read can yield four defect records and a row record about 15 cycles
+       after issue. Reserving that space in a 16-entry FIFO allows about four
+       reads in flight, and 512 reads take about 1,900 cycles with no defect
+       at all. Avoiding this needs about 106 entries (6,800 flops). The
+       labeler FIFO has the same problem.
+     - high
+     - A registered stall holds every analysis stage through its clock gate
+       and drops the SRAM read enables. The read data stays on the SRAM
+       outputs. Both FIFOs keep 16 entries with room for 9 records.
+     - ``test=backpressure,seed=1``, ``test=defects``, and
+       ``FIGURE analysis_cycles`` of ``test=workload``
+   * - PR-4 the worst pass time is 621 cycles and needs a labeler rate
+     - 47 defects in 16 groups in row 30 and 16 single defects elsewhere
+       (63 defects, 32 clusters). Row 30's flags arrive from cycle 517 and
+       about 104 records follow. The pass ends near 621, not 605. A
+       labeler that retires a pixel every second cycle ends near 644.
+     - medium
+     - The labeler takes one pixel a cycle, merges included. The worst case
+       is stated as about 621 cycles.
+     - ``test=workload`` (this pattern, ``FIGURE analysis_cycles`` held to
+       640 and ``FIGURE capture_stall_cycles`` to 0)
+   * - PR-5 cell area and outline underestimated
+     - Storage, lane, port and label flops alone come to about 5,400 scan
+       flops at 63.5 um\ :sup:`2`, so cells need about 0.7 mm\ :sup:`2`, not
+       0.55. The earlier 3,440 x 985 um core would then sit at 57%, and the
+       3.5:1 ratio had been applied to the core instead of the die.
+     - medium
+     - Area derived from flop counts (0.69 mm\ :sup:`2`, core about 3,620 x
+       1,005 um, die about 3,660 x 1,046 um). The first synthesis fixes the
+       figure, and the ratio applies to the die.
+     - first synthesis run record, and the floorplan check of utilization
+       and aspect (both planned)
+   * - window compare in one stage
+     - The eight-neighbour sum and the compare take about 7 ns at the slow
+       corner in one stage.
+     - observation
+     - Two pipeline stages.
+     - ``test=extremes`` (N = 2 and 256, pixels 0 and 4095), and the placed
+       timing report (planned)
+   * - SRAM input hold
+     - At the fast corner the SRAM inputs need about 0.7 ns of added delay on
+       about 400 nets.
+     - observation
+     - Listed in the timing budgets, repaired with a 0.1 ns hold margin.
+     - fast-corner hold repair (planned)
+   * - half-rate power
+     - Half-rate capture is estimated at about 59% of full rate against the
+       60% limit.
+     - observation
+     - Leaf gates placed beside each lane's root gate, which leaves little
+       clock wiring at full rate.
+     - activity of ``test=workload``, and the half-rate ratio of the power
+       script (planned)
+   * - SR-1 labels run out with more than 64 clusters
+     - Row 1 at columns 1, 3, ... 61, with column 1 continuing to row 7 as
+       cluster A. Row 3 has singles at columns 3, 5, ... 61 and row 5 at 3,
+       5 and 7. A and 63 closed clusters hold all 64 labels, so (7, 3) needs
+       a 65th. Without one the pixel is lost from the counts, and from
+       cluster A when a later pixel such as (8, 2) joins the two.
+     - high
+     - While more than 32 closed clusters are held, the one with the latest
+       first pixel is counted and its label freed. It cannot be among the
+       first 32 records.
+     - ``test=labels`` (this case), ``test=defects``
+   * - SR-2 a reset of one domain replays the last APB write or starts a
+       phantom access
+     - After an odd number of accesses both toggles are 1. ``rst_n`` alone
+       clears the compute side, which then sees a request and repeats the
+       last write. ``presetn`` alone drops the request toggle, which the
+       compute side takes for a new access.
+     - high
+     - Either reset, asserted asynchronously in both domains, clears both
+       ends of the handshake but not the configuration registers. The bridge
+       answers with ``apb_pslverr`` while the handshake is in reset.
+     - ``test=resets,seed=3`` (each reset alone, minimum length, each cycle
+       of a transfer, odd number of accesses then one reset),
+       ``test=registers``
+
+The other runs of the testbench cover the rest of the interface:
+``test=framing`` (malformed and runt frames, stray beats),
+``test=random,seed=5`` and ``test=random,seed=6``. ``test=workload`` also gives
+the full-rate, half-rate and idle activity for the power figures, and
+``test=defects`` covers images with 64 or more defects and more than 32
+clusters.

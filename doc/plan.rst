@@ -1,0 +1,727 @@
+Design
+======
+
+dodoma-pda accumulates the per-pixel sum and sum of squares of a 64 x 32 pixel
+region over N frames, where N = 2\ :sup:`k` and k = 1 to 8. After the last
+frame, one analysis pass computes each pixel's mean and variance, flags hot,
+dead and noisy interior pixels, groups them into 8-connected clusters and sums
+the mean image by row and by column. The results leave as 64-bit records on the
+result stream. The block is a flat hard macro, ``pda``, on IHP SG13G2 at 117.5
+MHz, with eight two-port 512 x 32 SRAMs and about 32,000 standard cells. What
+is seen at its ports is specified in the Interface chapter. This chapter gives
+the implementation, its floorplan and its clocking.
+
+Data flow
+---------
+
+Pixels enter at the south edge, four to a beat. Each pixel slot has a lane with
+a squarer and a pair of SRAMs, one for the 20-bit sum and one for the 32-bit
+sum of squares. One SRAM word of a lane holds one pixel, and the word address
+is the beat number in the frame. A frame of 512 beats fills each SRAM. During
+capture each lane reads the stored words, adds the pixel and its square and
+writes them back.
+
+In the analysis pass the lanes read the sums row by row and return means and
+variances. These travel to the analysis unit in the middle of the block, which
+holds the 3 x 3 window, the labeler and the reductions. Records are formatted
+and queued in the result unit and leave at the north edge. Registers sit in the
+compute domain and are reached from the APB port on the west edge through a
+handshake between the two clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Function
+   * - ``pda``
+     - top level, wiring, root clock gates and reset synchronizers
+   * - ``pda_capture``
+     - pixel port registers, framing, beat address, frame count
+   * - ``pda_control``
+     - run state machine, analysis read sequencer, per-lane control
+       pipelines
+   * - ``pda_lane`` (4)
+     - squarer, read-add-write of both sums, mean and variance in the pass
+   * - ``pda_window``
+     - two line buffers of means in flops, 3 x 3 neighbourhood, flags
+   * - ``pda_labeler``
+     - 8-connected clustering into at most 32 cluster records
+   * - ``pda_reduce``
+     - 18-bit row and column sums of the mean image
+   * - ``pda_result``
+     - record formatting, result FIFO, analysis stall, stream master
+   * - ``pda_regs``
+     - configuration and status registers on ``clk``
+   * - ``pda_apb_bridge``
+     - APB slave on ``pclk``, toggle request and acknowledge
+   * - ``pda_sram_2p``, ``pda_clock_gate``, ``pda_sync``,
+       ``pda_reset_sync``
+     - wrappers of the SRAM macro, the clock gate cell ``sg13g2_slgcp_1`` and
+       the two-flop synchronizers
+
+The region width is the parameter ``COLUMNS`` (64, or 32 after trial
+synthesis). Rows are 2048 / ``COLUMNS``, which keeps a frame at 512 beats and
+one word a lane per beat at either width. Figures in this chapter are for 64
+columns.
+
+Capture
+-------
+
+Pipeline
+~~~~~~~~
+
+The input never waits. ``s_axis_tready`` follows only the compute reset, and
+every transferred beat is either captured or counted. A captured beat passes
+through the lane pipeline below. Cycle 0 is the cycle in which the beat is on
+the port, and each row names the register or SRAM port that is loaded at the
+end of that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 0
+     - beat loaded into the port registers beside the south pins
+   * - 1
+     - framing decoded, then pixel, beat address, first-frame flag and valid
+       bit loaded into each lane's transport register
+   * - 2
+     - port A of both SRAMs samples the read address, squarer stage 1
+   * - 3
+     - SRAM access, read data loaded into flops beside the SRAM pins,
+       squarer stage 2
+   * - 4
+     - 20-bit and 32-bit additions loaded (the pixel and its square alone
+       in frame 0 of a run)
+   * - 5
+     - port B of both SRAMs samples the write address and data
+
+A beat's sums are written at the end of cycle 5, six cycles after it reached
+the port. The bound is eight cycles, which leaves two stages for transport
+should placement need them. Every lane register loads only on the valid bit of
+its own stage through a leaf clock gate. The squarer and adders therefore hold
+still in cycles without a beat. Frame 0 of a run writes the pixel and its
+square without using the read data, and no clear pass is needed between runs.
+
+Address hazards
+~~~~~~~~~~~~~~~
+
+A word is read in cycle 2 and written in cycle 5 of its beat. A later beat with
+the same address would read stale data if it arrived within three cycles, and
+the SRAM does no conflict handling when both ports meet on one address in one
+cycle. In a well-formed frame each address occurs once, and the same address
+returns only with the next frame, at least 512 cycles later. No
+read-after-write hazard exists and no bypass is provided.
+
+A runt frame can break this. A start of frame that cuts a frame short after
+fewer than four beats restarts the addresses while the last writes are still in
+flight. During capture such a frame is malformed and the beat with
+``s_axis_tuser`` that exposes it ends the run without being captured (see
+Interface, Runs). The aborted run sends only its summary record and its sums
+are not read. The next run's frame 0 overwrites each word without reading it.
+Outside capture no beat reaches the SRAMs. A runt frame therefore cannot
+corrupt a run.
+
+The analysis pass starts once the last write of frame N-1 has landed, six
+cycles after its last beat. Port B is then free when the pass first reads with
+it.
+
+Analysis pass
+-------------
+
+Reads and row alignment
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The read sequencer in ``pda_control`` issues one beat address a cycle, for rows
+r = 0 to 31 and 16 beats a row, 512 cycles in all. Each lane reads three words
+per beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Port
+     - Capture
+     - Analysis
+   * - sum
+     - A
+     - read the beat's word
+     - read row r
+   * - sum
+     - B
+     - write the beat's word
+     - read row r-1
+   * - sum of squares
+     - A
+     - read the beat's word
+     - read row r-1
+   * - sum of squares
+     - B
+     - write the beat's word
+     - idle
+
+From these a lane returns mean(r) = sum >> k, the new bottom row of the window,
+and the variance of row r-1, the window's centre row, at the same columns. The
+variance is (sumsq >> k) - mean(r-1)\ :sup:`2`, where mean(r-1) is formed again
+from the port B read, and its square comes from the lane's squarer, idle in the
+pass. Rows 0 and 31 are border rows. Row 31's variance is not formed, because
+only defect records carry a variance and border pixels are not flagged.
+
+Window
+~~~~~~
+
+The two line buffers hold the means of rows r-2 and r-1 in flops (2 x 64 x 12
+bits). Each cycle the window evaluates four centre pixels of row r-1. It runs
+one column behind the arriving beat, so that each centre pixel has its
+right-hand neighbours, and a beat's means replace line-buffer entries only
+after the window has read them. The flags are those of Interface, Analysis, for
+rows 1 to 30 and columns 1 to 62.
+
+The neighbour sum and the compare take two pipeline stages. The first adds the
+eight neighbouring means (15 bits). The second forms 8 mean - nsum (16 bits,
+signed) and compares it with the hot and dead thresholds, and the variance with
+the noisy threshold. In one stage this path takes about 7 ns at the slow
+corner, which leaves too little of the 7.9 ns budget for the scan mux and the
+gate enables.
+
+Labeler
+~~~~~~~
+
+The window pushes flagged pixels in raster order, up to four a cycle, into the
+labeler's 16-entry input FIFO. The labeler takes one pixel a cycle, merges
+included. It keeps a row map of the labels in the previous row and the current
+row, and looks at the four neighbours that precede a pixel in raster order. A
+pixel with no labelled neighbour takes a new label and becomes that cluster's
+first pixel. A pixel that touches two labels merges them. The label with the
+later first pixel is folded into the other and freed. Its entries in the row
+map are rewritten in the same cycle, which lets the label be reused at once.
+Each label holds the pixel count, the bounding box and the first pixel.
+
+There are 64 provisional labels. Clusters that still touch the rows being
+processed are open. Two open clusters can't occupy neighbouring columns in
+those two rows, or they would be joined, so at most 31 are open across the 62
+interior columns. A cluster with no pixel in a row that has just ended is
+closed. At each row end, while more than 32 closed clusters are held, the
+closed cluster with the latest first pixel is counted and its label freed, one
+a cycle. That cluster has 32 closed clusters with earlier first pixels, and any
+cluster found later starts later still. It cannot be among the first 32
+records. At most 32 closed and 31 open clusters then hold labels, plus the one
+being created, which is 64. The labeler is therefore correct for every image.
+With many clusters the evictions take cycles at row ends, and the pass can run
+longer, because the labeler FIFO fills and stalls the pass.
+
+The total cluster count rises with every new label and falls with every merge.
+At the end of the pass the labeler offers the held clusters in raster order of
+their first pixels, one a cycle. Only the first 32 are sent, and the overflow
+flag is set when the total exceeds 32.
+
+Reductions
+~~~~~~~~~~
+
+``pda_reduce`` adds the four means of each beat into the row sum of row r and
+into four of the 64 column sums. Both are 18 bits, since 64 x 4095 = 262,080 is
+below 2\ :sup:`18`. The row-sum record of row r follows the defect records of
+row r-1, and the column sums are sent three to a record after the last row, 22
+records in all. The record order is that of Interface, Result stream.
+
+Result FIFO and stall
+~~~~~~~~~~~~~~~~~~~~~
+
+Records are queued in a 16-entry result FIFO that can take four defect records
+and one row-sum record in one cycle. The FIFO drains one record a cycle into
+the output register. ``m_axis_tready`` reaches that register's load enable
+(``!m_axis_tvalid | m_axis_tready``) and the FIFO pop through buffers only,
+because the master must see the live ``tready`` in the cycle of the transfer.
+
+The pass is paused by a stall, not by reserving FIFO space when a read is
+issued. ``pda_result`` registers ``analysis_hold`` when the result FIFO or the
+labeler FIFO passes its high-water mark. While it is high, no analysis stage
+advances. The lanes' analysis stages, the window, the reductions and the FIFO
+pushes hold their values through their clock gates, and the sequencer drops the
+SRAM read enables. The SRAM outputs then keep the last word read, and the flops
+beside the pins take it when the stall ends. The FIFO outputs keep running. The
+stall takes effect two cycles after the level that causes it, so each FIFO
+keeps room for 2 x 4 + 1 = 9 records (8 pixels for the labeler FIFO).
+
+Pass time
+~~~~~~~~~
+
+With the result stream ready the pass is bounded by its reads and by the
+records that remain after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - last beat of frame N-1 to its write
+     - 6
+   * - reads, rows 0 to 31
+     - 512
+   * - pipeline from the last read to the last row-sum record
+     - about 15
+   * - column-sum records
+     - 22
+   * - cluster records
+     - up to 32
+   * - summary record
+     - 1
+   * - total
+     - about 590
+
+The worst case with fewer than 64 defects puts 47 defects in 16 groups in row
+30 and 16 single defects elsewhere, 63 defects and 32 clusters. Row 30 is
+flagged only when row 31 is read. Its flags arrive from cycle 517, and all its
+records follow the reads. The stream then carries 47 defect records, the row
+sum of row 31, 22 column-sum records, 32 cluster records and the summary, 103
+records at one a cycle. With the output register the pass ends near cycle 621
+against the limit of 640, a margin of 19. The stall does fire here, because 47
+records arrive faster than one a cycle, but it costs no cycles because the
+stream stays busy throughout. The labeler sees row 30's pixels at the same pace
+and has the 22 column-sum cycles to finish before the cluster records are due.
+
+With d defects in row 30 in g groups and the rest single, the tail is d +
+min(32, g + 63 - d) + 24 records, and d + g - 1 must not exceed the 62 interior
+columns. The maximum is at d = 47 and g = 16. The same end is reached with
+two-pixel clusters in the 31 odd columns of rows 29 and 30 and one single
+defect elsewhere, because row 29's records start 16 cycles earlier and 16 more
+records follow them. Defects in earlier rows are sent while reads continue, and
+when they stall the reads the stream is busy meanwhile, so those patterns end
+sooner. At 32 columns the tail is shorter.
+
+The testbench's workload run uses this pattern and reports the pass as ``FIGURE
+analysis_cycles``. It also reports ``FIGURE capture_stall_cycles``, the cycles
+in which a beat of a frame met ``s_axis_tready`` low, which must be 0.
+
+Runs
+----
+
+The state codes and the register interface of a run are given in Interface,
+Runs. The state machine in ``pda_control`` moves as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Event
+     - Next state
+   * - idle, done
+     - ``ARM`` written (``CONFIG`` and thresholds sampled)
+     - armed
+   * - armed
+     - start of frame at the port
+     - capture, frame 0
+   * - armed, capture
+     - ``ABORT`` written
+     - analysis, summary only
+   * - capture
+     - malformed frame of the run
+     - analysis, summary only
+   * - capture
+     - last beat of frame N-1
+     - analysis, full pass
+   * - analysis
+     - summary record transferred
+     - done
+
+Special cases behave as follows.
+
+- A malformed frame outside capture, runt or not, is counted and has no other
+  effect. During capture it aborts the run as described under Address hazards.
+- Frames that arrive during analysis are accepted and counted as dropped.
+  Capture does not write the SRAMs in this state, because the pass uses port B
+  for reads.
+- Back-pressure on the result stream delays only the pass, through the stall.
+  Capture does not depend on the result stream.
+- With 64 or more defects the records are complete and correct, but the pass
+  may exceed 640 cycles, since the stall then pauses the reads while the stream
+  carries the extra records.
+- With more than 32 clusters the first 32 in raster order of their first pixels
+  are sent, the rest are counted, and the overflow flag is set. The eviction
+  rule keeps the labels within 64 for any number of clusters.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - func period
+     - shift period
+     - Uncertainty (hold, setup)
+   * - ``clk``
+     - port, south centre
+     - 8.51 ns
+     - 40 ns
+     - 0.05 ns, 0.25 ns
+   * - ``pclk``
+     - port, west edge
+     - 20 ns
+     - 40 ns
+     - 0.05 ns, 0.25 ns
+
+The two clocks are asynchronous. The only crossing is the APB handshake. A
+transfer sets a toggle request on ``pclk`` with its address and data held
+stable, ``pda_regs`` takes the request through a two-flop synchronizer and
+answers with a toggle acknowledge, which the bridge synchronizes in turn. Every
+crossing, and every path from ``rst_n`` or ``presetn``, is bounded by a maximum
+delay of 8.51 ns without clock latency, and hold is not checked on them. The
+held bus is sampled no earlier than two ``clk`` edges after the request toggle
+leaves the bridge, and a bound of one ``clk`` period on its wires is therefore
+enough. No clock groups are declared.
+
+Resets
+~~~~~~
+
+Each reset port feeds a two-flop reset synchronizer in its own domain, which
+asserts asynchronously and releases on the domain's clock. A third and fourth
+synchronizer, one in each domain, take ``rst_n & presetn`` and reset both ends
+of the APB handshake (request, its synchronizer, the last request seen, the
+acknowledge and its synchronizer). Either reset therefore clears the whole
+handshake. It restarts from matched toggles, and no access is repeated or
+invented. The configuration registers follow ``rst_n`` alone. While the
+handshake is in reset the bridge answers every transfer with ``apb_pslverr``.
+What each reset alone does at the ports is given in Interface, Resets.
+
+Because every synchronizer asserts asynchronously, each flop with a reset
+clears when the reset falls, without a clock edge. The minimum length is set by
+what has no reset and must see clock edges while the reset is held. These are
+the SRAM ports, which go quiet at the first edge after their enables clear, the
+latches of the clock gates, which take the cleared enables in the next low
+phase, and the bridge, which must sample the handshake reset on ``pclk`` to end
+a transfer with ``apb_pslverr``. Each needs at most two edges of its clock.
+Since either reset acts in both domains through the handshake synchronizers,
+its length is counted in both clocks. Four cycles of each give a margin of two,
+and the slower clock sets the figure, 4 x 20 ns = 80 ns against 4 x 8.51 ns =
+34 ns.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - 8.51 ns and 20 ns
+     - operation
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns each
+     - loading and unloading the scan chains
+
+In ``test_mode`` the reset synchronizers are bypassed and each flop's reset
+comes straight from its port. Both modes are timed at the slow corner
+(slow_1p08V_125C, maximum RC) for setup and at the slow and fast corners
+(fast_1p32V_m40C, minimum RC) for hold, with 5% early and late OCV on cells and
+nets. Power is taken at typ_1p20V_25C.
+
+Clock gating
+------------
+
+``clk`` enters at the south centre and runs as a trunk along the middle of the
+block to six root gates: one per lane, one for the analysis unit (window,
+labeler, reductions and result) and one for the registers and control. Each
+root gate's enable is computed a cycle ahead and loaded into a flop beside the
+gate. Only a short wire then lies in the gate's setup path, which lets gating
+near the root coexist with 8.51 ns. A lane's root gate is open while any of its
+stages holds a beat, and the analysis gate while a pass or its summary is in
+progress.
+
+Below the root gates, leaf gates (``sg13g2_slgcp_1``) enable each register
+group from its stage's valid bit, and every group of eight or more flops that
+loads on one condition is gated rather than fed back through a mux. The SRAM
+clock pins hang on the lane trees. Only the pixel port registers, the ``pclk``
+domain (the bridge, about 130 flops), the synchronizers and the root enable
+flops stay on free-running clocks, about 220 flops. About 96% of the flops are
+gated against the 85% required.
+
+Half-rate capture is the tightest power ratio. Let a be the share of full-rate
+standard-cell power that runs at the clock rate whatever the traffic (the
+trunk, root gates, ungated flops and leakage), and let the rest scale with the
+beat rate. Idle costs a, and half rate costs a + w + (1 - a - w) / 2, where w
+is the lane clock wiring between each root gate and its leaf gates. That wiring
+runs at full rate in half-rate capture, because a beat in every other cycle
+keeps alternate stages busy and the lane's root gate open every cycle. The 60%
+limit needs a + w of at most 20%, and with idle near 15% the wiring above the
+leaf gates may take only about 5%. The leaf gates are therefore placed beside
+their lane's root gate. Most of the lane's clock wiring then lies below them
+and toggles only with a beat. The estimate is 59%, and the power figures
+decide.
+
+Scan
+----
+
+All flops are muxed-D scan flops (``sg13g2_sdfrbpq_1`` and relatives). There
+are eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the
+``clk`` flops, about 890 each, and chain 7 holds the ``pclk`` flops. No chain
+crosses between clocks, and no lock-up latches are needed. One load takes about
+890 x 40 ns = 36 us. Chains are stitched by location after the first global
+placement. A chain does not end on the first stage of a synchronizer. That
+stage then drives only its second stage and a nearby scan input, not the wire
+to a pin, which would slow its settling.
+
+``scan_en`` drives the scan enable of every flop and the test enable of every
+clock gate through a buffer tree, and all gates are open during shift.
+``scan_en`` and ``test_mode`` are static in both timed modes. Capture cycles of
+scan test run at the shift clock.
+
+Memories
+--------
+
+Each lane owns two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros, 685.49 x 219.77
+um or 150,650 um\ :sup:`2` each, 1.205 mm\ :sup:`2` for all eight. Port A and
+port B both run on ``clk`` through the lane's gated clock. ``A_DLY`` and
+``B_DLY`` are tied high, the bit masks to all ones and the BIST inputs
+inactive. When a port does not read, its output holds the last word read, which
+the stall relies on. The pins lie on one long edge in Metal2, bits 0 to 15 on
+one half, address and control in the middle and bits 16 to 31 on the other
+half. Each lane's adders are laid out bit by bit along that edge. Metal1 to
+Metal4 are blocked over the macro.
+
+The read path is the tightest in the block. At the slow corner the access takes
+6.56 to 6.86 ns after the clock, depending on slew and load, and 5% OCV makes
+it at most 7.20 ns. Of the 8.26 ns left after uncertainty, about 1 ns remains
+for the wire, the setup of the capturing flop and any clock skew. Read data
+therefore goes straight into a flop within about 50 um of its pin, with one
+load on each output, and the SRAM clock pins must not arrive later than those
+flops.
+
+Inputs need the opposite care at the fast corner. The SRAM's address, data and
+enable pins ask for 0.2 to 0.4 ns of hold, and a 0.1 ns hold margin is kept on
+them. With short paths from their driving flops, about 0.7 ns of delay is added
+on about 400 nets (address, write data and enables of the 16 ports). At the
+fast corner the kit characterizes the SRAM at -55 C, against -40 C for the
+cells, and the block is timed with both views as shipped.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a 3.5:1 rectangle, its long edges north and south, with a 20 um
+margin between core and die for the power ring. Cells plus SRAMs fill 52% of
+the core at the floorplan.
+
+The plan's cell area comes from its flop count. About 6,400 scan flops at 63.5
+um\ :sup:`2` make 0.406 mm\ :sup:`2`, and about 25,600 other cells at about 11
+um\ :sup:`2` make 0.282 mm\ :sup:`2`. The cells take about 0.69 mm\ :sup:`2`.
+With the SRAMs the placed area is 1.895 mm\ :sup:`2` and the core 1.895 / 0.52
+= 3.645 mm\ :sup:`2`. With die height H and width 3.5 H, the core is (3.5 H -
+40)(H - 40) um\ :sup:`2`, which gives H = 1,046 um. The die is then about 3,662
+x 1,046 um and the core about 3,622 x 1,006 um.
+
+The first synthesis fixes the figure. The flow computes the outline from the
+synthesized area by the same rule, and the README records the frozen numbers.
+The flop count above leaves out the result FIFO and the labeler FIFO, up to
+about 1,200 flops. With them the cells reach about 0.77 mm\ :sup:`2` and the
+core about 3,696 x 1,028 um, which changes no part of the arrangement below.
+
+SRAM rows
+~~~~~~~~~
+
+The SRAMs stand in two rows along the north and south core edges, their pin
+edges facing the middle of the block. The north row holds the sum-of-squares
+SRAMs unrotated, with pins on their south edge. The south row holds the sum
+SRAMs mirrored about the X axis, with pins on their north edge. Lane k's pair
+sits in one column, k = 0 to 3 from west to east, with the lane's logic between
+its two SRAMs.
+
+A row holds 4 x 685.49 = 2,742 um of SRAM. In each half of the row the two
+SRAMs stand 60 um apart, a 20 um halo on each macro and a 20 um channel between
+them that carries only wires (rows that narrow are removed). The centre gap is
+250 um, for the stream pins and the port registers. The row is centred, and the
+rest of the core width is left at the two ends, (3,622 - 2,742 - 2 x 60 - 250)
+/ 2 = 255 um each. Keeping the SRAMs close to the centre shortens the lanes'
+transport wires, and the west end holds the bridge and registers beside their
+pins. The ends need 60 um as well, so the arrangement holds for any core wider
+than 2,742 + 4 x 60 + 250 = 3,232 um.
+
+The band between the rows is 1,006 - 2 x 219.77 - 2 x 20 = 526 um deep after
+the halos on its side. It holds the logic in three strips:
+
+- the south strip, with the input stage above the south centre gap and each
+  lane's sum datapath along its SRAM's pin edge,
+- the middle strip, with the analysis unit in the centre, the bridge and
+  registers at the west end and the lanes' transport registers,
+- the north strip, with each lane's squarer and sum-of-squares datapath along
+  its SRAM's pin edge and the result unit below the north centre gap.
+
+Pixels come up through the south gap and spread east and west to the lanes.
+Means and variances travel to the centre and records leave through the north
+gap. The band and the channels beside the SRAMs offer about 2.2 mm\ :sup:`2`
+for 0.69 mm\ :sup:`2` of cells, a local density of about a third, which leaves
+room for the long east-west wires of the lanes and the line-buffer taps. Macro
+and pin placement are scripts that find the SRAMs and ports by query.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - south, centre gap
+     - ``clk``, ``rst_n``, ``s_axis_*``
+     - 70
+   * - north, centre gap
+     - ``m_axis_*``
+     - 67
+   * - west, along the band
+     - ``pclk``, ``presetn``, ``apb_*``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 101
+   * - east
+     - none
+     - 0
+
+Pins sit on Metal2 on the north and south edges and on Metal3 on the west edge,
+below the ring. The stream pins keep a halo's width from the SRAMs, which
+leaves 250 - 2 x 20 = 210 um of each gap, 3 um a pin on the south edge. The
+west pins stay between the SRAM rows and take 5 um each of the band's 526 um.
+
+Power grid
+----------
+
+A ring on Metal5 and TopMetal1 encloses the core. Its VDD and VSS lines are 5
+um wide, 2 um apart and 4.5 um from the core, and take 16.5 um of the 20 um
+margin. The edge pins pass below the ring.
+
+TopMetal1 straps run north to south over the whole core, VDD and VSS in turn, 4
+um wide with each net every 75.6 um. They are the block's supply pins, and the
+chip joins them from its TopMetal2. The Metal1 rails of the standard-cell rows
+reach TopMetal1 through via stacks at every crossing. Metal5 straps, 2 um wide
+at a 20 um pitch, run east to west over each SRAM and connect down to the
+macro's Metal4 supply pins and up to the TopMetal1 straps. Metal5 over the band
+is left to signals. Nothing is drawn on TopMetal2.
+
+Static IR drop is at most 3% on VDD and on VSS, 36 mV at 1.2 V, measured from
+the TopMetal1 straps down. The drop in the chip's grid to those straps adds to
+it and is the chip's share. At full-rate capture the block draws about 95 mA,
+an estimate made of about 74 mW in the SRAMs, from their typical Liberty, and
+about 40 mW in the cells. Between straps 75.6 um apart a Metal1 rail (0.44 um,
+0.135 ohm per square) loses well under 1 mV, so the via stacks and the SRAM
+connections take most of the block's drop, which is expected to stay far below
+36 mV.
+
+Timing budgets
+--------------
+
+Port budgets follow from the input and output delays of the specification's
+limits (see Interface, Ports for the ports). All figures are at the slow
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Path
+     - Budget
+   * - register to register on ``clk``
+     - 8.51 - 0.25 = 8.26 ns, about 7.9 ns of path after 5% OCV, scan mux
+       included
+   * - pixel input pin to first flop, and flop to ``s_axis_tready``
+     - 8.51 - 3.4 - 0.25 = 4.86 ns, less OCV
+   * - last flop to north pin
+     - 8.51 - 3.8 - 0.25 = 4.46 ns, less OCV
+   * - ``m_axis_tready`` to the output register's enable and the FIFO pop
+     - 4.46 ns, less OCV and the lead of the clock gate's clock over its
+       flops
+   * - APB pin to flop and flop to pin
+     - 20 - 9 - 0.25 = 10.75 ns
+   * - SRAM clock to read data flop
+     - 8.26 - 7.20 = 1.06 ns for wire, setup and skew
+   * - SRAM input hold at the fast corner
+     - about 0.7 ns added on about 400 nets, 0.1 ns margin
+   * - crossings and reset ports
+     - 8.51 ns without clock latency, no hold check
+
+Minimum input and output delays are 0 ns. Inputs are driven by
+``sg13g2_buf_2``, outputs drive 20 fF, and the north outputs 40 fF because the
+DMA engine sits farther off. Every stream and APB port except ``m_axis_tready``
+has a flop beside its pin.
+
+Power targets
+-------------
+
+Standard-cell power is taken from the activity of the testbench's workload run
+on the final netlist with extracted parasitics, at the typical corner. The run
+holds three phases and prints their window edges as FIGURE lines. SRAM power is
+not part of the ratios.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - idle, clock running, no frames
+     - at most 15% of full-rate capture
+   * - half-rate capture, a beat every other cycle
+     - at most 60% of full-rate capture (estimated 59%)
+   * - flops behind a clock gate
+     - at least 85% of all flops (estimated 96%)
+
+Size estimates
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Flops
+   * - lanes (4)
+     - 8,000
+     - about 900
+   * - window
+     - 4,500
+     - 1,536 in the line buffers
+   * - labeler
+     - 6,500
+     - about 2,100 in labels and records
+   * - reductions
+     - 2,500
+     - 1,152 in the column sums
+   * - result
+     - 2,000
+     -
+   * - registers and bridge
+     - 1,500
+     -
+   * - capture and control
+     - 1,500
+     -
+   * - ports
+     -
+     - about 210
+   * - control and the rest
+     -
+     - about 500
+   * - transport, gates and synchronizers
+     - 1,000
+     -
+   * - buffers added in synthesis
+     - about 4,500
+     -
+   * - total
+     - about 32,000
+     - about 6,400
+
+The locked ceiling is 64,000 cells. The result and labeler FIFOs are not in the
+flop count (see Outline), and the first synthesis gives the figures that the
+floorplan uses.
