@@ -1,0 +1,140 @@
+module pda_apb_bridge (
+    input  logic        pclk,
+    input  logic        presetn_sync,
+    input  logic        handshake_rst_n,
+    input  logic        apb_psel,
+    // verilator lint_off UNUSEDSIGNAL
+    input  logic        apb_penable,
+    input  logic [11:0] apb_paddr,
+    // verilator lint_on UNUSEDSIGNAL
+    input  logic        apb_pwrite,
+    input  logic [31:0] apb_pwdata,
+    output logic [31:0] apb_prdata,
+    output logic        apb_pready,
+    output logic        apb_pslverr,
+    output logic        request,
+    output logic        request_write,
+    output logic [11:2] request_address,
+    output logic [31:0] request_wdata,
+    input  logic        acknowledge,
+    input  logic [31:0] response_rdata,
+    input  logic        response_error
+);
+
+    typedef enum logic [1:0] {
+        IDLE,
+        WAIT,
+        RESPOND,
+        STALE
+    } state_t;
+
+    state_t      state;
+    logic        psel_pin;
+    logic        pwrite_pin;
+    logic [11:2] paddr_pin;
+    logic [31:0] pwdata_pin;
+    logic        acknowledge_sync;
+    logic        complete;
+    logic        start;
+    logic        launch;
+    logic        refuse;
+    logic        lost;
+    logic        answered;
+
+    // pin registers
+    always_ff @(posedge pclk or negedge presetn_sync) begin
+        if (!presetn_sync) begin
+            psel_pin <= 1'b0;
+        end else begin
+            psel_pin <= apb_psel;
+        end
+    end
+
+    always_ff @(posedge pclk) begin
+        pwrite_pin <= apb_pwrite;
+        paddr_pin <= apb_paddr[11:2];
+        pwdata_pin <= apb_pwdata;
+    end
+
+    // transfer control
+    assign start = (state == IDLE) && psel_pin;
+    assign launch = start && handshake_rst_n;
+    assign refuse = start && !handshake_rst_n;
+    assign lost = (state == WAIT) && !handshake_rst_n;
+    assign answered = (state == WAIT) && handshake_rst_n && complete;
+
+    // The cycle after pready still holds the finished access phase in the
+    // pin registers, so RESPOND and STALE both ignore psel.
+    always_ff @(posedge pclk or negedge presetn_sync) begin
+        if (!presetn_sync) begin
+            state <= IDLE;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (launch) begin
+                        state <= WAIT;
+                    end else if (refuse) begin
+                        state <= RESPOND;
+                    end
+                end
+                WAIT: begin
+                    if (lost || answered) begin
+                        state <= RESPOND;
+                    end
+                end
+                RESPOND: begin
+                    state <= STALE;
+                end
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // held request
+    always_ff @(posedge pclk) begin
+        if (start) begin
+            request_write <= pwrite_pin;
+            request_address <= paddr_pin;
+            request_wdata <= pwdata_pin;
+        end
+    end
+
+    // handshake
+    pda_sync #(
+        .WIDTH(1)
+    ) u_acknowledge_sync (
+        .clk(pclk),
+        .rst_n(handshake_rst_n),
+        .d(acknowledge),
+        .q(acknowledge_sync)
+    );
+
+    // Completion is taken from the single flop complete, whose reset value
+    // means nothing arrived. Comparing the toggles directly would show a
+    // match when the handshake reset clears both of them.
+    always_ff @(posedge pclk or negedge handshake_rst_n) begin
+        if (!handshake_rst_n) begin
+            request <= 1'b0;
+            complete <= 1'b0;
+        end else begin
+            request <= request ^ launch;
+            complete <= (state == WAIT) && (acknowledge_sync == request) && !complete;
+        end
+    end
+
+    // output registers
+    always_ff @(posedge pclk or negedge presetn_sync) begin
+        if (!presetn_sync) begin
+            apb_pready <= 1'b0;
+            apb_pslverr <= 1'b0;
+            apb_prdata <= '0;
+        end else begin
+            apb_pready <= refuse || lost || answered;
+            apb_pslverr <= refuse || lost || (answered && response_error);
+            apb_prdata <= answered ? response_rdata : '0;
+        end
+    end
+
+endmodule
