@@ -1,0 +1,58 @@
+export PDA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = pda
+export DESIGN_NICKNAME = pda
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 8
+
+# libraries
+SRAM_NAME = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# constraints
+export SDC_FILE = $(PDA_ROOT)/constraints/pda_func.sdc
+export PDA_SDC = $(SDC_FILE)
+
+# floorplan
+export PDA_UTILIZATION = 52
+export PDA_DIE_ASPECT = 3.5
+export CORE_MARGIN = 20
+export PRE_FLOORPLAN_TCL = $(PDA_ROOT)/flow/floorplan.tcl
+export MAKE_TRACKS = $(PDA_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PDA_ROOT)/flow/layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(PDA_ROOT)/flow/scan_swap.tcl
+
+# macros, rows and grid
+export PDA_SRAM_MASTER = $(SRAM_NAME)
+export PDA_CENTRE_GAP = 250
+export PDA_SRAM_SPACING = 60
+export PDA_HALO = 20
+export MACRO_PLACE_HALO = $(PDA_HALO) $(PDA_HALO)
+export MACRO_PLACEMENT_TCL = $(PDA_ROOT)/flow/macros.tcl
+export TAPCELL_TCL = $(PDA_ROOT)/flow/rows.tcl
+export PDN_TCL = $(PDA_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PDA_ROOT)/flow/write_floorplan.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PDA_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PDA_ROOT)/flow/report_place.tcl
+export PRE_IO_PLACEMENT_TCL = $(PDA_ROOT)/flow/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PDA_ROOT)/flow/post_cts.tcl
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1

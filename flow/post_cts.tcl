@@ -1,0 +1,5 @@
+# port budgets follow the built tree, so the constraints are read again with propagated clocks
+set ::clock_tree_built 1
+read_sdc $::env(PDA_SDC)
+repair_timing_helper
+detailed_placement
