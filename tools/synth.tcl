@@ -24,9 +24,11 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium
-
 set reports $::env(SYNTH_REPORTS)
+
+# the stages are hints for the equivalence check and leave the netlist unchanged
+synthesize -effort medium -stages [file join $reports stages]
+
 write_netlist $::env(SYNTH_NETLIST)
 write_register_record [file join $reports registers.tsv]
 report_results > [file join $reports results.txt]
