@@ -353,7 +353,13 @@ are zero.
    * - 7:0
      - run number, ``RUNS`` after this run
 
-An aborted run's summary record has zero defects and clusters.
+An aborted run's summary record has zero defects and clusters. Its frames
+captured are the complete frames accumulated before the abort. A frame that
+was in progress at an ``ABORT`` is not captured. If it goes on to end well
+formed, it is counted as dropped at its beat 511. ``ABORT`` wins over a beat in
+the same cycle, so that beat is not captured. An aborted run leaves
+``DEFECTS`` and ``CLUSTERS`` unchanged, and its ``ANALYSIS_CYCLES`` counts
+from the cycle of the abort.
 
 With the result stream always ready and fewer than 64 defects, the summary
 record is transferred at most 640 cycles after the last beat of the run's last
