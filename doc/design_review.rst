@@ -7,7 +7,7 @@ clock and power plans, and the hazards of the design. Each finding below was
 shown with a failing case and fixed in the plan (see Design). A second review
 of the labeler and the resets found SR-1 and SR-2. Runs of the testbench are
 named by their plusargs (``test`` and ``seed``) and exist in the testbench now.
-Runs of the flow come later and are marked planned.
+Runs of the flow that do not exist yet are marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +38,10 @@ Runs of the flow come later and are marked planned.
        false overflow are reported. A V after 31 singles fails alike, and a
        comb needs 47 live labels.
      - high
-     - 64 provisional labels, freed on merge. The 32 records are assigned at
-       the end in raster order of first pixels and further clusters are
-       counted.
+     - Labels are freed on merge, and only open clusters hold one (at most
+       31 across 62 columns, in 32 slots). Closed clusters move to a store of
+       32 records ranked by first pixel, sent at the end in that order.
+       Further clusters are counted.
      - ``test=labels``
    * - PR-3 pausing reads by FIFO reservation misses 640 cycles or costs
        8,000 cells
@@ -52,7 +53,9 @@ Runs of the flow come later and are marked planned.
      - high
      - A registered stall holds every analysis stage through its clock gate
        and drops the SRAM read enables. The read data stays on the SRAM
-       outputs. Both FIFOs keep 16 entries with room for 9 records.
+       outputs. The result FIFO holds 16 records in four rows of four, and
+       the stall is raised at three rows in use. Contrary to the plan, the
+       stall does fire in the PR-4 worst case, but costs no output cycle.
      - ``test=backpressure,seed=1``, ``test=defects``, and
        ``FIGURE analysis_cycles`` of ``test=workload``
    * - PR-4 the worst pass time is 621 cycles and needs a labeler rate
@@ -74,8 +77,8 @@ Runs of the flow come later and are marked planned.
      - Area derived from flop counts (0.69 mm\ :sup:`2`, core about 3,620 x
        1,005 um, die about 3,660 x 1,046 um). The first synthesis fixes the
        figure, and the ratio applies to the die.
-     - first synthesis run record, and the floorplan check of utilization
-       and aspect (both planned)
+     - first synthesis run record (28,320 cells, 9,774 flops), and the
+       floorplan check of utilization and aspect (``make check-floorplan``)
    * - window compare in one stage
      - The eight-neighbour sum and the compare take about 7 ns at the slow
        corner in one stage.
@@ -105,8 +108,9 @@ Runs of the flow come later and are marked planned.
        cluster A when a later pixel such as (8, 2) joins the two.
      - high
      - While more than 32 closed clusters are held, the one with the latest
-       first pixel is counted and its label freed. It cannot be among the
-       first 32 records.
+       first pixel is counted and dropped, which frees its place. It cannot
+       be among the first 32 records. The labeler keeps this rule in its
+       32-record store.
      - ``test=labels`` (this case), ``test=defects``
    * - SR-2 a reset of one domain replays the last APB write or starts a
        phantom access

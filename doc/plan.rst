@@ -190,33 +190,45 @@ gate enables.
 Labeler
 ~~~~~~~
 
-The window pushes flagged pixels in raster order, up to four a cycle, into the
-labeler's 16-entry input FIFO. The labeler takes one pixel a cycle, merges
-included. It keeps a row map of the labels in the previous row and the current
-row, and looks at the four neighbours that precede a pixel in raster order. A
-pixel with no labelled neighbour takes a new label and becomes that cluster's
-first pixel. A pixel that touches two labels merges them. The label with the
-later first pixel is folded into the other and freed. Its entries in the row
-map are rewritten in the same cycle, which lets the label be reused at once.
-Each label holds the pixel count, the bounding box and the first pixel.
+The window pushes defect pixels in raster order, up to four a cycle, into the
+labeler's input FIFO of 8 beat entries (each up to four pixels with the row-end
+flags). The labeler takes one pixel a cycle, merges included, through two
+stages. The lookup stage reads the row map at columns c-1, c and c+1. The row
+map has one entry per interior column with a label, a valid bit and a bit that
+says whether the entry was written in the current row, so that one map serves
+for the previous and the current row. The update stage reads up to two labels
+of the label table and writes one. A pixel with no labelled neighbour takes a
+new label and becomes that cluster's first pixel. A pixel that touches two
+labels merges them. The merged label keeps the earlier first pixel and the
+combined count and box, the other label is freed, and its entries in the row
+map are renamed in the same cycle.
 
-There are 64 provisional labels. Clusters that still touch the rows being
-processed are open. Two open clusters can't occupy neighbouring columns in
-those two rows, or they would be joined, so at most 31 are open across the 62
-interior columns. A cluster with no pixel in a row that has just ended is
-closed. At each row end, while more than 32 closed clusters are held, the
-closed cluster with the latest first pixel is counted and its label freed, one
-a cycle. That cluster has 32 closed clusters with earlier first pixels, and any
-cluster found later starts later still. It cannot be among the first 32
-records. At most 32 closed and 31 open clusters then hold labels, plus the one
-being created, which is 64. The labeler is therefore correct for every image.
-With many clusters the evictions take cycles at row ends, and the pass can run
-longer, because the labeler FIFO fills and stalls the pass.
+The label table holds only open clusters, those with a pixel in the row just
+ended or in the current row. Any two pixels in neighbouring columns of a
+two-row strip touch, so the 62 interior columns hold at most 31 separate
+groups, and 32 slots always leave one free. At each row end, labels that got
+no pixel in that row are closed and move, one a cycle, into a store of 32
+cluster records. The store keeps each record's rank by its first pixel. When
+it is full, a newly closed cluster with an earlier first pixel takes the place
+of the record of rank 31, and the displaced or the new cluster is only
+counted. A closed cluster never changes, and an open cluster's first pixel can
+only move earlier, so a cluster displaced this way has 32 closed clusters
+before it and can never be among the first 32. The records are therefore exact
+for every image, whatever the number of defects or clusters.
 
 The total cluster count rises with every new label and falls with every merge.
-At the end of the pass the labeler offers the held clusters in raster order of
-their first pixels, one a cycle. Only the first 32 are sent, and the overflow
-flag is set when the total exceeds 32.
+After the pass end every open label closes, and the store offers its records
+in rank order, one a cycle. The overflow flag is set when the total exceeds
+32. A row end waits until the previous row end's closings have left, which is
+bounded: a full image finishes 37 cycles and a lattice of 465 clusters 88
+cycles after its last pixel. With the worst case for pass time (47 defects in
+16 groups in row 30 and 16 single defects) the first cluster record is ready
+70 cycles after the first pixel of row 30.
+
+The plan had 64 provisional labels in one table. The split into 32 open slots
+and a 32-record store keeps the same rule (the closed cluster with the latest
+first pixel is counted and dropped once more than 32 are held) and needs no
+64-way search at the end of the pass.
 
 Reductions
 ~~~~~~~~~~
@@ -230,10 +242,13 @@ records in all. The record order is that of Interface, Result stream.
 Result FIFO and stall
 ~~~~~~~~~~~~~~~~~~~~~
 
-Records are queued in a 16-entry result FIFO that can take four defect records
-and one row-sum record in one cycle. The FIFO drains one record a cycle into
-the output register. ``m_axis_tready`` reaches that register's load enable
-(``!m_axis_tvalid | m_axis_tready``) and the FIFO pop through buffers only,
+Records are queued in a result FIFO of four rows of four slots (16 records).
+A row holds one beat's defect records in slot order, so no compaction is
+needed. The row-sum record of row r rides in slot 0 of the first beat of row
+r+1, whose pixel (column -1) is never a defect, so at most four records arrive
+in a cycle. The FIFO drains one record a cycle into the output register.
+``m_axis_tready`` reaches only the enable of that register's clock gate
+(``m_axis_tvalid ? m_axis_tready : fifo_not_empty``) and the FIFO pop,
 because the master must see the live ``tready`` in the cycle of the transfer.
 
 The pass is paused by a stall, not by reserving FIFO space when a read is
@@ -243,8 +258,13 @@ advances. The lanes' analysis stages, the window, the reductions and the FIFO
 pushes hold their values through their clock gates, and the sequencer drops the
 SRAM read enables. The SRAM outputs then keep the last word read, and the flops
 beside the pins take it when the stall ends. The FIFO outputs keep running. The
-stall takes effect two cycles after the level that causes it, so each FIFO
-keeps room for 2 x 4 + 1 = 9 records (8 pixels for the labeler FIFO).
+stall takes effect in the cycle after the level that causes it. The result
+FIFO raises it with three or more rows in use, and the labeler while fewer
+than two beat entries are free.
+
+The stall does fire in the worst case for pass time, because row 30's 47
+records arrive up to four a cycle and leave one a cycle. It costs no output
+cycle there, because the stream stays busy while the reads are held.
 
 Pass time
 ~~~~~~~~~
@@ -341,7 +361,7 @@ Special cases behave as follows.
   carries the extra records.
 - With more than 32 clusters the first 32 in raster order of their first pixels
   are sent, the rest are counted, and the overflow flag is set. The eviction
-  rule keeps the labels within 64 for any number of clusters.
+  rule keeps the labeler exact for any number of clusters.
 
 Clocks, resets and modes
 ------------------------
@@ -725,3 +745,35 @@ Size estimates
 The locked ceiling is 64,000 cells. The result and labeler FIFOs are not in the
 flop count (see Outline), and the first synthesis gives the figures that the
 floorplan uses.
+
+The first synthesis of the whole block at 64 columns gave 28,320 cells and
+9,774 flops (32 columns gave 23,193 cells), so the region width stays at 64.
+Synthesized alone, the units came out as follows. The labeler is about twice
+its estimate because its 63 cluster records (31 open, 32 closed) of 34 to 39
+bits need about 2,300 flops with three 32-way read ports and 32 rank
+comparators, and the lanes' pipelines hold about 348 flops each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - lane (each of 4)
+     - 1,558
+     - 348
+   * - window
+     - 4,110
+     - 2,172
+   * - labeler
+     - 12,437
+     - 3,444
+   * - reductions
+     - 2,060
+     - 1,254
+   * - result
+     - 2,107
+     - 895
+   * - registers and bridge
+     - 799
+     - 269
