@@ -217,6 +217,7 @@ module pda #(
         .pclk(pclk),
         .presetn_sync(apb_rst_n),
         .handshake_rst_n(handshake_pclk_rst_n),
+        .scan_en(scan_en),
         .apb_psel(apb_psel),
         .apb_penable(apb_penable),
         .apb_paddr(apb_paddr),

@@ -2,6 +2,7 @@ module pda_apb_bridge (
     input  logic        pclk,
     input  logic        presetn_sync,
     input  logic        handshake_rst_n,
+    input  logic        scan_en,
     input  logic        apb_psel,
     // verilator lint_off UNUSEDSIGNAL
     input  logic        apb_penable,
@@ -40,6 +41,10 @@ module pda_apb_bridge (
     logic        refuse;
     logic        lost;
     logic        answered;
+    logic        pin_clk;
+    logic        request_clk;
+    logic        rdata_load;
+    logic        rdata_clk;
 
     // pin registers
     always_ff @(posedge pclk or negedge presetn_sync) begin
@@ -50,7 +55,17 @@ module pda_apb_bridge (
         end
     end
 
-    always_ff @(posedge pclk) begin
+    // The access fields are sampled only with psel. A transfer starts from
+    // these registers in the cycle after psel was sampled high, so they always
+    // hold that cycle's fields when read.
+    pda_clock_gate u_gate_pin (
+        .clk(pclk),
+        .enable(apb_psel),
+        .test_enable(scan_en),
+        .gated_clk(pin_clk)
+    );
+
+    always_ff @(posedge pin_clk) begin
         pwrite_pin <= apb_pwrite;
         paddr_pin <= apb_paddr[11:2];
         pwdata_pin <= apb_pwdata;
@@ -93,12 +108,17 @@ module pda_apb_bridge (
     end
 
     // held request
-    always_ff @(posedge pclk) begin
-        if (start) begin
-            request_write <= pwrite_pin;
-            request_address <= paddr_pin;
-            request_wdata <= pwdata_pin;
-        end
+    pda_clock_gate u_gate_request (
+        .clk(pclk),
+        .enable(start),
+        .test_enable(scan_en),
+        .gated_clk(request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+        request_write <= pwrite_pin;
+        request_address <= paddr_pin;
+        request_wdata <= pwdata_pin;
     end
 
     // handshake
@@ -129,10 +149,27 @@ module pda_apb_bridge (
         if (!presetn_sync) begin
             apb_pready <= 1'b0;
             apb_pslverr <= 1'b0;
-            apb_prdata <= '0;
         end else begin
             apb_pready <= refuse || lost || answered;
             apb_pslverr <= refuse || lost || (answered && response_error);
+        end
+    end
+
+    // Read data is non-zero only in the cycle after answered, in which pready
+    // is high, so the register loads in those two cycles alone.
+    assign rdata_load = answered || apb_pready;
+
+    pda_clock_gate u_gate_rdata (
+        .clk(pclk),
+        .enable(rdata_load),
+        .test_enable(scan_en),
+        .gated_clk(rdata_clk)
+    );
+
+    always_ff @(posedge rdata_clk or negedge presetn_sync) begin
+        if (!presetn_sync) begin
+            apb_prdata <= '0;
+        end else begin
             apb_prdata <= answered ? response_rdata : '0;
         end
     end

@@ -84,6 +84,10 @@ module pda_control (
     logic        square_valid;
     logic        output_valid;
     logic        beat_address_clk;
+    logic        issue_load;
+    logic        issue_clk;
+    logic        valid_load;
+    logic        valid_clk;
     logic [2:0]  lane_drain;
     logic        lane_busy;
 
@@ -281,7 +285,18 @@ module pda_control (
     assign advance = !analysis_hold;
     assign address_load = read_valid && advance;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Issue and stage valids are clocked only while one of them or its input
+    // is high, because zeros load zeros.
+    assign issue_load = pass_start || (issue_delay != 2'd0) || read_valid;
+
+    pda_clock_gate u_gate_issue (
+        .clk(clk),
+        .enable(issue_load),
+        .test_enable(scan_en),
+        .gated_clk(issue_clk)
+    );
+
+    always_ff @(posedge issue_clk or negedge rst_n) begin
         if (!rst_n) begin
             issue_delay <= '0;
             read_valid <= 1'b0;
@@ -311,14 +326,24 @@ module pda_control (
     end
 
     // analysis stage valids, as in the lanes
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign valid_load = advance && (read_valid || transport_valid || sram_valid || rdata_valid || square_valid ||
+                                    output_valid);
+
+    pda_clock_gate u_gate_valid (
+        .clk(clk),
+        .enable(valid_load),
+        .test_enable(scan_en),
+        .gated_clk(valid_clk)
+    );
+
+    always_ff @(posedge valid_clk or negedge rst_n) begin
         if (!rst_n) begin
             transport_valid <= 1'b0;
             sram_valid <= 1'b0;
             rdata_valid <= 1'b0;
             square_valid <= 1'b0;
             output_valid <= 1'b0;
-        end else if (advance) begin
+        end else begin
             transport_valid <= read_valid;
             sram_valid <= transport_valid;
             rdata_valid <= sram_valid;

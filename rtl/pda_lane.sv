@@ -19,6 +19,13 @@ module pda_lane #(
     localparam logic [8:0] BEATS_PER_ROW = 9'(COLUMNS / 4);
 
     logic        advance;
+    logic        write_valid_load;
+    logic        write_valid_clk;
+    logic        read_valid_load;
+    logic        read_valid_clk;
+    logic [7:0]  shift_decoded;
+    logic        select_load;
+    logic        select_clk;
     logic        transport_load;
     logic        transport_clk;
     logic [11:0] transport_pixel;
@@ -84,7 +91,18 @@ module pda_lane #(
     // stage valid bits
     // Capture stages never stall. Analysis stages move only while advance is
     // high, the sram stage included, so every stage holds its beat in a stall.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Each chain is clocked only while it or its input holds a one, because a
+    // chain of zeros loads zeros.
+    assign write_valid_load = beat_valid || transport_write || stage2_write || stage3_write || write_valid;
+
+    pda_clock_gate u_gate_write_valid (
+        .clk(clk),
+        .enable(write_valid_load),
+        .test_enable(scan_en),
+        .gated_clk(write_valid_clk)
+    );
+
+    always_ff @(posedge write_valid_clk or negedge rst_n) begin
         if (!rst_n) begin
             transport_write <= 1'b0;
             stage2_write <= 1'b0;
@@ -98,13 +116,22 @@ module pda_lane #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign read_valid_load = advance && (read_valid || transport_read || sram_read || rdata_valid || square_valid);
+
+    pda_clock_gate u_gate_read_valid (
+        .clk(clk),
+        .enable(read_valid_load),
+        .test_enable(scan_en),
+        .gated_clk(read_valid_clk)
+    );
+
+    always_ff @(posedge read_valid_clk or negedge rst_n) begin
         if (!rst_n) begin
             transport_read <= 1'b0;
             sram_read <= 1'b0;
             rdata_valid <= 1'b0;
             square_valid <= 1'b0;
-        end else if (advance) begin
+        end else begin
             transport_read <= read_valid;
             sram_read <= transport_read;
             rdata_valid <= sram_read;
@@ -136,25 +163,29 @@ module pda_lane #(
 
     // sram ports
     // In analysis row 0 reads row 31 on the previous-row ports, which keeps the
-    // unused variance of row -1 free of unknowns.
+    // unused variance of row -1 free of unknowns. The write address of port b
+    // is selected by the read phase, not by write_valid, so that it holds
+    // between beats at half rate. Port b never reads and writes in one phase.
     assign previous_address = transport_address - BEATS_PER_ROW;
     assign capture_read = transport_write && !transport_first;
     assign analysis_read = transport_read && advance;
 
     pda_sram_2p u_sram_sum (
         .clk(clk),
+        .scan_en(scan_en),
         .a_read(capture_read || analysis_read),
         .a_address(transport_address),
         .a_rdata(sum_a_rdata),
         .b_read(analysis_read),
         .b_write(write_valid),
-        .b_address(write_valid ? write_address : previous_address),
+        .b_address(transport_read ? previous_address : write_address),
         .b_wdata({12'd0, write_sum}),
         .b_rdata(sum_b_rdata)
     );
 
     pda_sram_2p u_sram_sumsq (
         .clk(clk),
+        .scan_en(scan_en),
         .a_read(capture_read || analysis_read),
         .a_address(transport_read ? previous_address : transport_address),
         .a_rdata(sumsq_a_rdata),
@@ -205,14 +236,25 @@ module pda_lane #(
     // divide by the frame count
     // The shift is decoded into local one-hot registers, so that the select
     // does not cross the die. The squarer operand has a copy of its own to
-    // keep its fan-out off the analysis read stage.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // keep its fan-out off the analysis read stage. Both copies load only when
+    // the decode differs from them.
+    assign shift_decoded = 8'd1 << run_shift;
+    assign select_load = (shift_select != shift_decoded) || (previous_shift_select != shift_decoded);
+
+    pda_clock_gate u_gate_select (
+        .clk(clk),
+        .enable(select_load),
+        .test_enable(scan_en),
+        .gated_clk(select_clk)
+    );
+
+    always_ff @(posedge select_clk or negedge rst_n) begin
         if (!rst_n) begin
             shift_select <= '0;
             previous_shift_select <= '0;
         end else begin
-            shift_select <= 8'd1 << run_shift;
-            previous_shift_select <= 8'd1 << run_shift;
+            shift_select <= shift_decoded;
+            previous_shift_select <= shift_decoded;
         end
     end
 
