@@ -912,6 +912,10 @@ module pda_tb;
     end
   end
 
+  function automatic int saturate(int count);
+    return count > 16'hFFFF ? 16'hFFFF : count;
+  endfunction
+
   function automatic void check_read(bit [11:0] word, bit [11:0] address, bit [31:0] value, int snapshot_low[3]);
     case (word)
       ID: check_range("ID", value, ID_VALUE, ID_VALUE);
@@ -919,9 +923,10 @@ module pda_tb;
       CONFIG, HOT_THRESHOLD, DEAD_THRESHOLD, NOISY_THRESHOLD:
         check_range($sformatf("register %h", word), value, shadow_of(word), shadow_of(word));
       STATUS: check_status(value);
-      FRAMES_DROPPED: check_range("FRAMES_DROPPED", value, snapshot_low[0], dropped_high);
-      FRAMES_MALFORMED: check_range("FRAMES_MALFORMED", value, snapshot_low[1], malformed_high);
-      STRAY_BEATS: check_range("STRAY_BEATS", value, snapshot_low[2], stray_high);
+      FRAMES_DROPPED: check_range("FRAMES_DROPPED", value, saturate(snapshot_low[0]), saturate(dropped_high));
+      FRAMES_MALFORMED:
+        check_range("FRAMES_MALFORMED", value, saturate(snapshot_low[1]), saturate(malformed_high));
+      STRAY_BEATS: check_range("STRAY_BEATS", value, saturate(snapshot_low[2]), saturate(stray_high));
       DEFECTS: check_range("DEFECTS", value, last_defects, last_defects);
       CLUSTERS: check_range("CLUSTERS", value, last_clusters, last_clusters);
       RUNS: check_range("RUNS", value, runs, runs);
@@ -1164,6 +1169,51 @@ module pda_tb;
       fail($sformatf("bench: only %0d defects in the back-pressure image", model.defects));
     defect_heavy_image(140, 10);
     run_image("backpressure 2", 2, 512, 512, 4096, 10, 20);
+    test_stall_edges();
+  endtask
+
+  // Rows 29 and 30 full of defects keep the pass stalled past its last read. A defect-free beat at
+  // an even or odd position in row 30 moves the last stall by one cycle, so both phases are covered.
+  // Each run is then armed against a start of frame at ten offsets, because a beat that follows ARM
+  // closely is the first to meet anything the last pass left in the pipeline.
+  task automatic test_stall_edges();
+    apb_idle_max = 0;
+    image.gradient(800, 2, 3, 0);
+    foreach (image.base[index])
+      image.base[index] += $urandom_range(40);
+    configure(1);
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int column = 1; column <= COLUMNS - 2; column++) begin
+        image.set_noisy(ROWS - 3, column);
+        image.set_noisy(ROWS - 2, column, column / 4 == gap ? 0 : 150);
+      end
+      for (int delay = 4; delay < 14; delay++)
+        race_arm(delay);
+    end
+    apb_idle_max = 2;
+    check_counters();
+    check_all_registers();
+  endtask
+
+  // A frame that meets the ARM transfer may or may not be captured. The frames are identical and
+  // the tracker arms at the start of the transfer, so the records match either way, one of the three
+  // frames is dropped either way, and only ANALYSIS_CYCLES is left unchecked.
+  task automatic race_arm(int delay);
+    fork
+      apb_write(CONTROL, ARM);
+      begin
+        @(posedge apb_psel);
+        apply_control(ARM);
+        push_gap(delay);
+        for (int frame = 0; frame < 3; frame++)
+          push_frame(frame);
+      end
+    join
+    wait_source();
+    wait_done();
+    last_analysis_cycles = -1;
+    check_register(STATUS);
+    check_register(FRAMES_DROPPED);
   endtask
 
   // label cases
@@ -1214,6 +1264,22 @@ module pda_tb;
     run_image("labels d", 1);
     if (model.clusters <= 64 || model.cluster_pixels[0] != 9 || model.cluster_right[0] != 3)
       fail("bench: label case d is not the intended image");
+    test_label_backlog();
+  endtask
+
+  // A row of single pixels closes 31 clusters two rows later, which holds the next row end in the
+  // labeler while the following row, one pixel a beat, leaves the result stream without a stall.
+  task automatic test_label_backlog();
+    image.flat(1000, 0);
+    for (int row = 1; row <= ROWS - 2; row++) begin
+      if (row % 5 == 1)
+        for (int column = 1; column <= COLUMNS - 3; column += 2)
+          image.set_noisy(row, column);
+      if (row % 5 == 4)
+        for (int column = 2; column <= COLUMNS - 2; column += 4)
+          image.set_noisy(row, column);
+    end
+    run_image("labels closing", 1);
   endtask
 
   // widest sums
@@ -1394,6 +1460,18 @@ module pda_tb;
     check_counters();
     check_all_registers();
     clear_counters();
+
+    // STRAY_BEATS saturates
+    push_stray(65600);
+    wait_source();
+    wait_clocks(5);
+    check_register(STRAY_BEATS);
+    push_stray(300);
+    wait_source();
+    wait_clocks(5);
+    check_register(STRAY_BEATS);
+    apb_write(STRAY_BEATS, 0);
+    check_register(STRAY_BEATS);
   endtask
 
   // more than 32 clusters
@@ -1452,6 +1530,20 @@ module pda_tb;
     run_image("defects many clusters", 1, 600, 600, 5000);
     if (model.defects < 64 || model.clusters <= 32)
       fail($sformatf("bench: the defect image has %0d defects in %0d clusters", model.defects, model.clusters));
+
+    // vertical pairs in the last two interior rows
+    image.flat(1100, 2);
+    for (int column = 1; column <= COLUMNS - 3; column += 2) begin
+      image.set_noisy(ROWS - 3, column);
+      image.set_noisy(ROWS - 2, column);
+    end
+    image.set_noisy(8, 20);
+    run_image("defects pairs", 1);
+    if (model.defects != 63 || model.clusters != 32)
+      fail($sformatf("bench: the pair image has %0d defects in %0d clusters", model.defects, model.clusters));
+    if (analysis_cycles_seen > ANALYSIS_LIMIT)
+      fail($sformatf("analysis of the pair image took %0d cycles, limit %0d", analysis_cycles_seen, ANALYSIS_LIMIT));
+    $display("FIGURE analysis_cycles_pairs %0d", analysis_cycles_seen);
   endtask
 
   // registers
