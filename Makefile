@@ -21,8 +21,9 @@ FLOORPLAN_KEY := $(call content_key,$(SYNTH_KEY),flow/config.mk flow/floorplan.t
 	flow/layers.tcl flow/scan_twins.tcl flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl \
 	flow/write_floorplan.tcl)
 PLACE_KEY := $(call content_key,$(FLOORPLAN_KEY),flow/scan_stitch.tcl flow/pins.tcl flow/report_place.tcl)
-CTS_KEY := $(call content_key,$(PLACE_KEY),tools/tools.mk flow/clock_gates.tcl flow/post_cts.tcl flow/report_cts.tcl)
-GRT_KEY := $(call content_key,$(CTS_KEY),flow/report_grt.tcl scripts/picture.tcl)
+CTS_KEY := $(call content_key,$(PLACE_KEY),tools/tools.mk flow/clock_gates.tcl flow/clock_gates_hold.tcl \
+	flow/post_cts.tcl flow/report_cts.tcl flow/report_sram_clock.tcl)
+GRT_KEY := $(call content_key,$(CTS_KEY),flow/report_grt.tcl)
 ROUTE_KEY := $(call content_key,$(GRT_KEY),flow/config.mk)
 ECO_KEY := $(call content_key,$(ROUTE_KEY),flow/eco.tcl)
 
@@ -98,7 +99,7 @@ $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/grt-$(GRT_KEY)
 # GDS merge, as the variant eco
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pda/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/pda/eco
-eco_env = PDA_ROOT=$(PDA_ROOT) PDA_SDC=constraints/pda_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+eco_env = PDA_ROOT=$(PDA_ROOT) PDA_SDC=constraints/pda_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) PDA_SRAM_MASTER=$(SRAM) \
 	SLOW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib" \
 	FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib" \
 	ROUTED_DB=$(RESULTS)/6_final.odb ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
@@ -115,7 +116,7 @@ $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
 
 picture: eco
 	$(call picture_env,$(ECO_RESULTS)/6_final.def,$(PDA_ROOT)/doc/layout.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
-	$(call picture_env,$(FLOW_WORK)/placed.def,$(PDA_ROOT)/doc/layout_place.png,1000,1) $(PICTURE_CMD) scripts/picture.tcl
+	$(call picture_env,$(FLOW_WORK)/placed.def,$(PDA_ROOT)/doc/layout_place.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
 
 CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
 check_env = FLOW_CONFIG=flow/config.mk CHECK_LEFS="$(CHECK_LEFS)" FLOORPLAN_DEF=$(1) PLACED_DEF=$(2)
@@ -194,3 +195,261 @@ equiv: $(EQUIV_INPUTS) $(EQUIV_WORK)/in/placed.v
 # one result register takes the complement of its data, which the check must report at its output
 equiv-case: $(EQUIV_INPUTS) $(EQUIV_WORK)/in/placed_fault.v
 	@$(call equiv_refute,fault,placed_fault.v,m_axis_tdata[5])
+
+# own checks of the final layout, after the sign-off command
+OWN_CHECKS := build/checks
+final_file = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/pda.toml", "rb"))["files"]["$(1)"])' 2>/dev/null)
+CHECK_DEF ?= $(call final_file,def)
+CHECK_GDS ?= $(call final_file,gds)
+CHECK_NETLIST ?= $(OWN_CHECKS)/netlist/pda.v
+# placement for a layout that is not routed yet, whose power and clock figures are then estimates
+CHECK_PARASITICS ?= extracted
+SIGNOFF_SPEF := build/signoff/pda/parasitics
+CHECK_MODES := func shift
+CLOCK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+LIBS_slow_1p08V_125C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+LIBS_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+LIBS_typ_1p20V_25C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+CELL_MODELS := +define+FUNCTIONAL $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/$(SRAM).v
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
+
+# a check passes on exit 0 with its own PASSED line, and its log is shown without the tools' chatter
+show_check = status=$$?; grep -v -e '^\[INFO' -e '^read ' -e 'generated-by' -e '^wrote ' -e '^Annotated' $(1); \
+	test $$status -eq 0 && grep -q '$(2) PASSED' $(1)
+# a case passes only where the check ran and failed with the given line
+show_case = status=$$?; grep -v -e '^\[INFO' -e '^read ' -e 'generated-by' -e '^wrote ' -e '^Annotated' $(1); \
+	test $$status -ne 0 && grep -q '$(2)' $(1)
+netlist_env = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(LIBS_typ_1p20V_25C)" CHECK_NETLIST=$(1)
+
+OWN_CHECK_NAMES := power gating clocks scan xprop tm2
+OWN_CHECK_TARGETS := own-checks own-checks-cases $(foreach name,$(OWN_CHECK_NAMES),check-$(name) check-$(name)-case)
+.PHONY: $(OWN_CHECK_TARGETS)
+$(OWN_CHECK_TARGETS): THREADS = 4
+
+own-checks:
+	@status=0; for name in $(OWN_CHECK_NAMES); do \
+		echo "== check-$$name"; $(MAKE) --no-print-directory check-$$name || status=1; done; \
+	test $$status -eq 0 && echo "OWN CHECKS PASSED" || { echo "OWN CHECKS FAILED"; exit 1; }
+
+own-checks-cases:
+	@status=0; for name in $(OWN_CHECK_NAMES); do \
+		echo "== check-$$name-case"; $(MAKE) --no-print-directory check-$$name-case || status=1; done; \
+	test $$status -eq 0 && echo "OWN CHECK CASES PASSED" || { echo "OWN CHECK CASES FAILED"; exit 1; }
+
+# the netlist is written again each time, but replaced only when it changes
+$(OWN_CHECKS)/netlist/pda.v: FORCE
+	@test -f "$(CHECK_DEF)" || { echo "no final layout: '$(CHECK_DEF)' is missing"; exit 1; }
+	@mkdir -p $(@D)
+	@CHECK_LEFS="$(CHECK_LEFS)" NETLIST_DEF=$(CHECK_DEF) NETLIST=$@.new $(LAYOUT_CMD) scripts/write_netlist.tcl \
+		> $(@D)/write.log 2>&1 || { tail -20 $(@D)/write.log; exit 1; }
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: FORCE
+FORCE:
+
+# power
+POWER_WORK := $(OWN_CHECKS)/power
+power_env = CHECK_LEFS="$(CHECK_LEFS)" POWER_LIBS="$(LIBS_typ_1p20V_25C)" POWER_DEF=$(1) POWER_SDC=$(2) \
+	POWER_SPEF=$(3) POWER_PARASITICS=$(4) POWER_ACTIVITY_DIR=$(5) POWER_WORK=$(6) \
+	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES)
+
+$(POWER_WORK)/workload.log: $(CHECK_NETLIST) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	@$(SIM_CMD) $(CELL_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) --top pda_tb +test=workload +period_ns=$(BENCH_PERIOD) \
+		> $@.run 2>&1; grep -q '^BENCH PASS' $@.run || \
+		{ tail -20 $@.run; echo "POWER CHECK FAILED: the workload run does not pass on the netlist"; exit 1; }
+	@mv $@.run $@
+
+# each phase runs the workload again and keeps the activity from the phase's first edge to its last
+$(POWER_WORK)/%.saif: $(POWER_WORK)/workload.log scripts/power_window.sv
+	@start=$$(awk '$$1 == "FIGURE" && $$2 == "$*_start_ns" { print $$3 }' $<); \
+	test -n "$$start" || { echo "POWER CHECK FAILED: the workload run printed no $*_start_ns"; exit 1; }; \
+	$(SIM_CMD) $(CELL_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) scripts/power_window.sv --top pda_power_window \
+		$(call sim_activity,$@.run,pda_power_window.bench.dut,$$start) \
+		+test=workload +period_ns=$(BENCH_PERIOD) +window=$* +window_start_ns=$$start > $(@:.saif=.log) 2>&1; \
+	grep -q '^WINDOW $* ' $(@:.saif=.log) && test -s $@.run || \
+		{ tail -5 $(@:.saif=.log); echo "POWER CHECK FAILED: no activity of the $* phase"; exit 1; }
+	@mv $@.run $@
+	@grep '^WINDOW' $(@:.saif=.log)
+
+check-power: $(POWER_WORK)/full.saif $(POWER_WORK)/half.saif $(POWER_WORK)/idle.saif
+	@$(call power_env,$(CHECK_DEF),constraints/pda_func.sdc,$(SIGNOFF_SPEF)/typ_1p20V_25C.spef,$(CHECK_PARASITICS),$(POWER_WORK),$(POWER_WORK)) \
+		$(LAYOUT_CMD) scripts/check_power.tcl > $(POWER_WORK)/check.log 2>&1; $(call show_check,$(POWER_WORK)/check.log,POWER CHECK)
+
+# the clock of small_block.def runs in every phase and nothing is gated
+check-power-case:
+	@mkdir -p $(OWN_CHECKS)/power-case
+	@python3 tests/cases/power_ungated.py $(OWN_CHECKS)/power-case
+	@$(call power_env,tests/cases/small_block.def,tests/cases/small_block.sdc,,placement,$(OWN_CHECKS)/power-case,$(OWN_CHECKS)/power-case) \
+		$(LAYOUT_CMD) scripts/check_power.tcl > $(OWN_CHECKS)/power-case/check.log 2>&1; \
+		$(call show_case,$(OWN_CHECKS)/power-case/check.log,MISS  idle)
+
+# clock gating
+check-gating: $(CHECK_NETLIST)
+	@mkdir -p $(OWN_CHECKS)/gating
+	@$(call netlist_env,$(CHECK_NETLIST)) $(LAYOUT_CMD) scripts/check_gating.tcl > $(OWN_CHECKS)/gating/check.log 2>&1; \
+		$(call show_check,$(OWN_CHECKS)/gating/check.log,GATING CHECK)
+
+# one flop of four behind a gate
+check-gating-case:
+	@mkdir -p $(OWN_CHECKS)/gating-case
+	@$(call netlist_env,tests/cases/gating_few_gates.v) $(LAYOUT_CMD) scripts/check_gating.tcl > $(OWN_CHECKS)/gating-case/check.log 2>&1; \
+		$(call show_case,$(OWN_CHECKS)/gating-case/check.log,GATING CHECK FAILED: 25.0%)
+
+# utilization, insertion delay, skew and, where limited, clock-tree slew in each mode and corner
+clock_env = CHECK_LEFS="$(CHECK_LEFS)" CLOCK_LIBS="$(LIBS_$(4))" CLOCK_DEF=$(1) CLOCK_SDC=$(2) CLOCK_MODE=$(3) \
+	CLOCK_CORNER=$(4) CLOCK_SPEF=$(SIGNOFF_SPEF)/$(4).spef CLOCK_PARASITICS=$(5) CLOCK_UTILIZATION=$(6) \
+	CLOCK_WORK=$(dir $(7)) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES)
+clock_run = $(call clock_env,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) $(LAYOUT_CMD) scripts/check_clocks.tcl > $(7) 2>&1 || status=1; \
+	grep -v -e '^\[INFO' -e '^read ' -e 'generated-by' -e 'CLOCK FIGURES READ' $(7); grep -q 'CLOCK FIGURES READ' $(7) || status=1;
+first_run = $(if $(and $(filter $(firstword $(CHECK_MODES)),$(1)),$(filter $(firstword $(CLOCK_CORNERS)),$(2))),1,0)
+
+check-clocks:
+	@test -f "$(CHECK_DEF)" || { echo "CLOCK CHECK FAILED: '$(CHECK_DEF)' is missing"; exit 1; }
+	@mkdir -p $(OWN_CHECKS)/clocks
+	@status=0; $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
+		$(call clock_run,$(CHECK_DEF),constraints/pda_$(mode).sdc,$(mode),$(corner),$(CHECK_PARASITICS),$(call first_run,$(mode),$(corner)),$(OWN_CHECKS)/clocks/$(mode)_$(corner).log))) \
+	test $$status -eq 0 && echo "CLOCK CHECK PASSED: figures read in $(CHECK_MODES) at $(CLOCK_CORNERS)" || \
+		{ echo "CLOCK CHECK FAILED"; exit 1; }
+
+# a clock-path slew limit that one buffer driving flops 130 um apart can't meet
+check-clocks-case:
+	@mkdir -p $(OWN_CHECKS)/clocks-case
+	@status=0; $(call clock_run,tests/cases/small_block.def,tests/cases/clock_slew_limit.sdc,func,slow_1p08V_125C,placement,1,$(OWN_CHECKS)/clocks-case/check.log) \
+		test $$status -ne 0 && grep -q 'CLOCK CHECK FAILED: .* over their slew limit' $(OWN_CHECKS)/clocks-case/check.log
+
+# scan shift through every chain, lengths traced in the netlist
+scan_run = mkdir -p $(2); $(call netlist_env,$(1)) SCAN_CHAINS=$(2)/chains.txt $(LAYOUT_CMD) scripts/scan_chains.tcl > $(2)/chains.log 2>&1; \
+	status=$$?; grep -v -e '^\[INFO' -e '^read ' -e 'generated-by' $(2)/chains.log; test $$status -eq 0 || exit 1; \
+	$(SIM_CMD) $(CELL_MODELS) $(1) scripts/scan_tb.sv --top pda_scan_tb \
+		$$(awk '{ printf "+length%d=%d +invert%d=%d ", $$1, $$2, $$1, $$3 }' $(2)/chains.txt) > $(2)/shift.log 2>&1; \
+	status=$$?; grep -e '^chain' -e 'SCAN CHECK' $(2)/shift.log || tail -20 $(2)/shift.log
+
+check-scan: $(CHECK_NETLIST)
+	@$(call scan_run,$(CHECK_NETLIST),$(OWN_CHECKS)/scan); test $$status -eq 0 && grep -q 'SCAN CHECK PASSED' $(OWN_CHECKS)/scan/shift.log
+
+# chain 3 ends on a flop behind a clock gate that scan_en does not open
+check-scan-case:
+	@$(call scan_run,tests/cases/scan_closed_gate.v,$(OWN_CHECKS)/scan-case); \
+		grep -q 'SCAN CHECK FAILED: 1 of 8' $(OWN_CHECKS)/scan-case/shift.log && grep -q '^chain 3: .* wrong' $(OWN_CHECKS)/scan-case/shift.log
+
+# control outputs from X through reset and a short run
+xprop_run = mkdir -p $(2); $(SIM_CMD) $(CELL_MODELS) $(1) scripts/xprop_tb.sv --top pda_xprop_tb > $(2)/xprop.log 2>&1; \
+	status=$$?; grep -e ' is [xz]' -e 'records' -e 'XPROP CHECK' $(2)/xprop.log || tail -20 $(2)/xprop.log
+
+check-xprop: $(CHECK_NETLIST)
+	@$(call xprop_run,$(CHECK_NETLIST),$(OWN_CHECKS)/xprop); test $$status -eq 0 && grep -q 'XPROP CHECK PASSED' $(OWN_CHECKS)/xprop/xprop.log
+
+# the APB ready flop misses its reset
+check-xprop-case:
+	@$(call xprop_run,tests/cases/xprop_unreset_ready.v,$(OWN_CHECKS)/xprop-case); \
+		grep -q 'XPROP CHECK FAILED' $(OWN_CHECKS)/xprop-case/xprop.log && grep -q 'apb_pready is x' $(OWN_CHECKS)/xprop-case/xprop.log
+
+# nothing drawn on TopMetal2
+check-tm2:
+	@mkdir -p $(OWN_CHECKS)/tm2
+	@$(KLAYOUT_PYTHON) scripts/check_tm2.py $(CHECK_GDS) > $(OWN_CHECKS)/tm2/check.log 2>&1; \
+		$(call show_check,$(OWN_CHECKS)/tm2/check.log,TM2 CHECK)
+
+# two wide TopMetal2 straps 4 um apart
+check-tm2-case:
+	@mkdir -p $(OWN_CHECKS)/tm2-case
+	@$(KLAYOUT_PYTHON) tests/cases/tm2_straps.py $(OWN_CHECKS)/tm2-case/straps.gds
+	@$(KLAYOUT_PYTHON) scripts/check_tm2.py $(OWN_CHECKS)/tm2-case/straps.gds > $(OWN_CHECKS)/tm2-case/check.log 2>&1; \
+		$(call show_case,$(OWN_CHECKS)/tm2-case/check.log,TM2 CHECK FAILED: 2 shapes on TopMetal2)
+
+# sign-off: every level from a clean checkout to GDS, the sign-off command, then the own checks.
+# The own checks run even when the sign-off command finds misses, and make fails if either did.
+.PHONY: signoff
+signoff: eco
+	signoff run signoff/pda.toml; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory check-placed check-floorplan || status=1; \
+	exit $$status
+
+# hand-off views of the final layout
+VIEWS := build/views
+VIEW_DEF ?= $(call final_file,def)
+VIEW_GDS ?= $(call final_file,gds)
+VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+VIEW_MODES := func shift
+VIEW_FILES := pda.gds pda.lef pda.v $(foreach corner,$(VIEW_CORNERS),pda_$(corner).lib) \
+	pda_slow.spef pda_fast.spef $(foreach mode,$(VIEW_MODES),pda_$(mode).sdc)
+corner_short = $(firstword $(subst _, ,$(1)))
+comma := ,
+
+# the sign-off run's parasitics are taken when they are newer than the layout
+VIEW_SPEF_FROM = $(shell test $(SIGNOFF_SPEF)/slow_1p08V_125C.spef -nt "$(VIEW_DEF)" && \
+	test $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef -nt "$(VIEW_DEF)" && echo $(SIGNOFF_SPEF))
+
+view_env = VIEW_LEFS="$(CHECK_LEFS)" VIEW_DEF=$(VIEW_DEF)
+view_run = $(LAYOUT_CMD) $(1) > $(VIEWS)/logs/$(2).log 2>&1 || { tail -20 $(VIEWS)/logs/$(2).log; exit 1; }
+clock_to_output = awk '/pin\("m_axis_tvalid"\)/ { found = 1 } found && /cell_rise/ { getline; gsub(/[^0-9.,]/, ""); \
+	split($$0, value, ","); print value[1]; exit }' $(1)
+
+source.pda.gds = copy of $(VIEW_GDS)
+source.pda.lef = abstract of $(VIEW_DEF) with every layer from Metal1 to TopMetal1 obstructed
+source.pda.v = netlist of $(VIEW_DEF) with the scan chains and without fill and decap cells
+source.pda_slow_1p08V_125C.lib = timing model on pda_slow.spef with the cells at slow_1p08V_125C and the SRAM at slow_1p08V_125C
+source.pda_fast_1p32V_m40C.lib = timing model on pda_fast.spef with the cells at fast_1p32V_m40C and the SRAM at fast_1p32V_m55C
+source.spef = $(if $(VIEW_SPEF_FROM),copy of the sign-off run's $(VIEW_SPEF_FROM)/CORNER.spef,extracted from $(VIEW_DEF) \
+	with $(RCX_RULES). The rules hold one model$(comma) so both corners have the same parasitics)
+source.pda_slow.spef = $(subst CORNER,slow_1p08V_125C,$(source.spef))
+source.pda_fast.spef = $(subst CORNER,fast_1p32V_m40C,$(source.spef))
+source.pda_func.sdc = constraints/pda_func.sdc as the timer reads it on the layout at slow_1p08V_125C
+source.pda_shift.sdc = constraints/pda_shift.sdc as the timer reads it on the layout at slow_1p08V_125C
+
+# write_timing_model counts the input driver into every arc, so the models are written without it, and
+# each corner has a session of its own because the fast model takes the slow clock-to-output otherwise
+.PHONY: views
+views: THREADS = 4
+views:
+	@test -f "$(VIEW_DEF)" && test -f "$(VIEW_GDS)" || \
+		{ echo "VIEWS FAILED: the final layout '$(VIEW_DEF)' or '$(VIEW_GDS)' is missing"; exit 1; }
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/logs
+	cp $(VIEW_GDS) $(VIEWS)/pda.gds
+
+	@$(view_env) VIEW_LEF=$(VIEWS)/pda.lef VIEW_NETLIST=$(VIEWS)/pda.v VIEW_SPEF=$(VIEWS)/pda_slow.spef \
+		VIEW_RC_RULES=$(if $(VIEW_SPEF_FROM),,$(RCX_RULES)) $(call view_run,scripts/write_layout_views.tcl,layout)
+	$(if $(VIEW_SPEF_FROM),cp $(VIEW_SPEF_FROM)/slow_1p08V_125C.spef $(VIEWS)/pda_slow.spef)
+	$(if $(VIEW_SPEF_FROM),cp $(VIEW_SPEF_FROM)/fast_1p32V_m40C.spef,cp $(VIEWS)/pda_slow.spef) $(VIEWS)/pda_fast.spef
+
+	@$(foreach mode,$(VIEW_MODES),$(view_env) VIEW_LIBS="$(LIBS_slow_1p08V_125C)" VIEW_SPEF=$(VIEWS)/pda_slow.spef \
+		VIEW_MODE_SDC=constraints/pda_$(mode).sdc VIEW_SDC=$(VIEWS)/pda_$(mode).sdc \
+		$(call view_run,scripts/write_view_sdc.tcl,sdc_$(mode));)
+
+	grep -v '^set_driving_cell' $(VIEWS)/pda_func.sdc > $(VIEWS)/logs/model.sdc
+	@$(foreach corner,$(VIEW_CORNERS),$(view_env) VIEW_LIBS="$(LIBS_$(corner))" \
+		VIEW_SPEF=$(VIEWS)/pda_$(call corner_short,$(corner)).spef VIEW_SDC=$(VIEWS)/logs/model.sdc \
+		VIEW_LIBRARY=pda_$(corner) VIEW_LIB=$(VIEWS)/pda_$(corner).lib \
+		$(call view_run,scripts/write_timing_view.tcl,lib_$(corner));)
+
+	@status=0; for file in $(VIEW_FILES); do \
+		test -s $(VIEWS)/$$file || { echo "VIEWS FAILED: $$file is missing or empty"; status=1; }; done; \
+	$(foreach corner,$(VIEW_CORNERS),VIEW_LIB=$(VIEWS)/pda_$(corner).lib $(LAYOUT_CMD) scripts/check_view_lib.tcl \
+		> $(VIEWS)/logs/check_$(corner).log 2>&1 || status=1; grep -h -e ' pins$$' -e FAILED -e ERROR $(VIEWS)/logs/check_$(corner).log;) \
+	slow=$$($(call clock_to_output,$(VIEWS)/pda_slow_1p08V_125C.lib)); \
+	fast=$$($(call clock_to_output,$(VIEWS)/pda_fast_1p32V_m40C.lib)); \
+	echo "clk to m_axis_tvalid: $$slow ns at slow_1p08V_125C, $$fast ns at fast_1p32V_m40C"; \
+	awk -v slow="$$slow" -v fast="$$fast" 'BEGIN { exit !(fast > 0 && fast < slow) }' || \
+		{ echo "VIEWS FAILED: the fast model's clock-to-output is not below the slow one's"; status=1; }; \
+	lef_pins=$$(grep -c '^  PIN ' $(VIEWS)/pda.lef); def_pins=$$(awk '$$1 == "PINS" { print $$2; exit }' $(VIEW_DEF)); \
+	echo "pda.lef: $$lef_pins pins, $$def_pins in the layout"; \
+	test "$$lef_pins" = "$$def_pins" || { echo "VIEWS FAILED: the LEF and the layout differ in pins"; status=1; }; \
+	test $$status -eq 0
+
+	@{ printf '%s\n' "Hand-off views of pda" "=====================" "" \
+		"These files are built by make views from the final layout and are not kept in the repository." ""; \
+	$(foreach file,$(VIEW_FILES),printf '%s\n' "$(file) ($$(stat -c %s $(VIEWS)/$(file)) bytes)" "   $(source.$(file))" "";) \
+	printf '%s\n' "The timing models are written from pda_func.sdc without its set_driving_cell lines, so each arc" \
+		"starts at the pin. They keep the OCV derates of the constraints and leave out the exceptions between" \
+		"clk and pclk, which makes them tighter than the block. In the SDC files the port delays refer to" \
+		"a register clock pin of the netlist."; } > $(VIEWS)/README.rst
+	@echo "VIEWS BUILT in $(VIEWS)"

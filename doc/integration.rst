@@ -29,6 +29,9 @@ Views
    * - SPEF
      - parasitics extracted from the final layout
 
+``make views`` builds these views from the final layout into ``build/views``,
+together with a README that gives the source of each file.
+
 The outline is a 3.5:1 rectangle of about 3,660 x 1,046 um with its long edges
 north and south. The README gives the frozen figure.
 

@@ -52,7 +52,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
+export PRE_CTS_TCL = $(PDA_ROOT)/flow/clock_gates_hold.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PDA_ROOT)/flow/post_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(PDA_ROOT)/flow/report_grt.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -3,3 +3,5 @@ set ::clock_tree_built 1
 read_sdc $::env(PDA_SDC)
 repair_timing_helper
 detailed_placement
+
+source $::env(PDA_ROOT)/flow/report_cts.tcl

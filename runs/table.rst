@@ -3,8 +3,10 @@ Runs
 
 Slack is setup (WNS, TNS) and hold at the slow corner in the functional mode, with ideal clocks up to
 placement and propagated clocks after the clock tree, 5% derates and the SDC's uncertainty. Area is
-cells and SRAMs. Overflow is the global placer's final overflow. No run has been routed yet, so no
-DRC count exists.
+cells and SRAMs. Overflow is the global placer's final overflow up to the clock tree, and from run 7
+on the global router's, in tracks over the adjusted capacity of the layers, none of them over the
+full capacity. DRC is the router's count after detailed routing. Routed runs give sign-off's
+figures.
 
 ===  ==================  ==========  ========  ========  =========  ========  ===  ==========
 Run  Record              Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
@@ -14,6 +16,10 @@ Run  Record              Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DR
 3    03_placement.rst    placement   +0.734    0         -0.636     0.099     n/a  2,062,267
 4    04_clock_tree.rst   clock tree  +1.246    0         +0.100     0.099     n/a  2,097,225
 5    05_placement.rst    placement   +0.900    0         -0.630     0.099     n/a  2,042,770
+6    06_clock_tree.rst   clock tree  +0.972    0         +0.195     0.099     n/a  2,091,853
+7    07_route.rst        ECO         +0.970    0         +0.202     36        0    2,095,661
+8    08_power.rst        ECO         +0.96     0         +0.17      0.098     n/a  2,098,915
+9    09_route.rst        ECO         +0.860    0         +0.188     45        0    2,098,915
 ===  ==================  ==========  ========  ========  =========  ========  ===  ==========
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The hold figures before the

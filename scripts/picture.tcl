@@ -1,0 +1,18 @@
+foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# display settings take effect only once the viewer runs, here without a window
+proc draw_picture {} {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Misc/Detailed view" visible true
+    if {$::env(PICTURE_HEAT)} {
+        gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+    }
+    save_image -width $::env(PICTURE_WIDTH) [file normalize $::env(PICTURE_FILE)]
+}
+gui::show draw_picture false
