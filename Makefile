@@ -20,7 +20,8 @@ SYNTH_KEY := $(call content_key,$(PARAMETERS),$(SOURCES) tools/synth.tcl tools/t
 FLOORPLAN_KEY := $(call content_key,$(SYNTH_KEY),flow/config.mk flow/floorplan.tcl flow/tracks.tcl \
 	flow/layers.tcl flow/scan_twins.tcl flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl \
 	flow/write_floorplan.tcl)
-PLACE_KEY := $(call content_key,$(FLOORPLAN_KEY),flow/scan_stitch.tcl flow/pins.tcl flow/report_place.tcl)
+PLACE_KEY := $(call content_key,$(FLOORPLAN_KEY),flow/scan_stitch.tcl flow/pins.tcl flow/port_registers.tcl \
+	flow/report_place.tcl)
 CTS_KEY := $(call content_key,$(PLACE_KEY),tools/tools.mk flow/clock_gates.tcl flow/clock_gates_hold.tcl \
 	flow/post_cts.tcl flow/report_cts.tcl flow/report_sram_clock.tcl)
 GRT_KEY := $(call content_key,$(CTS_KEY),flow/report_grt.tcl)

@@ -29,7 +29,7 @@ Runs of the flow that do not exist yet are marked planned.
        register's load enable and the FIFO pop through buffers, within 4.46
        ns.
      - ``test=backpressure,seed=1``, and the ``m_axis_tready`` path in the
-       placed timing report (planned)
+       placed timing report (run 3, +2.02 ns at the slow corner)
    * - PR-2 32 labels cannot hold the provisional labels before a merge
      - 31 singles in row 1 (columns 1, 3, ... 61), row 3 at columns 1 and 5,
        row 4 at columns 2 to 4 joining both. The pixel at (3, 5) needs a 33rd
@@ -85,21 +85,23 @@ Runs of the flow that do not exist yet are marked planned.
      - observation
      - Two pipeline stages.
      - ``test=extremes`` (N = 2 and 256, pixels 0 and 4095), and the placed
-       timing report (planned)
+       timing report (run 3, window stages +1.51 ns)
    * - SRAM input hold
      - At the fast corner the SRAM inputs need about 0.7 ns of added delay on
        about 400 nets.
      - observation
      - Listed in the timing budgets, repaired with a 0.1 ns hold margin.
-     - fast-corner hold repair (planned)
+     - fast-corner hold repair in the flow and the ECO stage (run 9, hold
+       +0.036 ns at the fast corner in sign-off)
    * - half-rate power
      - Half-rate capture is estimated at about 59% of full rate against the
        60% limit.
      - observation
-     - Leaf gates placed beside each lane's root gate, which leaves little
-       clock wiring at full rate.
-     - activity of ``test=workload``, and the half-rate ratio of the power
-       script (planned)
+     - Leaf gates held beside each lane's root gate, SRAM port clocks gated
+       by their own access, valid chains gated. The target is still missed
+       (65.7% in run 8) and stands as an open item.
+     - activity of ``test=workload``, and the half-rate ratio of
+       ``make check-power`` (runs 7 and 8)
    * - SR-1 labels run out with more than 64 clusters
      - Row 1 at columns 1, 3, ... 61, with column 1 continuing to row 7 as
        cluster A. Row 3 has singles at columns 3, 5, ... 61 and row 5 at 3,

@@ -45,6 +45,7 @@ export POST_PDN_TCL = $(PDA_ROOT)/flow/write_floorplan.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PDA_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PDA_ROOT)/flow/report_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(PDA_ROOT)/flow/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(PDA_ROOT)/flow/port_registers.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export PLACE_DENSITY = 0.60

@@ -67,9 +67,17 @@ the tightest place at (2721.6, 547.2) um in the labeler, and detailed routing cl
 third pass. The flow's stages took 60 s for the tree, 14 s for global routing and 5 s for detailed
 routing with antenna repair on a loaded machine.
 
+Decks
+-----
+
+LVS passed (10 of 10 items, 574 s), with the SRAMs as black boxes. Of DRC, the main, back-end and
+well decks and four of the six parts of the extra rules ended with no marker. The parts
+``extra0`` and ``extra4`` of the extra rules were still running after 100 minutes on one core each,
+so the drc check has no verdict from this run.
+
 Unchecked
 ---------
 
 The RTL kept changing while the flow ran. The stages of one ``make eco`` all come from one RTL
 state, and sign-off read the outputs of that run, whose checksums were compared before and after
-it. The DRC and LVS results are in the table of runs.
+it. The edit path of the ECO was last exercised in run 7, before its extraction was read back.

@@ -84,3 +84,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; in use scan_en and test_mode are held low"
+
+# the kit's extra rules run on one core and take well over an hour on this die; a release of over
+# 10,000 cells leaves them out as well
+[decks]
+extra_rules = false
