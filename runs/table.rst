@@ -8,19 +8,21 @@ on the global router's, in tracks over the adjusted capacity of the layers, none
 full capacity. DRC is the router's count after detailed routing. Routed runs give sign-off's
 figures.
 
-===  ==================  ==========  ========  ========  =========  ========  ===  ==========
-Run  Record              Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
-===  ==================  ==========  ========  ========  =========  ========  ===  ==========
-1    01_synthesis.rst    synthesis   +0.14     0         not timed  n/a       n/a  1,865,132
-2    02_placement.rst    placement   +0.882    0         -0.629     0.099     n/a  2,061,560
-3    03_placement.rst    placement   +0.734    0         -0.636     0.099     n/a  2,062,267
-4    04_clock_tree.rst   clock tree  +1.246    0         +0.100     0.099     n/a  2,097,225
-5    05_placement.rst    placement   +0.900    0         -0.630     0.099     n/a  2,042,770
-6    06_clock_tree.rst   clock tree  +0.972    0         +0.195     0.099     n/a  2,091,853
-7    07_route.rst        ECO         +0.970    0         +0.202     36        0    2,095,661
-8    08_power.rst        ECO         +0.96     0         +0.17      0.098     n/a  2,098,915
-9    09_route.rst        ECO         +0.860    0         +0.188     45        0    2,098,915
-===  ==================  ==========  ========  ========  =========  ========  ===  ==========
+===  =====================  ==========  ========  ========  =========  ========  ===  ==========
+Run  Record                 Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
+===  =====================  ==========  ========  ========  =========  ========  ===  ==========
+1    01_synthesis.rst       synthesis   +0.14     0         not timed  n/a       n/a  1,865,132
+2    02_placement.rst       placement   +0.882    0         -0.629     0.099     n/a  2,061,560
+3    03_placement.rst       placement   +0.734    0         -0.636     0.099     n/a  2,062,267
+4    04_clock_tree.rst      clock tree  +1.246    0         +0.100     0.099     n/a  2,097,225
+5    05_placement.rst       placement   +0.900    0         -0.630     0.099     n/a  2,042,770
+6    06_clock_tree.rst      clock tree  +0.972    0         +0.195     0.099     n/a  2,091,853
+7    07_route.rst           ECO         +0.970    0         +0.202     36        0    2,095,661
+8    08_power.rst           ECO         +0.96     0         +0.17      0.098     n/a  2,098,915
+9    09_route.rst           ECO         +0.860    0         +0.188     45        0    2,098,915
+10   10_port_registers.rst  ECO         +0.993    0         +0.162     96        0    2,105,392
+===  =====================  ==========  ========  ========  =========  ========  ===  ==========
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The hold figures before the
-clock tree are the SRAM write-data inputs, which are repaired with the tree.
+clock tree are the SRAM write-data inputs, which are repaired with the tree. Run 10 gives the
+flow's own figures, because it was not signed off.
