@@ -32,8 +32,10 @@ Views
 ``make views`` builds these views from the final layout into ``build/views``,
 together with a README that gives the source of each file.
 
-The outline is a 3.5:1 rectangle of about 3,660 x 1,046 um with its long edges
-north and south. The README gives the frozen figure.
+The outline is a 3.5:1 rectangle of 3,770.40 x 1,077.30 um with its long edges
+north and south, and the core is 3,730.08 x 1,031.94 um. These follow from 52%
+utilization of the synthesized cells and the SRAMs at the RTL proposed for
+freeze.
 
 Pins
 ----

@@ -550,6 +550,12 @@ The flop count above leaves out the result FIFO and the labeler FIFO, up to
 about 1,200 flops. With them the cells reach about 0.77 mm\ :sup:`2` and the
 core about 3,696 x 1,028 um, which changes no part of the arrangement below.
 
+The synthesized block has 9,662 flops, which the floorplan counts at their
+scan twins' area. Its cells and the SRAMs then give a die of 3,770.40 x
+1,077.30 um and a core of 3,730.08 x 1,031.94 um (the 20 um margin rounded up
+to the site and row grid, 20.16 um in x and 22.68 um in y), at 52.47% at the
+floorplan and 54.7% once the tree, repair and hold buffers are in.
+
 SRAM rows
 ~~~~~~~~~
 

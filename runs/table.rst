@@ -21,6 +21,7 @@ Run  Record                 Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 8    08_power.rst           ECO         +0.96     0         +0.17      0.098     n/a  2,098,915
 9    09_route.rst           ECO         +0.860    0         +0.188     45        0    2,098,915
 10   10_port_registers.rst  ECO         +0.993    0         +0.162     96        0    2,105,392
+11   11_signoff.rst         sign-off    +1.002    0         +0.186     96        0    2,105,392
 ===  =====================  ==========  ========  ========  =========  ========  ===  ==========
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The hold figures before the
