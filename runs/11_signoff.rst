@@ -20,8 +20,13 @@ corners. The one failure was ``record``, because the project had no ``runs/signo
             error run: runs/signoff.csv has no row for pda: run once with --record, and commit it
     SIGNOFF FAIL pda (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
-The run was repeated with ``--record``, which wrote ``runs/signoff.csv`` (committed with this
-record).
+The run was repeated on the same build with ``--record``, which wrote ``runs/signoff.csv`` (23
+figures, committed with this record) and ended::
+
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pda: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+In that run 253 compare points of the RTL comparison rested on random cycles.
 
 =====================================  ==================
 Figure                                 Value
@@ -73,5 +78,5 @@ Not checked
 -----------
 
 The kit's extra DRC rules and the density rules were not run. The SRAMs are black boxes in DRC
-and LVS. The RTL comparison rests on random cycles for 200 compare points. The crossing check does
+and LVS. The RTL comparison rests on random cycles for 200 to 253 compare points. The crossing check does
 not search the shift mode. No clock-path slew limit is set, so none was measured.
