@@ -157,7 +157,8 @@ check-placed-case: place
 # continuous integration: function, flow through placement, equivalence, early sign-off, plan checks
 CI_OUT := build/ci
 .PHONY: ci ci-function ci-early
-ci: ci-function check-placed check-placed-case check-floorplan check-floorplan-case equiv equiv-case ci-early
+ci: ci-function check-placed check-placed-case check-floorplan check-floorplan-case equiv equiv-case ci-early \
+	own-checks-cases
 
 ci-function:
 	signoff run signoff/pda.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
