@@ -21,7 +21,7 @@ SYNTH_FILES := $(SOURCES) tools/synth.tcl tools/tools.mk constraints/*.sdc
 FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/layers.tcl flow/scan_twins.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/write_floorplan.tcl
 PLACE_FILES := flow/pins.tcl flow/port_registers.tcl flow/report_place.tcl
-CTS_FILES := flow/clock_gates.tcl flow/clock_gates_hold.tcl flow/scan_stitch.tcl flow/scan_report.tcl flow/post_cts.tcl flow/report_cts.tcl \
+CTS_FILES := flow/clock_power.tcl flow/clock_gates.tcl flow/clock_gates_hold.tcl flow/scan_stitch.tcl flow/scan_report.tcl flow/post_cts.tcl flow/report_cts.tcl \
 	flow/report_sram_clock.tcl
 GRT_FILES := flow/report_grt.tcl
 ROUTE_FILES := flow/config.mk
@@ -391,9 +391,11 @@ check-tm2-case:
 
 # sign-off: every level from a clean checkout to GDS, the sign-off command, then the own checks.
 # The own checks run even when the sign-off command finds misses, and make fails if either did.
+# SIGNOFF_ARGS=--record also writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: eco
-	signoff run signoff/pda.toml; status=$$?; \
+	signoff run signoff/pda.toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-placed check-floorplan || status=1; \
 	exit $$status

@@ -64,6 +64,9 @@ export PDA_ENABLE_DEPTH = 3
 export PDA_CONTROL_CLOCK_EARLY = -0.3
 export PDA_LANE_CLOCK_EARLY = -0.3
 export PDA_PORT_CLOCK_EARLY = -0.3
+# clock cells on nets that run on every edge through capture are sized down to the smallest that keeps
+# this slew (ns, slow corner) on their nets
+export PDA_ALWAYS_ON_SLEW = 0.15
 export PRE_CTS_TCL = $(PDA_ROOT)/flow/clock_gates_hold.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PDA_ROOT)/flow/post_cts.tcl
