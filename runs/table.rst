@@ -26,9 +26,14 @@ Run  Record                 Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 13   13_power_layout.rst    ECO         +0.690    0         +0.094     8         0    2,113,762
 14   14_signoff.rst         sign-off    +0.688    0         +0.188     8         0    2,113,762
 15   15_release.rst         release     +0.688    0         +0.188     8         0    2,113,762
+16   16_clock_power.rst     ECO         +0.621    0         +0.176     1         0    2,114,878
+17   17_signoff.rst         sign-off    +0.621    0         +0.176     1         0    2,114,878
+18   18_release.rst         release     +0.621    0         +0.176     1         0    2,114,878
 ===  =====================  ==========  ========  ========  =========  ========  ===  ==========
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The hold figures before the
 clock tree are the SRAM write-data inputs, which are repaired with the tree. Run 10 gives the
 flow's own figures, because it was not signed off; run 13 gives the flow's figures of its final
-step (m) before the ECO, and run 14 the sign-off of that layout.
+step (m) before the ECO, and run 14 the sign-off of that layout. Runs 16 to 18 share one layout
+(commit cf1b234): run 16 gives sign-off's slack of it, run 17 the whole sign-off from a clean
+checkout, and run 18 the release run.
