@@ -7,9 +7,10 @@ its west side. It runs on one supply and two asynchronous clocks, and contains
 eight SRAM macros. Its ports and registers are specified in Interface, and its
 floorplan and clocking in Design.
 
-Every figure in this chapter comes from run 14, the whole sign-off run on the
-final layout, that of commit f34a128 with the RTL of commit abbd901, and names
-the part of that run that gave it:
+Every figure of the final layout in this chapter comes from run 17, the whole
+sign-off run on that layout, ``make signoff`` from a clean checkout of commit
+cf1b234 with the RTL of commit abbd901, and names the part of that run that
+gave it:
 
 - sign-off: the sign-off command's report and its timing, power and IR drop
   tables,
@@ -21,7 +22,11 @@ the part of that run that gave it:
 - final DEF: the final layout, read for pin, macro and cell places and for the
   clock of each flop.
 
-Run 13 built this layout in steps and gives the power figures of each step.
+Run 18 ran the sign-off command for release on the same layout, which passed
+with the figures that run 17 recorded, and ``make views``. Run 13 built the
+layout of run 14 in steps, and run 16 sized the clock cells on the nets that run
+on every edge, which gave this layout. Both give the power figures of each step.
+A figure of an earlier layout names its run.
 
 A figure that none of these gives is marked as not measured. Coordinates are in
 um from the lower-left corner of the die.
@@ -63,6 +68,13 @@ nominal model, and the two corners have the same parasitics. The timing models
 keep the constraints' OCV derates and leave out the exceptions between ``clk``
 and ``pclk``, so they are tighter than the block.
 
+In run 18 ``make views`` built every view from this layout, with the SPEF of
+run 17's sign-off, and read each back: the LEF and GDS against the layout, the
+LEF with both Liberty files in the timer, each Liberty file's port timing
+against the block's own timing, the netlist with SPEF and SDC against the
+layout's slacks in both modes, and the ten bench runs and the scan shift on
+the netlist.
+
 Outline
 -------
 
@@ -70,7 +82,7 @@ Outline
    :header-rows: 1
 
    * - Figure
-     - Run 14
+     - Run 17
      - Source
    * - die
      - 3,770.40 x 1,077.30 um, long edges north and south, fixed
@@ -80,7 +92,7 @@ Outline
        in y
      - sign-off, final DEF
    * - standard-cell area
-     - 908,561 um\ :sup:`2`, 40,142 cells without fill
+     - 909,677 um\ :sup:`2`, 40,318 cells without fill
      - sign-off
    * - SRAM area
      - 1,205,201 um\ :sup:`2`, eight macros
@@ -167,31 +179,39 @@ same figures as ``func``.
      - Skew, fast_1p32V_m40C
    * - ``clk``
      - 8.51 ns / 40 ns
-     - 1.658 to 2.073 ns, mean 1.967 ns
-     - 0.415 ns
-     - 0.699 to 0.915 ns, mean 0.859 ns
-     - 0.216 ns
+     - 1.663 to 2.267 ns, mean 2.083 ns
+     - 0.604 ns
+     - 0.675 to 0.938 ns, mean 0.892 ns
+     - 0.263 ns
    * - ``pclk``
      - 20 ns / 40 ns
-     - 0.803 to 0.818 ns, mean 0.812 ns
-     - 0.015 ns
-     - 0.341 to 0.357 ns, mean 0.350 ns
-     - 0.016 ns
+     - 0.786 to 0.923 ns, mean 0.840 ns
+     - 0.137 ns
+     - 0.325 to 0.360 ns, mean 0.342 ns
+     - 0.035 ns
 
 Source: check-clocks for the ranges and skews (9,567 sinks on ``clk``, 9,551
 flops and the 16 SRAM clock pins, and 115 on ``pclk``), sign-off for the means.
-Sign-off also reports a clock skew figure of 0.415 ns, a spread of 0.303 ns on
-``clk`` and 0.006 ns on ``pclk`` between the port registers and the mean
-arrival at slow_1p08V_125C (limits 0.5 ns and 0.6 ns), and a clock-pin slew of
-at most 57.9 ps at typ_1p20V_25C (limit 150 ps). The constraints set no
-clock-path slew limit, so none was checked.
+The latest ``clk`` sink at slow_1p08V_125C is the port A clock pin of lane 3's
+sum-of-squares SRAM. Sign-off also reports a clock skew figure of 0.523 ns,
+the spread over the 9,551 flops on ``clk`` without the SRAM clock pins, a
+spread of 0.396 ns on ``clk`` and 0.083 ns on ``pclk`` between the port
+registers and the mean arrival at slow_1p08V_125C (limits 0.5 ns and 0.6 ns),
+and a clock-pin slew of at most 87.4 ps at typ_1p20V_25C (limit 150 ps). The
+constraints set no clock-path slew limit, so none was checked.
 
 The flow builds the registers on the trunk and below the control root gate,
 the lanes' registers and the 50 pixel port registers 0.3 ns earlier than the
 tree's latency, as skew. The spread of insertion delay on ``clk`` therefore
 includes about 0.3 ns by design, and the pixel port registers take the clock
-earlier than the block's mean. Sign-off's port skew figure above holds that
-within its limit.
+earlier than the block's mean. After the tree is built, the flow sizes the
+clock buffers and inverters on the trunks and below the control and lane root
+gates down to the smallest that keep 0.15 ns of slew at the slow corner, to
+save power on the nets that run on every edge (``flow/clock_power.tcl``). The
+branch to the trunk's registers is then faster, and the earliest port register
+is the enable flop of lane 1's root gate, which ``m_axis_tready`` reaches,
+0.396 ns before the mean. Sign-off's port skew figure above holds that within
+its limit.
 
 Resets
 ------
@@ -244,44 +264,44 @@ clock pins, with the insertion delay inside their arcs.
      - 3.4 ns
      -
      - ``sg13g2_buf_2``
-     - +2.349 ns
-     - +0.154 ns
+     - +2.362 ns
+     - +0.143 ns
    * - ``s_axis_tready``
      - ``clk``
      -
      - 3.4 ns
      - 20 fF
-     - +3.811 ns
-     - +0.205 ns
+     - +3.687 ns
+     - +0.247 ns
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
      - ``clk``
      -
      - 3.8 ns
      - 40 fF
-     - +3.311 ns
-     - +0.192 ns
+     - +3.310 ns
+     - +0.209 ns
    * - ``m_axis_tready``
      - ``clk``
      - 3.8 ns
      -
      - ``sg13g2_buf_2``
-     - +1.727 ns
-     - +0.422 ns
+     - +1.543 ns
+     - +0.409 ns
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
        ``apb_pwdata``
      - ``pclk``
      - 9.0 ns
      -
      - ``sg13g2_buf_2``
-     - +9.801 ns
-     - +0.091 ns
+     - +9.793 ns
+     - +0.117 ns
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - ``pclk``
      -
      - 9.0 ns
      - 20 fF
-     - +10.045 ns
-     - +0.157 ns
+     - +9.882 ns
+     - +0.168 ns
 
 Source of the slacks: sign-off, ``func`` mode, from its table of the worst path
 at each endpoint, taking the endpoints whose worst path starts or ends at these
@@ -289,7 +309,7 @@ ports. ``clk`` runs at 117.5 MHz (8.51 ns) and ``pclk`` at 50 MHz. The tightest
 input is ``m_axis_tready``, the one input without a flop at its pin. It reaches
 the output register's load enable and the FIFO pop, and on the summary record
 the end of the pass, which sets the run state and the enable flops of the root
-clock gates, all within the same cycle. Its worst path in run 14 ends at the
+clock gates, all within the same cycle. Its worst path in run 17 ends at the
 enable flop of lane 1's root gate, which stands beside the control root gate
 near the west end of the middle strip. The DMA engine must therefore drive it
 within the 3.8 ns budget. ``s_axis_tvalid`` and ``apb_psel`` also drive the
@@ -334,16 +354,16 @@ every such pair in which one line is wider than 5 um.
 
    * - Rail
      - Block's share of the static IR drop
-     - Measured, run 14
+     - Measured, run 17
      - Worst place
    * - VDD
      - 3%, 36 mV at 1.2 V
-     - 0.276 mV (0.023%)
-     - ``clkbuf_5_0_0__00516_`` at (1,061.74, 397.39)
+     - 0.213 mV (0.018%)
+     - ``clkbuf_0__00736_`` at (1,328.75, 555.33)
    * - VSS
      - 3%, 36 mV at 1.2 V
-     - 0.364 mV (0.030%)
-     - ``u_capture.beat_pixels[2]`` at (1,787.94, 68.34)
+     - 0.369 mV (0.031%)
+     - ``clkbuf_4_2__f__00700_`` at (1,974.22, 52.63)
 
 Source: sign-off, static analysis with ideal supplies on the TopMetal1 pins
 and the power of the sign-off workload. The share is measured from the
@@ -352,12 +372,11 @@ and is budgeted at chip level.
 
 Current drawn, at 1.2 V:
 
-- 36.3 mA on average over the bench's workload run: 43.5 mW at
+- 36.0 mA on average over the bench's workload run: 43.2 mW at
   typ_1p20V_25C, 35.2 mW of it in the SRAMs (sign-off). The IR drop
   above is measured at this current.
-- 84.75 mW or 70.6 mA at full-rate capture: 10.568 mW in the standard cells and
-  74.19 mW in the SRAMs (check-power, the SRAMs from their typical Liberty and
-  the bench's activity). At that current the measured drop, scaled in
+- 70.3 mA at full-rate capture, the most that the block draws in operation
+  (see Power, check-power). At that current the measured drop, scaled in
   proportion, would be about 0.7 mV on VSS. This is an estimate, not a
   measurement.
 
@@ -365,40 +384,74 @@ Power
 -----
 
 check-power takes the activity of the bench's workload run on the final
-netlist with extracted parasitics at typ_1p20V_25C, in three windows that the
-run marks. The full-rate window holds frames 1 to 7 of its run, which read and
-add to earlier frames as the half-rate frames do. The figures are
-standard-cell power. SRAM power is not part of the ratios.
+netlist at typ_1p20V_25C, with the parasitics of the sign-off run's typical
+corner, in three windows that the run marks. The full-rate window holds frames
+1 to 7 of its run, which read and add to earlier frames as the half-rate frames
+do. The shares and their limits count standard-cell power only. SRAM power is
+not part of the ratios. The SRAMs' power comes from their typical Liberty and
+the bench's activity.
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 12 12 16 14 10
 
-   * - Phase
+   * - Phase, typ_1p20V_25C
      - Standard cells
-     - Share of full rate
+     - SRAMs
+     - Block, current at 1.2 V
+     - Standard cells, share of full rate
      - Limit
    * - idle, clock running, no frames
-     - 0.816 mW
-     - 7.7%
+     - 0.549 mW
+     - 0.003 mW
+     - 0.552 mW, 0.46 mA
+     - 5.4%
      - at most 15%
    * - half-rate capture, a beat every other cycle
-     - 6.373 mW
-     - **60.3%, missed**
+     - 5.985 mW
+     - 37.155 mW
+     - 43.14 mW, 36.0 mA
+     - 58.7%, met
      - at most 60%
    * - full-rate capture
-     - 10.568 mW
+     - 10.194 mW
+     - 74.186 mW
+     - 84.38 mW, 70.3 mA
      - 100%
      -
 
-Source: check-power. Step m of run 13, on the same layout with parasitics that
-the check extracted itself, gave 10.635 mW, 6.412 mW (60.3%) and 7.7%. Over the
-whole workload run, sign-off gives 43.5 mW at typ_1p20V_25C: 2.56 mW in the
-clock network, 35.2 mW in the SRAMs and 0.014 mW of leakage. Its activity comes
-from a run without cell delays, so glitch power is left out. The SRAMs' share
-was 8.2 mW on the RTL of the freeze (run 11); it rose with the RTL change that
-holds their enable and select pins at one level through a phase, and the cause
-within the SRAMs' timing models was not analysed. check-gating finds 9,644 of
-9,666 flops behind a clock gate, 99.8% against at least 85%.
+Source: check-power. The half-rate limit is 2H - F <= 0.2 F, with F and H the
+standard-cell power at full and half rate: 2H - F = 1.776 mW against 0.2 F =
+2.039 mW. Run 14, on the layout before the clock cells on the nets that run on
+every edge were sized to their load, measured 60.3% and missed the limit. Run
+16, the fourth attempt at this figure, sized those cells
+(``flow/clock_power.tcl``) and measured 58.7% on this layout with parasitics
+that the check extracted itself (F = 10.262 mW, H = 6.025 mW). In its table of
+2H - F the clock trunk fell from 0.365 to 0.195 mW, the tree below the control
+root gate from 0.203 to 0.109 mW, and the trees below the four lane root gates
+from 0.226 to 0.093 mW.
+
+Over the whole workload run, sign-off gives 43.2 mW at typ_1p20V_25C: 2.19 mW
+in the clock network, 35.2 mW in the SRAMs and 0.014 mW of leakage. Its
+activity comes from a run without cell delays, so glitch power is left out.
+check-gating finds 9,644 of 9,666 flops behind a clock gate, 99.8% against at
+least 85%.
+
+The SRAM figures follow from the Liberty's energy per access. The SRAMs'
+typical Liberty gives 36.0099 pJ per clock rise for a read (``MEN`` and ``REN``
+high, ``WEN`` low) and 42.3165 pJ for a write (``MEN`` and ``WEN`` high, ``REN``
+low) on each port. At full rate every lane reads port A and writes port B of
+both of its SRAMs on each beat: 8 x 117.5 MHz x (36.0099 + 42.3165) pJ = 73.6
+mW, against 74.19 mW measured. At half rate it is half of that, 36.8 mW,
+against 37.16 mW measured. The present figures therefore count each access at
+the Liberty's energy. On the RTL of the freeze the enable pins toggled with the
+accesses, and the power analysis weights each clock edge by the average level
+of the enable condition, not by its level at the edge. With the enables high in
+about half the cycles at half rate, the estimate of that RTL (9.73 mW at half
+rate, run 12) was near a quarter of the accesses' energy. The SRAMs' share of
+sign-off's workload figure, 8.2 mW on the RTL of the freeze (run 11) and 35.2
+mW now, moved for this reason, not because the SRAMs draw more. This is a
+computation from the Liberty, not a measurement of silicon.
 
 Scan
 ----
@@ -429,37 +482,37 @@ both test inputs are tied low. The chain order is in the listing that ``make
 views`` writes beside the netlist.
 
 check-scan shifted a pattern through all eight chains in 1,621 shifts with no
-unknown value. Sign-off timed the ``shift`` mode at +3.034 ns of setup slack at
-slow_1p08V_125C and +0.061 ns of hold slack at fast_1p32V_m40C.
+unknown value. Sign-off timed the ``shift`` mode at +2.980 ns of setup slack at
+slow_1p08V_125C and +0.059 ns of hold slack at fast_1p32V_m40C.
 
-Known misses and limits
------------------------
+Known limits
+------------
 
-- Half-rate capture power is 60.3% of full rate against at most 60%. This
-  is the open miss of the final layout, listed in ``signoff/pending``. Runs 12
-  and 13 give its parts and the changes that were made; the largest parts
-  left are the clock trunk, the lanes' flops, the control root tree and the
-  lanes' leaf gates.
+No limit of the specification is missed on this layout: the sign-off command
+passed, and so did the project's own checks on the layout (run 17). What was
+not checked, and the smallest margins, are these:
+
 - The kit's extra DRC rules and its density rules were not run on the GDS. The
   SRAMs are black boxes in DRC and LVS.
-- In the comparison of the layout with the RTL, 254 of 31,607 compare points
-  rest on random cycles rather than proof (run 14, sign-off). Both equivalence
-  checks compare with ``scan_en`` and ``test_mode`` low and leave out
-  ``scan_out``, whose path check-scan covers by simulation.
+- In the comparison of the layout with the RTL, 255 of 31,607 compare points
+  rest on 20,000 random cycles rather than proof (run 17, sign-off). Both
+  equivalence checks compare with ``scan_en`` and ``test_mode`` low and leave
+  out ``scan_out``, whose path check-scan covers by simulation.
 - The crossing check does not search the ``shift`` mode.
 - No clock-path slew limit is set, so none was checked.
 - The IR drop at full-rate capture was not measured (see Supply).
 - At the fast corner the kit characterizes the SRAM at -55 C and the cells at
   -40 C, and the block is timed with both views as shipped.
-- The port A clock pins of the SRAMs arrive 0.17 to 0.24 ns after the earliest
-  read-data flop of their SRAM (the flow's clock report after the tree), since
-  the lanes' registers are built 0.3 ns early. The read path keeps
-  +0.688 ns of setup slack at slow_1p08V_125C (sign-off).
-- The smallest margins are, inside the block, hold at fast_1p32V_m40C, +0.061
-  ns from ``scan_in[1]`` to a window flop, and +0.064 ns at an SRAM address
-  pin, and setup at slow_1p08V_125C, +0.688 ns on an SRAM read path; at the
-  ports, setup on ``m_axis_tready``, +1.727 ns at slow_1p08V_125C, and hold on
-  ``apb_pwdata``, +0.091 ns at fast_1p32V_m40C (sign-off).
+- The port A clock pins of the SRAMs arrive 0.23 to 0.30 ns after the earliest
+  read-data flop of their SRAM, and the port B clock pins of the sum SRAMs of
+  lanes 0 and 3 0.01 and 0.10 ns after theirs (the flow's clock report after the
+  tree), since the lanes' registers are built 0.3 ns early. The read path keeps
+  +0.621 ns of setup slack at slow_1p08V_125C (sign-off).
+- The smallest margins are, inside the block, hold at fast_1p32V_m40C, +0.059
+  ns from ``scan_in[1]`` to a window flop, and +0.067 ns at an SRAM address
+  pin, and setup at slow_1p08V_125C, +0.621 ns on an SRAM read path; at the
+  ports, setup on ``m_axis_tready``, +1.543 ns at slow_1p08V_125C, and hold on
+  ``apb_pwdata``, +0.117 ns at fast_1p32V_m40C (sign-off).
 
 Not provided
 ------------

@@ -12,12 +12,15 @@ MHz, with eight two-port 512 x 32 SRAMs, 28,558 standard cells after synthesis
 in the Interface chapter. This chapter gives the implementation, its floorplan
 and its clocking.
 
-Figures measured on the design name the run that gave them (see runs/). Run 14
-is the whole sign-off run on the final layout, that of commit f34a128 with the
-RTL of commit abbd901. The RTL was changed after the freeze at commit e967244
-because run 11, the sign-off run of that RTL, missed the half-rate power
-limit. Run 13 built the final layout in steps and gives the figures of each
-step. Limits are the specification's and are not changed by what a run
+Figures measured on the design name the run that gave them (see runs/). Run 17
+is the whole sign-off run on the final layout, ``make signoff`` from a clean
+checkout of commit cf1b234 with the RTL of commit abbd901, and run 18 is the
+release run of the sign-off command and the build of the hand-off views on the
+same layout. The RTL was changed after the freeze at commit e967244 because run
+11, the sign-off run of that RTL, missed the half-rate power limit. Run 13 built
+the layout of run 14 in steps, and run 16 sized the clock cells on the nets that
+run on every edge, which gave the final layout; each gives the figures of its
+steps. Limits are the specification's and are not changed by what a run
 measured.
 
 Data flow
@@ -316,7 +319,7 @@ records follow the reads. The stream then carries 47 defect records, the row
 sum of row 31, 22 column-sum records, 32 cluster records and the summary, 103
 records at one a cycle. With the output register the pass was estimated to end
 near cycle 621 against the limit of 640. The bench measures 614 cycles for it
-(run 14, ``bench_analysis_cycles``), a margin of 26. The stall does fire here,
+(run 17, ``bench_analysis_cycles``), a margin of 26. The stall does fire here,
 because 47 records arrive faster than one a cycle, but it costs no cycles
 because the stream stays busy throughout. The labeler sees row 30's pixels at
 the same pace and has the 22 column-sum cycles to finish before the cluster
@@ -327,7 +330,7 @@ min(32, g + 63 - d) + 24 records, and d + g - 1 must not exceed the 62 interior
 columns. The maximum is at d = 47 and g = 16. The same end was estimated for
 two-pixel clusters in the 31 odd columns of rows 29 and 30 and one single
 defect elsewhere, because row 29's records start 16 cycles earlier and 16 more
-records follow them. The bench measures 628 cycles for this pattern (run 14,
+records follow them. The bench measures 628 cycles for this pattern (run 17,
 ``bench_analysis_cycles_pairs``), 14 more than for the first and the longest
 pass measured, 12 cycles within the limit. Defects in earlier rows are sent
 while reads continue, and when they stall the reads the stream is busy
@@ -337,7 +340,7 @@ The testbench's workload run uses the first pattern and reports the pass as
 ``FIGURE analysis_cycles``, and its ``test=defects`` run the second as
 ``FIGURE analysis_cycles_pairs``. The workload run also reports ``FIGURE
 capture_stall_cycles``, the cycles in which a beat of a frame met
-``s_axis_tready`` low, which must be 0 and is 0 in run 14.
+``s_axis_tready`` low, which must be 0 and is 0 in run 17.
 
 Runs
 ----
@@ -493,7 +496,7 @@ registers, 0.3 ns earlier than the tree's latency, as skew
 and analysis, these branches held chains of buffers on nets that run on every
 edge (run 13). The enable flops then lie far from the lane and analysis root
 gates, and that wire is in the gate's setup path, which sign-off times. In run
-14 (final DEF) the root gates stand in the middle strip:
+17 (final DEF) the root gates stand in the middle strip:
 
 .. list-table::
    :header-rows: 1
@@ -528,8 +531,30 @@ gates, and that wire is in the gate's setup path, which sign-off times. In run
      - 21 gates, 4.7 to 56.9, and 23 flops with no leaf gate
 
 Places are cell origins, and distances are Manhattan between origins. The
-enable flops stand between x 1,021.92 and 1,072.80 and y 355.32 and 385.56,
+enable flops stand between x 1,021.92 and 1,066.56 and y 355.32 and 385.56,
 beside the control root gate.
+
+The tree builder balances the branches below each gate with buffers, and on a
+short branch it inserts large cells as delay. On the nets that run on every
+edge through capture such a cell draws its internal power at both rates, and
+its size is not needed for slew at a small load. ``flow/clock_power.tcl``,
+sourced in the tree stage's hook (``flow/post_cts.tcl``) after the tree is built
+and before the timing repair, therefore takes the clock buffers and inverters
+on the trunks of ``clk`` and ``pclk`` up to the first gates and below the root
+gates that stay open through capture (``u_gate_control`` and
+``u_gate_lane_*``) down to their leaf gates. The analysis root gate rests
+through capture, and its tree keeps the builder's cells. From the leaves
+upwards, so that each cell is judged with the loads that it keeps, each is
+sized to the smallest cell of its kind (``sg13g2_buf_1`` to ``_16``,
+``sg13g2_inv_1`` to ``_16``) that keeps the slew at every pin of its net within
+``PDA_ALWAYS_ON_SLEW`` = 0.15 ns at the slow corner (``flow/config.mk``). The
+timing repair that follows restores setup and hold with the new arrivals. In
+run 17, 60 of the 88 cells were sized down, and their area fell from 1,785.4 to
+723.9 um\ :sup:`2` (the flow's log of the tree stage). The smaller cells make
+the branch to the trunk's registers faster: the enable flop of lane 1's root
+gate, which ``m_axis_tready`` reaches, takes the clock 0.396 ns before the mean
+of ``clk`` at slow_1p08V_125C, within the 0.5 ns port skew limit (run 17,
+sign-off's port skew; it was 0.303 ns in run 14).
 
 Below the root gates, leaf gates (``sg13g2_slgcp_1``) enable each register
 group from its stage's valid bit, and every group of eight or more flops that
@@ -547,9 +572,9 @@ flow places each lane's valid registers and the logic that makes its leaf
 gates' enables (up to three levels, cells whose loads all lie in the lane)
 beside the lane's leaf gates.
 
-The synthesized netlist of run 14 holds 237 clock gates (``sg13g2_slgcp_1``
+The synthesized netlist of run 17 holds 237 clock gates (``sg13g2_slgcp_1``
 instances in the flow's synthesized netlist), and the final layout the same
-number. Only 22 flops stay on free-running clocks (run 14: check-gating counts
+number. Only 22 flops stay on free-running clocks (run 17: check-gating counts
 them, and the final DEF names them): on ``clk`` the five enable flops of the
 lane and analysis root gates and the four flops of the two reset synchronizers,
 and on ``pclk`` seven flops of the bridge (its state, request, completion,
@@ -567,7 +592,7 @@ the beats: the lane clock wiring between each root gate and its leaf gates,
 because a beat in every other cycle keeps alternate stages busy and the lane's
 root gate open every cycle, and the nets that toggle on every half-rate cycle.
 The 60% limit needs a + w of at most 20%. The leaf gates are therefore placed
-beside their lane's root gate, within 46.0 um of it in run 14. Most of the
+beside their lane's root gate, within 46.0 um of it in run 17. Most of the
 lane's clock wiring then lies below them and toggles only with a beat.
 
 The plan estimated 59%. On the RTL of the freeze, run 11 measured 65.2% with a
@@ -580,23 +605,29 @@ level through a phase, one gate per port for both SRAMs of a lane, one
 transport net across the lanes, the analysis-only lane gates on the analysis
 clock, the gated ready register, the registers on the trunk and control root
 beside the control root, the lanes' valid registers beside their leaf gates,
-and the early build of the trunk, control, lane and pixel port registers. On
-the final layout the power check of run 14 measures idle at 7.7% and half rate
-at 60.3% of full rate, which still misses the limit by 0.3 points of full rate
-(2H - F = 2.178 mW exceeds 0.2 F = 2.114 mW by 0.064 mW) and is listed in
-``signoff/pending``. In the table of run 13, step m, 2H - F is 2.189 mW against
-0.2 F = 2.127 mW, and the largest remaining parts are the trunk (0.365 mW), the
-lanes' flops (0.357 mW), the control root tree (0.203 mW) and the lanes' leaf
-gates (0.202 mW).
+and the early build of the trunk, control, lane and pixel port registers. The
+layout of run 14 still measured half rate at 60.3% of full rate (2H - F =
+2.178 mW against 0.2 F = 2.114 mW), with the trunk (0.365 mW), the control
+root tree (0.203 mW) and the lanes' root trees (0.226 mW) among the largest
+parts (run 13, step m). Run 16, the fourth attempt, read these trees cell by
+cell and found much of their power in the internal power of cells far larger
+than their loads, such as drive-16 buffers before a single gate pin. Sizing
+those cells to their load, as described above, brought the trunk to 0.195 mW,
+the control root tree to 0.109 mW and the lanes' root trees to 0.093 mW, and
+half rate to 58.7% of full rate with the parasitics that the power check
+extracts itself (run 16). On the final layout the power check of run 17, with
+the parasitics of the sign-off run's typical corner, measures idle at 5.4% and
+half rate at 58.7% of full rate (F = 10.194 mW, H = 5.985 mW, 2H - F = 1.776 mW
+against 0.2 F = 2.039 mW), which meets the limit.
 
 Scan
 ----
 
-All flops are muxed-D scan flops, 9,598 ``sg13g2_sdfrbpq_1`` and 68
-``sg13g2_sdfrbpq_2`` in run 14 (final DEF). There are eight chains,
+All flops are muxed-D scan flops, 9,606 ``sg13g2_sdfrbpq_1`` and 60
+``sg13g2_sdfrbpq_2`` in run 17 (final DEF). There are eight chains,
 ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the 9,551 ``clk`` flops,
 1,365 in each of chains 0 to 2 and 1,364 in each of chains 3 to 6, and chain 7
-holds the 115 ``pclk`` flops (run 14, the flow's chain report). No chain
+holds the 115 ``pclk`` flops (run 17, the flow's chain report). No chain
 crosses between clocks, and no lock-up latches are needed. One load takes 1,365
 x 40 ns = 54.60 us.
 
@@ -605,7 +636,7 @@ The chains are stitched by location in the clock-tree hook
 gates and the registers beside them have moved, which is the last move of a
 register before the tree. Each scan port then gets a buffer beside its pin
 (16 buffers), since the flow buffered its ports before the chains existed.
-``flow/scan_report.tcl`` writes each chain's length and longest hop. In run 14
+``flow/scan_report.tcl`` writes each chain's length and longest hop. In run 17
 the longest hops of chains 0 to 7 are 345.3, 201.8, 241.6, 186.4, 254.1,
 246.6, 361.8 and 96.6 um. Those over 200 um are the turns between the bands in
 which the chains run. A chain does not end on the first stage of a
@@ -615,8 +646,8 @@ input, not the wire to a pin, which would slow its settling.
 ``scan_en`` drives the scan enable of every flop and the test enable of every
 clock gate through a buffer tree, and all gates are open during shift.
 ``scan_en`` and ``test_mode`` are static in both timed modes. Capture cycles of
-scan test run at the shift clock. In run 14 the shift mode has +3.034 ns of
-setup slack at the slow corner and +0.061 ns of hold slack at the fast corner
+scan test run at the shift clock. In run 17 the shift mode has +2.980 ns of
+setup slack at the slow corner and +0.059 ns of hold slack at the fast corner
 (sign-off).
 
 Memories
@@ -624,7 +655,7 @@ Memories
 
 Each lane owns two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros, 685.49 x 219.77
 um or 150,650 um\ :sup:`2` each, 1.205 mm\ :sup:`2` for all eight (1,205,201
-um\ :sup:`2` in run 14, sign-off). Each port takes a clock edge only in a cycle
+um\ :sup:`2` in run 17, sign-off). Each port takes a clock edge only in a cycle
 of an access. Its clock comes from a leaf gate in the lane, ``u_gate_sram_a``
 or ``u_gate_sram_b``, which serves the same port of both macros of the lane,
 because the two macros are read in the same cycles and written in the same
@@ -646,28 +677,29 @@ it at most 7.20 ns. Of the 8.26 ns left after uncertainty, about 1 ns remains
 for the wire, the setup of the capturing flop and any clock skew. Read data
 therefore goes straight into a flop within about 50 um of its pin, with one
 load on each output, and the SRAM clock pins should not arrive later than
-those flops. In run 14 the 284 read-data flops stand at most 53.3 um from
+those flops. In run 17 the 284 read-data flops stand at most 53.3 um from
 their SRAM pins (``u_lane_1``'s sum-of-squares ``A_DOUT[11]``), 29.7 um at the
 median (final DEF, Manhattan from the pin centre to the flop's origin). The
 lanes' registers are built 0.3 ns early, and the flow's clock report after the
-tree (``cts_sram_clock.txt``) has each port A clock pin 0.17 to 0.24 ns later
-than the earliest read-data flop of its SRAM; the port B clocks arrive before
-theirs. This path sets the block's worst setup slack, +0.688 ns from
-``u_lane_2``'s sum SRAM ``A_DOUT[12]`` (sign-off).
+tree (``cts_sram_clock.txt``) has each port A clock pin 0.23 to 0.30 ns later
+than the earliest read-data flop of its SRAM. The port B clocks of the sum SRAMs
+of lanes 1 and 2 arrive before theirs, and those of lanes 0 and 3 0.01 and 0.10
+ns after. The read path sets the block's worst setup slack, +0.621 ns from
+``u_lane_1``'s sum SRAM ``A_DOUT[12]`` (run 17, sign-off).
 
 Inputs need the opposite care at the fast corner. The SRAM's address, data and
 enable pins ask for 0.2 to 0.4 ns of hold, and the flow repairs hold to a 0.1
 ns margin. The plan estimated about 0.7 ns of delay on about 400 nets (address,
-write data and enables of the 16 ports). The final layout of run 14 holds 1,707
-cells added by hold repair (1,204 after the clock tree and 503 after global
-routing, the flow's logs), and sign-off measures the least hold slack at an
-SRAM pin at +0.064 ns, at ``u_lane_3``'s sum-of-squares ``A_ADDR[6]`` at the
-fast corner. The least hold slack of the block, +0.061 ns, is from
-``scan_in[1]`` to the scan input of a window flop at the fast corner, in both
-modes. Sign-off extracts at minimum RC for hold, where the flow's repair uses
-nominal extraction, which explains the smaller margin (run 9). At the fast
-corner the kit characterizes the SRAM at -55 C, against -40 C for the cells,
-and the block is timed with both views as shipped.
+write data and enables of the 16 ports). The final layout of run 17 holds 1,892
+cells added by hold repair (1,293 after the clock tree and 599 after global
+routing, the flow's logs and the final DEF), and sign-off measures the least
+hold slack at an SRAM pin at +0.067 ns, at ``u_lane_1``'s sum-of-squares
+``A_ADDR[2]`` at the fast corner. The least hold slack of the block, +0.059 ns,
+is from ``scan_in[1]`` to the scan input of a window flop at the fast corner, in
+both modes. Sign-off extracts at minimum RC for hold, where the flow's repair
+uses nominal extraction, which explains the smaller margin (run 9). At the fast
+corner the kit characterizes the SRAM at -55 C, against -40 C for the cells, and
+the block is timed with both views as shipped.
 
 Floorplan
 ---------
@@ -693,7 +725,7 @@ utilization follows the cell area and is reported. The final design has
    :header-rows: 1
 
    * - Figure
-     - Run 14
+     - Run 17
      - Source
    * - die
      - 3,770.40 x 1,077.30 um, aspect 3.500
@@ -710,7 +742,7 @@ utilization follows the cell area and is reported. The final design has
        of SRAMs)
      - floorplan log
    * - standard-cell area, final
-     - 908,561 um\ :sup:`2`, 40,142 cells without fill
+     - 909,677 um\ :sup:`2`, 40,318 cells without fill
      - sign-off
    * - utilization, final
      - 54.9%, once the tree, repair and hold cells are in
@@ -740,7 +772,7 @@ arrangement holds for any core wider than 2,742 + 4 x 60 + 250 = 3,232 um.
    :header-rows: 1
 
    * - Figure
-     - Run 14 (final DEF)
+     - Run 17 (final DEF)
    * - west edge of lanes 0 to 3
      - x 328.32, 1,074.24, 2,009.76, 2,755.68
    * - south row, sum SRAMs
@@ -767,8 +799,8 @@ The band holds the logic in three strips:
 
 Pixels come up through the south gap and spread east and west to the lanes.
 Means and variances travel to the centre and records leave through the north
-gap. The standard-cell rows of run 14 cover 2.425 mm\ :sup:`2` (final DEF) for
-0.909 mm\ :sup:`2` of cells, a local density of 37%, which leaves room for the
+gap. The standard-cell rows of run 17 cover 2.425 mm\ :sup:`2` (final DEF) for
+0.910 mm\ :sup:`2` of cells, a local density of 37.5%, which leaves room for the
 long east-west wires of the lanes and the line-buffer taps. Macro and pin
 placement are scripts that find the SRAMs and ports by query.
 
@@ -781,7 +813,7 @@ Pins
    * - Edge
      - Ports
      - Pins
-     - Span in run 14 (final DEF)
+     - Span in run 17 (final DEF)
    * - south, centre gap
      - ``clk``, ``rst_n``, ``s_axis_*``
      - 70
@@ -802,7 +834,7 @@ Pins
 
 Pins sit on Metal2 on the north and south edges and on Metal3 on the west edge,
 below the ring. The stream pins keep a halo's width from the SRAMs, which
-leaves 250 - 2 x 20 = 210 um of each gap. In run 14 the south pins spread over
+leaves 250 - 2 x 20 = 210 um of each gap. In run 17 the south pins spread over
 209.3 um of it, 3.0 um a pin on average, and the north pins stand at a 0.96 um
 pitch in its west 63.4 um. The west pins stay between the SRAM rows and spread
 over 551.9 um of the band's 552.4 um, 5.5 um a pin on average.
@@ -815,38 +847,52 @@ um wide, 2 um apart and 4.5 um from the core, and take 16.5 um of the 20 um
 margin. The edge pins pass below the ring.
 
 TopMetal1 straps run north to south over the whole core, VDD and VSS in turn, 4
-um wide with each net every 75.6 um. In run 14 there are 49 VDD and 50 VSS
+um wide with each net every 75.6 um. In run 17 there are 49 VDD and 50 VSS
 straps, and with the ring's east and west sides VDD has 51 and VSS 52 TopMetal1
 pin shapes (final DEF). They are the block's supply pins, and the chip joins
 them from its TopMetal2. The Metal1 rails of the standard-cell rows reach
 TopMetal1 through via stacks at every crossing. Metal5 straps, 2 um wide at a
 20 um pitch, run east to west over each SRAM and connect down to the macro's
 Metal4 supply pins and up to the TopMetal1 straps. Metal5 over the band is left
-to signals. Nothing is drawn on TopMetal2 (run 14, check-tm2).
+to signals. Nothing is drawn on TopMetal2 (run 17, check-tm2).
 
 Static IR drop is at most 3% on VDD and on VSS, 36 mV at 1.2 V, measured from
 the TopMetal1 straps down. The drop in the chip's grid to those straps adds to
 it and is the chip's share. Between straps 75.6 um apart a Metal1 rail (0.44
 um, 0.135 ohm per square) loses well under 1 mV, so the via stacks and the SRAM
-connections take most of the block's drop. Run 14 measures 0.276 mV (0.023%)
-on VDD and 0.364 mV (0.030%) on VSS (sign-off), with the power of the bench's
-workload run, 43.5 mW at typ_1p20V_25C or 36.3 mA on average. Of that, 35.2
-mW is in the SRAMs, against 8.2 mW on the RTL of the freeze (run 11); the rise
-came with the SRAM enable and select pins held at one level through a phase,
-and its cause within the SRAMs' timing models was not analysed.
+connections take most of the block's drop. Run 17 measures 0.213 mV (0.018%)
+on VDD and 0.369 mV (0.031%) on VSS (sign-off), with the power of the bench's
+workload run, 43.2 mW at typ_1p20V_25C or 36.0 mA on average. Of that, 35.2 mW
+is in the SRAMs, against 8.2 mW on the RTL of the freeze (run 11).
 
 The plan estimated about 95 mA at full-rate capture, from about 74 mW in the
 SRAMs, taken from their typical Liberty, and about 40 mW in the cells. On the
-final layout the power check measures 10.568 mW in the cells and 74.19 mW in
-the SRAMs at full rate (run 14, check-power), from the SRAMs' typical Liberty
-and the bench's activity, so the block draws 84.75 mW, 70.6 mA, at full rate.
+final layout the power check measures 10.194 mW in the cells and 74.19 mW in
+the SRAMs at full rate (run 17, check-power), from the SRAMs' typical Liberty
+and the bench's activity, so the block draws 84.38 mW, 70.3 mA, at full rate.
+
+The SRAM figures follow from the Liberty's energy per access. The SRAMs' typical
+Liberty gives 36.0099 pJ per clock rise for a read (``MEN`` and ``REN`` high,
+``WEN`` low) and 42.3165 pJ for a write (``MEN`` and ``WEN`` high, ``REN`` low)
+on each port. At full rate every lane reads port A and writes port B of both of
+its SRAMs on each beat: 8 x 117.5 MHz x (36.0099 + 42.3165) pJ = 73.6 mW,
+against 74.19 mW measured. At half rate it is half of that, 36.8 mW, against
+37.16 mW measured. The present figures therefore count each access at the
+Liberty's energy. On the RTL of the freeze the enable pins toggled with the
+accesses, and the power analysis weights each clock edge by the average level of
+the enable condition, not by its level at the edge. With the enables high in
+about half the cycles at half rate, the estimate of that RTL (9.73 mW at half
+rate, run 12) was near a quarter of the accesses' energy. The workload figure of
+sign-off moved from 8.2 mW (run 11) to 35.2 mW (run 17) for this reason, not
+because the SRAMs draw more. This is a computation from the Liberty, not a
+measurement of silicon.
 
 Timing budgets
 --------------
 
 Port budgets follow from the input and output delays of the specification's
 limits (see Interface, Ports for the ports). Budgets are at the slow corner
-except the SRAM input hold. Run 14's slack is sign-off's, in the ``func`` mode.
+except the SRAM input hold. Run 17's slack is sign-off's, in the ``func`` mode.
 
 .. list-table::
    :header-rows: 1
@@ -854,33 +900,33 @@ except the SRAM input hold. Run 14's slack is sign-off's, in the ``func`` mode.
 
    * - Path
      - Budget
-     - Run 14 slack
+     - Run 17 slack
    * - register to register on ``clk``
      - 8.51 - 0.25 = 8.26 ns, about 7.9 ns of path after 5% OCV, scan mux
        included
-     - +0.688 ns, the SRAM read path below
+     - +0.621 ns, the SRAM read path below
    * - pixel input pin to first flop, and flop to ``s_axis_tready``
      - 8.51 - 3.4 - 0.25 = 4.86 ns, less OCV
-     - +2.349 ns in, +3.811 ns out
+     - +2.362 ns in, +3.687 ns out
    * - last flop to north pin
      - 8.51 - 3.8 - 0.25 = 4.46 ns, less OCV
-     - +3.311 ns
+     - +3.310 ns
    * - ``m_axis_tready`` to the output register's enable and the FIFO pop
      - 4.46 ns, less OCV and the time by which the clock gate's clock
        precedes that of its flops
-     - +1.727 ns, to the enable flop of lane 1's root gate
+     - +1.543 ns, to the enable flop of lane 1's root gate
    * - APB pin to flop and flop to pin
      - 20 - 9 - 0.25 = 10.75 ns
-     - +9.801 ns in, +10.045 ns out
+     - +9.793 ns in, +9.882 ns out
    * - SRAM clock to read data flop
      - 8.26 - 7.20 = 1.06 ns for wire, setup and skew
-     - +0.688 ns
+     - +0.621 ns
    * - SRAM input hold at the fast corner
      - delay added by hold repair, 0.1 ns margin in the flow
-     - +0.064 ns, ``u_lane_3``'s sum-of-squares ``A_ADDR[6]``
+     - +0.067 ns, ``u_lane_1``'s sum-of-squares ``A_ADDR[2]``
    * - crossings and reset ports
      - 8.51 ns without clock latency, no hold check
-     - at least +0.688 ns in ``func``, +3.034 ns in ``shift``
+     - at least +0.621 ns in ``func``, +2.980 ns in ``shift``
 
 The port slacks are the worst of the endpoints whose worst path starts or ends
 at those ports. Minimum input and output delays are 0 ns. Inputs are driven by
@@ -897,7 +943,8 @@ on the final netlist with extracted parasitics, at the typical corner. The run
 holds three phases and prints their window edges as FIGURE lines. The
 full-rate window holds frames 1 to 7 of its run, so that, like the half-rate
 window, it holds only frames that read and add to the sums of earlier frames
-(run 12). SRAM power is not part of the ratios.
+(run 12). SRAM power is not part of the ratios. In run 17 the power check used
+the parasitics of the sign-off run's typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -905,19 +952,25 @@ window, it holds only frames that read and add to the sums of earlier frames
    * - Figure
      - Limit
      - Plan's estimate
-     - Run 14
+     - Run 17
    * - idle, clock running, no frames
      - at most 15% of full-rate capture
      - near 15%
-     - 7.7% (0.816 of 10.568 mW), check-power
+     - 5.4% (0.549 of 10.194 mW), check-power
    * - half-rate capture, a beat every other cycle
      - at most 60% of full-rate capture
      - 59%
-     - **60.3% (6.373 of 10.568 mW), missed**, check-power
+     - 58.7% (5.985 of 10.194 mW), met, check-power
    * - flops behind a clock gate
      - at least 85% of all flops
      - 96%
      - 99.8% (9,644 of 9,666), check-gating
+
+Half rate was 60.3% of full rate in run 14 and missed the limit. Run 16 sized
+the clock cells on the nets that run on every edge (see Clock gating) and
+measured 58.7% with the parasitics that the power check extracts itself (F =
+10.262 mW, H = 6.025 mW). Run 17 confirms 58.7% on the same layout with the
+sign-off run's parasitics: 2H - F = 1.776 mW against 0.2 F = 2.039 mW.
 
 Size estimates
 --------------
@@ -973,20 +1026,20 @@ labeler FIFOs, and the synthesized figures set the floorplan.
 The first synthesis of the whole block at 64 columns gave 28,320 cells and
 9,774 flops (32 columns gave 23,193 cells), so the region width stays at 64
 (run 1). The final RTL synthesizes to 28,558 cells, 27,258 of them other
-than buffers and ties, and 9,666 flops (run 14, sign-off). The RTL of the
+than buffers and ties, and 9,666 flops (run 17, sign-off). The RTL of the
 freeze gave 28,543 cells and 9,662 flops (run 11); the four more flops are the
 lanes' ``read_phase`` registers. The labeler is about twice its estimate
 because its 63 cluster records (31 open, 32 closed) of 34 to 39 bits need
 about 2,300 flops with three 32-way read ports and 32 rank comparators, and
 the lanes' pipelines hold 349 flops each. Flops by unit come from the final
-DEF of run 14. Cells by unit were counted only when each unit was synthesized
+DEF of run 17. Cells by unit were counted only when each unit was synthesized
 alone in run 1, on an earlier RTL, and were not measured for the final RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Flops, run 14
+     - Flops, run 17
      - Cells synthesized alone, run 1
    * - lane (each of 4)
      - 349

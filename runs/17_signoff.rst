@@ -33,7 +33,9 @@ none, as a recording run does. Times of the checks (s, from the start of the run
     PASS  goals        3 of 3 items passed, 0 s
 
 with design, size, structure, placement, antenna, crossings, parasitics, corners, grid, macros,
-exceptions, constrained and sdc also passed. Goals: ``bench_analysis_cycles`` 614 (at most 640),
+exceptions, constrained and sdc also passed. The RTL comparison (``rtl``) proved 9,423 of 9,678
+registers' next states and all 101 outputs; 255 of 31,607 compare points rest on 64 random runs of
+20,000 cycles with no difference (254 in run 14). Goals: ``bench_analysis_cycles`` 614 (at most 640),
 ``bench_capture_stall_cycles`` 0 (at most 0), ``die_area_um2`` 4,061,852 (at most 4,062,000).
 
 =====================================  ==================  ==================
