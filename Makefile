@@ -400,5 +400,11 @@ signoff: eco
 	$(MAKE) --no-print-directory check-placed check-floorplan || status=1; \
 	exit $$status
 
+# the kit's whole DRC deck on the final GDS: extra rules and density, which the main configuration and
+# a release of this size leave out (about an hour and a half)
+.PHONY: drc-extra
+drc-extra: eco
+	signoff run signoff/pda-extra.toml --only drc --out build/signoff-extra
+
 # hand-off views of the final layout
 include views.mk

@@ -29,6 +29,7 @@ Run  Record                 Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 16   16_clock_power.rst     ECO         +0.621    0         +0.176     1         0    2,114,878
 17   17_signoff.rst         sign-off    +0.621    0         +0.176     1         0    2,114,878
 18   18_release.rst         release     +0.621    0         +0.176     1         0    2,114,878
+19   19_drc_extra.rst       DRC         n/a       n/a       n/a        n/a       86   2,114,878
 ===  =====================  ==========  ========  ========  =========  ========  ===  ==========
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The hold figures before the
@@ -36,4 +37,5 @@ clock tree are the SRAM write-data inputs, which are repaired with the tree. Run
 flow's own figures, because it was not signed off; run 13 gives the flow's figures of its final
 step (m) before the ECO, and run 14 the sign-off of that layout. Runs 16 to 18 share one layout
 (commit cf1b234): run 16 gives sign-off's slack of it, run 17 the whole sign-off from a clean
-checkout, and run 18 the release run.
+checkout, and run 18 the release run. Run 19's DRC figure counts the density markers of the kit's whole
+deck on that layout.
