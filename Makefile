@@ -20,7 +20,7 @@ content_key = $(firstword $(shell (echo '$(1)'; cat $(2)) | sha256sum))
 SYNTH_FILES := $(SOURCES) tools/synth.tcl tools/tools.mk constraints/*.sdc
 FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/layers.tcl flow/scan_twins.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/write_floorplan.tcl
-PLACE_FILES := flow/pins.tcl flow/port_registers.tcl flow/report_place.tcl
+PLACE_FILES := flow/pins.tcl flow/port_registers.tcl flow/spares.tcl flow/report_place.tcl
 CTS_FILES := flow/clock_power.tcl flow/clock_gates.tcl flow/clock_gates_hold.tcl flow/scan_stitch.tcl flow/scan_report.tcl flow/post_cts.tcl flow/report_cts.tcl \
 	flow/report_sram_clock.tcl
 GRT_FILES := flow/report_grt.tcl

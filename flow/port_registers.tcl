@@ -139,3 +139,9 @@ foreach inst $moved {
         [[$inst getMaster] getName] [::distance_to $inst $pin_x $pin_y] $before]
 }
 
+
+# spare cells for metal-only changes go in now, around the port cells held at their pins, and the
+# placement is legalized around them
+set ::port_pin_of $pin_of
+source $::env(PDA_ROOT)/flow/spares.tcl
+detailed_placement

@@ -124,9 +124,21 @@ proc connect_chain {block chain index} {
     $out_port connect $net
 }
 
+# a spare flop (flow/spares.tcl) has its clock tied low and stays off the chains until a change
+# connects it
+proc clock_tied {flop} {
+    set driver [driver_of [[$flop findITerm CLK] getNet]]
+    expr {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+}
+
 set domains {clk {} pclk {}}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[clock_tied $inst]} {
+        incr spare_flops
+        continue
+    }
     set port [source_port [$inst findITerm CLK]]
     if {![dict exists $domains $port]} {
         error "flop [$inst getName] is clocked from '$port', which has no scan chain"
@@ -149,6 +161,7 @@ for {set index 0} {$index < 7} {incr index} {
 set chain [order_band [dict get $domains pclk]]
 connect_chain $block $chain 7
 puts "scan chain 7: [llength $chain] flops on pclk, last [[lindex $chain end] getName]"
+puts "spare flops left off the chains, clock tied: $spare_flops"
 
 # the ports were open or tied when the flow buffered its ports, so each scan port gets its buffer
 # here, beside its pin, as sign-off wants a buffer between a port and its logic

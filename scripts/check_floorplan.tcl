@@ -290,14 +290,35 @@ proc reaches_port {net port {inverted 0}} {
     return 0
 }
 
+# a pin on a net that a tie cell drives
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver [driver_of $net]
+    expr {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+}
+
+# spare flops (flow/spares.tcl) have their clock tied and stay off the chains and off scan_en; each of
+# their inputs must then be tied
 set plain 0
 set scan_flops 0
+set spare_flops {}
+set spare_loose 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master in $scan_twins} { incr plain }
-    if {[string match sg13g2_sdf* $master]} { incr scan_flops }
+    if {![string match sg13g2_sdf* $master]} continue
+    if {[tied [$inst findITerm CLK]]} {
+        dict set spare_flops [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && ![tied $iterm]} { incr spare_loose }
+        }
+    } else {
+        incr scan_flops
+    }
 }
 expect {$plain == 0 && $scan_flops > 0} "$scan_flops scan flops, $plain flops without a scan mux"
+expect {$spare_loose == 0} "[dict size $spare_flops] spare flops with the clock tied, off the chains and scan_en; inputs not tied: $spare_loose"
 
 # scan_en reaches every scan mux and every clock gate's test enable, through a tree of buffers
 proc enable_loads {net inverted tree} {
@@ -327,7 +348,8 @@ if {$enable_port ne "NULL" && [$enable_port getNet] ne "NULL"} {
 }
 set unreached 0
 foreach inst [$block getInsts] {
-    if {[regexp {^sg13g2_(sdf|slgcp)} [[$inst getMaster] getName]] && ![dict exists $enabled [$inst getName]]} {
+    if {[regexp {^sg13g2_(sdf|slgcp)} [[$inst getMaster] getName]] && ![dict exists $enabled [$inst getName]] &&
+        ![dict exists $spare_flops [$inst getName]]} {
         incr unreached
     }
 }

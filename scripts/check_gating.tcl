@@ -16,10 +16,23 @@ proc tied_high {iterm} {
     expr {$driver ne "" && [string match sg13g2_tiehi [[[$driver getInst] getMaster] getName]]}
 }
 
+# a flop whose clock pin a tie cell drives, as the spare flops' are
+proc tied_clock {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [driver_of $net]
+    expr {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+}
+
 foreach inst [$block getInsts] {
     if {![is_flop [[$inst getMaster] getName]]} continue
     lassign [clock_source [$inst findITerm CLK]] port gates
-    if {$port eq ""} {
+    if {$port eq "" && [tied_clock [$inst findITerm CLK]]} {
+        # a spare flop, its clock tied: counted among the flops, and not as gated
+        set port (tied)
+    } elseif {$port eq ""} {
         lappend strays [$inst getName]
         continue
     }
