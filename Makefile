@@ -270,11 +270,13 @@ $(OWN_CHECKS)/netlist/pda.v: FORCE
 .PHONY: FORCE
 FORCE:
 
-# power
+# power, judged at the slow corner, where the specification holds its targets, and at the typical
+# corner beside it, each with the sign-off run's parasitics of that corner
 POWER_WORK := $(OWN_CHECKS)/power
-power_env = CHECK_LEFS="$(CHECK_LEFS)" POWER_LIBS="$(LIBS_typ_1p20V_25C)" POWER_DEF=$(1) POWER_SDC=$(2) \
+POWER_CORNERS := slow_1p08V_125C typ_1p20V_25C
+power_env = CHECK_LEFS="$(CHECK_LEFS)" POWER_LIBS="$(LIBS_$(7))" POWER_CORNER=$(7) POWER_DEF=$(1) POWER_SDC=$(2) \
 	POWER_SPEF=$(3) POWER_PARASITICS=$(4) POWER_ACTIVITY_DIR=$(5) POWER_WORK=$(6) \
-	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) POWER_INSTANCES=$(POWER_INSTANCES)
+	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) POWER_INSTANCES=$(if $(POWER_INSTANCES),$(6))
 
 $(POWER_WORK)/workload.log: $(CHECK_NETLIST) $(BENCH_FILES)
 	@mkdir -p $(@D)
@@ -295,23 +297,29 @@ $(POWER_WORK)/%.saif: $(POWER_WORK)/workload.log scripts/power_window.sv
 	@mv $@.run $@
 	@grep '^WINDOW' $(@:.saif=.log)
 
+# the check passes only where both corners pass
 check-power: $(POWER_WORK)/full.saif $(POWER_WORK)/half.saif $(POWER_WORK)/idle.saif
-	@$(call power_env,$(CHECK_DEF),constraints/pda_func.sdc,$(SIGNOFF_SPEF)/typ_1p20V_25C.spef,$(CHECK_PARASITICS),$(POWER_WORK),$(POWER_WORK)) \
-		$(LAYOUT_CMD) scripts/check_power.tcl > $(POWER_WORK)/check.log 2>&1; $(call show_check,$(POWER_WORK)/check.log,POWER CHECK)
+	@status=0; for corner in $(POWER_CORNERS); do mkdir -p $(POWER_WORK)/$$corner; done; \
+	$(foreach corner,$(POWER_CORNERS),\
+		$(call power_env,$(CHECK_DEF),constraints/pda_func.sdc,$(SIGNOFF_SPEF)/$(corner).spef,$(CHECK_PARASITICS),$(POWER_WORK),$(POWER_WORK)/$(corner),$(corner)) \
+		$(LAYOUT_CMD) scripts/check_power.tcl > $(POWER_WORK)/$(corner)/check.log 2>&1; \
+		( $(call show_check,$(POWER_WORK)/$(corner)/check.log,POWER CHECK) ) || status=1;) \
+	test $$status -eq 0 && echo "POWER CHECK PASSED at $(POWER_CORNERS)" || { echo "POWER CHECK FAILED"; exit 1; }
 
-# 2H - F by part of the block, from the per-instance figures of the power check's phases
+# 2H - F by part of the block, from the per-instance figures of the power check's phases at one corner
+POWER_TABLE_CORNER ?= slow_1p08V_125C
 .PHONY: power-table
 power-table:
-	@$(MAKE) --no-print-directory check-power POWER_INSTANCES=$(abspath $(POWER_WORK)) || true
-	@python3 scripts/power_table.py $(CHECK_DEF) $(CHECK_LEFS) --full $(POWER_WORK)/full.instances.rpt \
-		--half $(POWER_WORK)/half.instances.rpt --idle $(POWER_WORK)/idle.instances.rpt --rows 30 \
-		> $(POWER_WORK)/table.txt && cat $(POWER_WORK)/table.txt
+	@$(MAKE) --no-print-directory check-power POWER_INSTANCES=1 || true
+	@python3 scripts/power_table.py $(CHECK_DEF) $(CHECK_LEFS) --full $(POWER_WORK)/$(POWER_TABLE_CORNER)/full.instances.rpt \
+		--half $(POWER_WORK)/$(POWER_TABLE_CORNER)/half.instances.rpt --idle $(POWER_WORK)/$(POWER_TABLE_CORNER)/idle.instances.rpt \
+		--rows 30 > $(POWER_WORK)/$(POWER_TABLE_CORNER)/table.txt && cat $(POWER_WORK)/$(POWER_TABLE_CORNER)/table.txt
 
 # the clock of small_block.def runs in every phase and nothing is gated
 check-power-case:
 	@mkdir -p $(OWN_CHECKS)/power-case
 	@python3 tests/cases/power_ungated.py $(OWN_CHECKS)/power-case
-	@$(call power_env,tests/cases/small_block.def,tests/cases/small_block.sdc,,placement,$(OWN_CHECKS)/power-case,$(OWN_CHECKS)/power-case) \
+	@$(call power_env,tests/cases/small_block.def,tests/cases/small_block.sdc,,placement,$(OWN_CHECKS)/power-case,$(OWN_CHECKS)/power-case,slow_1p08V_125C) \
 		$(LAYOUT_CMD) scripts/check_power.tcl > $(OWN_CHECKS)/power-case/check.log 2>&1; \
 		$(call show_case,$(OWN_CHECKS)/power-case/check.log,MISS  idle)
 
@@ -389,16 +397,24 @@ check-tm2-case:
 	@$(KLAYOUT_PYTHON) scripts/check_tm2.py $(OWN_CHECKS)/tm2-case/straps.gds > $(OWN_CHECKS)/tm2-case/check.log 2>&1; \
 		$(call show_case,$(OWN_CHECKS)/tm2-case/check.log,TM2 CHECK FAILED: 2 shapes on TopMetal2)
 
-# sign-off: every level from a clean checkout to GDS, the sign-off command, then the own checks.
-# The own checks run even when the sign-off command finds misses, and make fails if either did.
+# sign-off: every level from a clean checkout to GDS, the sign-off command, its full-rate power and
+# IR variant, then the own checks. The own checks run even when the sign-off command finds misses, and
+# make fails if any of them did.
 # SIGNOFF_ARGS=--record also writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: eco
 	signoff run signoff/pda.toml $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory ir-fullrate || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-placed check-floorplan || status=1; \
 	exit $$status
+
+# power and static IR drop over the full-rate capture window of the workload run, measured by the
+# sign-off command in the variant signoff/pda-fullrate.toml (about 6 minutes)
+.PHONY: ir-fullrate
+ir-fullrate: eco
+	signoff run signoff/pda-fullrate.toml --only power,ir --out build/signoff-fullrate
 
 # the kit's whole DRC deck on the final GDS: extra rules and density, which the main configuration and
 # a release of this size leave out (about an hour and a half)

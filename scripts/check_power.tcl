@@ -1,4 +1,6 @@
 set phases {full half idle}
+# the corner whose Liberty and parasitics are read; the specification holds its targets at the slow one
+set corner $::env(POWER_CORNER)
 set idle_limit 0.15
 set half_limit 0.60
 
@@ -28,6 +30,9 @@ if {$spef ne "" && [file exists $spef] && [file mtime $spef] >= [file mtime $::e
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
     puts "parasitics: estimated from placement, so the figures below are estimates of a trial layout"
+} elseif {![string match typ_* $corner]} {
+    puts "POWER CHECK FAILED: no parasitics of the sign-off run at $corner ($spef); run the sign-off command first"
+    exit 1
 } elseif {$routed == 0} {
     puts "POWER CHECK FAILED: [file tail $::env(POWER_DEF)] has no routed nets to extract"
     exit 1
@@ -35,7 +40,7 @@ if {$spef ne "" && [file exists $spef] && [file mtime $spef] >= [file mtime $::e
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(POWER_WORK)/typical.spef
     read_spef $::env(POWER_WORK)/typical.spef
-    puts "parasitics: extracted from $routed routed nets with [file tail $::env(RCX_RULES)]"
+    puts "parasitics: extracted from $routed routed nets with [file tail $::env(RCX_RULES)] (typical)"
 }
 
 # the simulator writes the activity of nets only, because the kit's cell models are cell-defined,
@@ -134,6 +139,7 @@ foreach phase $phases {
 }
 
 puts ""
+puts "corner $corner"
 puts [format "%-6s %9s  %10s %10s %10s %10s %10s   %10s" phase window internal switching leakage cells "clock tree" SRAMs]
 puts [format "%-6s %9s  %10s %10s %10s %10s %10s   %10s" "" (us) (mW) (mW) (mW) (mW) (mW) (mW)]
 foreach phase $phases {
@@ -155,13 +161,13 @@ set half_ratio [expr {[lindex [dict get $figures half cells] 3] / $full}]
 set failed 0
 foreach {name ratio limit} [list idle $idle_ratio $idle_limit half-rate $half_ratio $half_limit] {
     set verdict [expr {$ratio <= $limit ? "ok  " : "MISS"}]
-    puts [format "%s  %s / full-rate %.1f%% (limit %.0f%%)" $verdict $name [expr {100 * $ratio}] [expr {100 * $limit}]]
+    puts [format "%s  %s / full-rate %.1f%% (limit %.0f%%) at %s" $verdict $name [expr {100 * $ratio}] [expr {100 * $limit}] $corner]
     if {$ratio > $limit} {
         incr failed
     }
 }
 if {$failed} {
-    puts "POWER CHECK FAILED"
+    puts "POWER CHECK FAILED at $corner"
     exit 1
 }
-puts "POWER CHECK PASSED"
+puts "POWER CHECK PASSED at $corner"
