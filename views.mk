@@ -6,9 +6,9 @@ VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 VIEW_MODES := func shift
 # input transitions, in ns, at which the models' port timing is compared with the layout's
 VIEW_SLEWS := 0 0.2
-VIEW_FILES := pda.gds pda.lef pda.v pda_scan_chains.txt $(foreach corner,$(VIEW_CORNERS),pda_$(corner).lib) \
+VIEW_FILES := pda.gds pda.lef pda.v pda_scan_chains.txt pda_spare_cells.txt $(foreach corner,$(VIEW_CORNERS),pda_$(corner).lib) \
 	pda_slow.spef pda_fast.spef $(foreach mode,$(VIEW_MODES),pda_$(mode).sdc)
-VIEW_CHECKS := view-layout view-lib view-timing view-sdc view-netlist
+VIEW_CHECKS := view-layout view-lib view-timing view-sdc view-netlist view-spares
 corner_short = $(firstword $(subst _, ,$(1)))
 comma := ,
 
@@ -25,6 +25,7 @@ view_need = for file in $(1); do test -s $(VIEWS)/$$file || \
 source.pda.gds = copy of $(VIEW_GDS)
 source.pda.lef = abstract of $(VIEW_DEF) with every layer from Metal1 to TopMetal1 obstructed
 source.pda.v = netlist of $(VIEW_DEF) with the scan chains and without fill and decap cells
+source.pda_spare_cells.txt = spare cells of $(VIEW_DEF) (instance, cell, place, orientation, region, group), by scripts/write_spare_list.tcl
 source.pda_scan_chains.txt = order of each scan chain of pda.v from scan_in[i] to scan_out[i], traced by scripts/scan_chains.tcl
 source.pda_slow_1p08V_125C.lib = timing model on pda_slow.spef with the cells at slow_1p08V_125C and the SRAM at slow_1p08V_125C
 source.pda_fast_1p32V_m40C.lib = timing model on pda_fast.spef with the cells at fast_1p32V_m40C and the SRAM at fast_1p32V_m55C
@@ -38,8 +39,8 @@ source.pda_shift.sdc = constraints/pda_shift.sdc as the timer reads it on the la
 # write_timing_model counts the input driver into every arc, so the models are written without it, and
 # each corner has a session of its own because the fast model takes the slow clock-to-output otherwise.
 # Every view is then read back (the check-view-* targets below); VIEWS BUILT only when all of them pass.
-.PHONY: views $(foreach check,$(VIEW_CHECKS),check-$(check)) check-view-timing-case
-views check-view-layout check-view-lib check-view-timing check-view-sdc check-view-netlist check-view-timing-case: THREADS = 4
+.PHONY: views $(foreach check,$(VIEW_CHECKS),check-$(check)) check-view-timing-case check-view-spares-case
+views $(foreach check,$(VIEW_CHECKS),check-$(check)) check-view-timing-case check-view-spares-case: THREADS = 4
 views:
 	@test -f "$(VIEW_DEF)" && test -f "$(VIEW_GDS)" || \
 		{ echo "VIEWS FAILED: the final layout '$(VIEW_DEF)' or '$(VIEW_GDS)' is missing"; exit 1; }
@@ -66,6 +67,11 @@ views:
 	@$(call netlist_env,$(VIEWS)/pda.v) SCAN_CHAINS=$(VIEWS)/logs/chains.txt SCAN_ORDER=$(VIEWS)/pda_scan_chains.txt \
 		$(call view_run,scripts/scan_chains.tcl,scan_chains)
 	@grep -e '^chain' -e 'flops on the chains' $(VIEWS)/logs/scan_chains.log
+	@$(view_env) VIEW_SPARES=$(VIEWS)/pda_spare_cells.txt $(call view_run,scripts/write_spare_list.tcl,spares)
+	@grep -e '^spare list' $(VIEWS)/logs/spares.log
+	@python3 scripts/spare_room.py $(VIEW_DEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef > $(VIEWS)/logs/spare_room.txt || \
+		{ cat $(VIEWS)/logs/spare_room.txt; echo "VIEWS FAILED: the routing room over the spare groups was not read"; exit 1; }
+	@tail -1 $(VIEWS)/logs/spare_room.txt
 
 	@for file in $(VIEW_FILES); do test -s $(VIEWS)/$$file || \
 		{ echo "VIEWS FAILED: $$file is missing or empty"; exit 1; }; done
@@ -90,6 +96,20 @@ views:
 	for log in $$(ls $(VIEWS)/logs/check_*.log); do grep -h 'CHECK PASSED' $$log | \
 		sed "s|^|- $$(basename $$log .log): |"; done; } > $(VIEWS)/README.rst
 	@echo "VIEWS BUILT in $(VIEWS)"
+
+# the spare-cell listing against the netlist view: the same cells, inputs tied, outputs open
+check-view-spares:
+	@$(call view_need,pda.v pda_spare_cells.txt,VIEW SPARES CHECK)
+	@python3 scripts/check_view_spares.py $(VIEWS)/pda.v $(VIEWS)/pda_spare_cells.txt > $(VIEWS)/logs/check_spares.log 2>&1; \
+		$(call show_check,$(VIEWS)/logs/check_spares.log,VIEW SPARES CHECK)
+
+# the listing without its first spare cell, which the check must report
+check-view-spares-case:
+	@$(call view_need,pda.v pda_spare_cells.txt,VIEW SPARES CHECK)
+	@mkdir -p $(VIEWS)/case
+	@awk '/^spare_/ && !dropped { dropped = 1; next } { print }' $(VIEWS)/pda_spare_cells.txt > $(VIEWS)/case/pda_spare_cells.txt
+	@python3 scripts/check_view_spares.py $(VIEWS)/pda.v $(VIEWS)/case/pda_spare_cells.txt > $(VIEWS)/case/check_spares.log 2>&1; \
+		$(call show_case,$(VIEWS)/case/check_spares.log,is in the netlist but not listed)
 
 # LEF and GDS against the layout they come from
 check-view-layout:

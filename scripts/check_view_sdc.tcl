@@ -36,6 +36,7 @@ puts "read: [file tail $::env(VIEW_NETLIST)], [join [lmap corner $corners { file
     [file tail $::env(VIEW_SDC)]"
 
 # drivers without parasitics are allowed only where nothing is driven: unread inputs, unused SRAM outputs
+# and the spare cells' open outputs
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found ([0-9]+) unannotated drivers} $text -> unannotated]
     || ![regexp {Found ([0-9]+) partially unannotated drivers} $text -> partial]} {
@@ -57,8 +58,9 @@ foreach line [split $text \n] {
     if {$object eq ""} {
         fail "the unannotated driver $name is not in the netlist"
     }
+    # an open output, as on the spare cells, has no net (the timer gives "" or NULL)
     set net [get_nets -quiet -of_objects $object]
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
         continue
     }
     with_output_to_variable report [list report_net [get_full_name $net]]

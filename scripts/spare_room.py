@@ -1,0 +1,84 @@
+"""Routing room over each spare group of the final layout: the share of Metal2, Metal3 and Metal4
+tracks over the group's box (widened by 2 um) that no signal wire of the layout takes. Metal2 and
+Metal4 run north-south and Metal3 east-west, on the 0.48 um x and 0.42 um y track grids of the flow.
+Reads the DEF's spare instances (spare_<region>_<group>_<cell>) and its signal wires.
+
+usage: spare_room.py DEF LEF... ; prints one line per group and fails if the DEF has no spares
+"""
+import re
+import sys
+from collections import defaultdict
+
+PITCH = {"Metal2": ("x", 0.48), "Metal3": ("y", 0.42), "Metal4": ("x", 0.48)}
+MARGIN = 2.0
+
+
+def cell_sizes(lefs):
+    sizes = {}
+    for path in lefs:
+        name = None
+        for line in open(path):
+            fields = line.split()
+            if fields[:1] == ["MACRO"]:
+                name = fields[1]
+            elif name and fields[:1] == ["SIZE"]:
+                sizes[name] = (float(fields[1]), float(fields[3]))
+    return sizes
+
+
+def main():
+    def_path, lefs = sys.argv[1], sys.argv[2:]
+    sizes = cell_sizes(lefs)
+    text = open(def_path).read()
+    dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    boxes = {}
+    for name, master, x, y, orient in re.findall(
+            r"^\s*- (spare_\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M):
+        group = re.match(r"^spare_(.+?_\d+)_[a-z]", name).group(1)
+        width, height = sizes[master]
+        x0, y0 = int(x) / dbu, int(y) / dbu
+        box = boxes.get(group, [x0, y0, x0 + width, y0 + height])
+        boxes[group] = [min(box[0], x0), min(box[1], y0), max(box[2], x0 + width), max(box[3], y0 + height)]
+    if not boxes:
+        print("SPARE ROOM FAILED: the layout holds no spare cells")
+        return 1
+    for box in boxes.values():
+        box[0] -= MARGIN
+        box[1] -= MARGIN
+        box[2] += MARGIN
+        box[3] += MARGIN
+
+    nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    used = defaultdict(set)
+    for layer, x0, y0, x1, y1 in re.findall(
+            r"(?:ROUTED|NEW) (Metal[234])(?: \d+)? \( (-?\d+) (-?\d+)(?: -?\d+)? \) \( (\*|-?\d+) (\*|-?\d+)", nets):
+        ax, ay = int(x0) / dbu, int(y0) / dbu
+        bx = ax if x1 == "*" else int(x1) / dbu
+        by = ay if y1 == "*" else int(y1) / dbu
+        axis, pitch = PITCH[layer]
+        lo_x, hi_x, lo_y, hi_y = min(ax, bx), max(ax, bx), min(ay, by), max(ay, by)
+        for group, (gx0, gy0, gx1, gy1) in boxes.items():
+            if hi_x < gx0 or lo_x > gx1 or hi_y < gy0 or lo_y > gy1:
+                continue
+            if axis == "x" and lo_x == hi_x:
+                used[(group, layer)].add(round(lo_x / pitch))
+            elif axis == "y" and lo_y == hi_y:
+                used[(group, layer)].add(round(lo_y / pitch))
+    print(f"{'group':24s} {'box (um)':36s} " + " ".join(f"{layer:>8s}" for layer in PITCH))
+    least = 1.0
+    for group in sorted(boxes, key=lambda name: (re.sub(r"_\d+$", "", name), int(name.rsplit("_", 1)[1]))):
+        gx0, gy0, gx1, gy1 = boxes[group]
+        shares = []
+        for layer, (axis, pitch) in PITCH.items():
+            span = (gx1 - gx0) if axis == "x" else (gy1 - gy0)
+            tracks = int(span / pitch) + 1
+            free = 1.0 - len(used[(group, layer)]) / tracks
+            least = min(least, free)
+            shares.append(f"{100 * free:7.0f}%")
+        print(f"{group:24s} ({gx0:8.2f},{gy0:7.2f})-({gx1:8.2f},{gy1:7.2f})  " + " ".join(shares))
+    print(f"free tracks over the spare groups: least {100 * least:.0f}% of a layer's tracks over one group")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
