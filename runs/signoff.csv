@@ -9,16 +9,16 @@ pda,bench_half_end_ns,105967
 pda,bench_half_start_ns,36270
 pda,bench_idle_end_ns,149206
 pda,bench_idle_start_ns,115166
-pda,cell_area_um2,909677
+pda,cell_area_um2,914461
 pda,core_area_um2,3.84922e+06
 pda,die_area_um2,4.06185e+06
 pda,excepted_endpoints,740
 pda,exceptions,10
-pda,hold_slack_ns,0.058861
+pda,hold_slack_ns,0.05768
 pda,max_delays_ns,8.51
 pda,period_ns,8.51
-pda,power_mw,43.1724
-pda,setup_slack_ns,0.621384
+pda,power_mw,43.0955
+pda,setup_slack_ns,0.661713
 pda,synth_cells,28558
 pda,timed_endpoints,49452
-pda,wire_length_um,2.6634e+06
+pda,wire_length_um,2.67203e+06
