@@ -7,13 +7,15 @@ its west side. It runs on one supply and two asynchronous clocks, and contains
 eight SRAM macros. Its ports and registers are specified in Interface, and its
 floorplan and clocking in Design.
 
-Every figure of the final layout in this chapter comes from run 17, the whole
+Every figure of the final layout in this chapter comes from run 21, the whole
 sign-off run on that layout, ``make signoff`` from a clean checkout of commit
-cf1b234 with the RTL of commit abbd901, and names the part of that run that
+b81b121 with the RTL of commit abbd901, and names the part of that run that
 gave it:
 
 - sign-off: the sign-off command's report and its timing, power and IR drop
   tables,
+- sign-off, full-rate window: the power and IR drop checks of the sign-off
+  command's full-rate variant, which ``make signoff`` runs after the main run,
 - check-clocks, check-scan, check-power, check-gating, check-tm2: the project's
   own checks on the same layout, run after the sign-off command with its
   parasitics,
@@ -22,11 +24,13 @@ gave it:
 - final DEF: the final layout, read for pin, macro and cell places and for the
   clock of each flop.
 
-Run 18 ran the sign-off command for release on the same layout, which passed
-with the figures that run 17 recorded, and ``make views``. Run 13 built the
-layout of run 14 in steps, and run 16 sized the clock cells on the nets that run
-on every edge, which gave this layout. Both give the power figures of each step.
-A figure of an earlier layout names its run.
+Run 22 ran the sign-off command for release on the same layout, and
+``make views``. Run 13 built the layout of run 14 in steps, and run 16 sized
+the clock cells on the nets that run on every edge, which gave the layout of
+release 1.1 (runs 17 and 18). Both give the power figures of each step. The
+final layout differs from that one by 40 groups of spare cells added after
+global placement, with placement, clock tree and routing done anew (run 20). A
+figure of an earlier layout names its run.
 
 A figure that none of these gives is marked as not measured. Coordinates are in
 um from the lower-left corner of the die.
@@ -57,6 +61,9 @@ Views
        fast_1p32V_m40C
    * - SDC
      - one file for each mode, ``func`` and ``shift``
+   * - spare cells
+     - listing of every spare cell: instance, cell, place, orientation,
+       region and group, with counts by region and cell (see Spare cells)
 
 ``make views`` builds these files from the final layout into ``build/views``
 and reads each one back once before it reports the views as built. It also
@@ -68,12 +75,12 @@ nominal model, and the two corners have the same parasitics. The timing models
 keep the constraints' OCV derates and leave out the exceptions between ``clk``
 and ``pclk``, so they are tighter than the block.
 
-In run 18 ``make views`` built every view from this layout, with the SPEF of
-run 17's sign-off, and read each back: the LEF and GDS against the layout, the
+In run 22 ``make views`` built every view from this layout, with the SPEF of
+run 21's sign-off, and read each back: the LEF and GDS against the layout, the
 LEF with both Liberty files in the timer, each Liberty file's port timing
 against the block's own timing, the netlist with SPEF and SDC against the
-layout's slacks in both modes, and the ten bench runs and the scan shift on
-the netlist.
+layout's slacks in both modes, the ten bench runs and the scan shift on
+the netlist, and the spare-cell listing against the netlist.
 
 Outline
 -------
@@ -82,7 +89,7 @@ Outline
    :header-rows: 1
 
    * - Figure
-     - Run 17
+     - Run 21
      - Source
    * - die
      - 3,770.40 x 1,077.30 um, long edges north and south, fixed
@@ -92,13 +99,14 @@ Outline
        in y
      - sign-off, final DEF
    * - standard-cell area
-     - 909,677 um\ :sup:`2`, 40,318 cells without fill
+     - 914,461 um\ :sup:`2`, 40,461 cells without fill, 680 of them spare
+       cells
      - sign-off
    * - SRAM area
      - 1,205,201 um\ :sup:`2`, eight macros
      - sign-off
    * - utilization of the core
-     - 52.1% at the floorplan, 54.9% final
+     - 52.1% at the floorplan, 55.1% final
      - flow, sign-off
 
 Pins
@@ -179,26 +187,27 @@ same figures as ``func``.
      - Skew, fast_1p32V_m40C
    * - ``clk``
      - 8.51 ns / 40 ns
-     - 1.663 to 2.267 ns, mean 2.083 ns
-     - 0.604 ns
-     - 0.675 to 0.938 ns, mean 0.892 ns
-     - 0.263 ns
+     - 1.769 to 2.136 ns, mean 2.049 ns
+     - 0.367 ns
+     - 0.686 to 0.940 ns, mean 0.891 ns
+     - 0.254 ns
    * - ``pclk``
      - 20 ns / 40 ns
-     - 0.786 to 0.923 ns, mean 0.840 ns
-     - 0.137 ns
-     - 0.325 to 0.360 ns, mean 0.342 ns
-     - 0.035 ns
+     - 0.866 to 0.918 ns, mean 0.881 ns
+     - 0.053 ns
+     - 0.334 to 0.365 ns, mean 0.356 ns
+     - 0.031 ns
 
 Source: check-clocks for the ranges and skews (9,567 sinks on ``clk``, 9,551
 flops and the 16 SRAM clock pins, and 115 on ``pclk``), sign-off for the means.
-The latest ``clk`` sink at slow_1p08V_125C is the port A clock pin of lane 3's
-sum-of-squares SRAM. Sign-off also reports a clock skew figure of 0.523 ns,
-the spread over the 9,551 flops on ``clk`` without the SRAM clock pins, a
-spread of 0.396 ns on ``clk`` and 0.083 ns on ``pclk`` between the port
-registers and the mean arrival at slow_1p08V_125C (limits 0.5 ns and 0.6 ns),
-and a clock-pin slew of at most 87.4 ps at typ_1p20V_25C (limit 150 ps). The
-constraints set no clock-path slew limit, so none was checked.
+The latest ``clk`` sink at slow_1p08V_125C is a lane 3 flop
+(``u_lane_3.transport_read``), and the SRAM clock pins arrive within the range
+of the flops. Sign-off also reports a clock skew figure of 0.367 ns, the spread
+over the 9,551 flops on ``clk`` without the SRAM clock pins, a spread of 0.254
+ns on ``clk`` and 0.034 ns on ``pclk`` between the port registers and the mean
+arrival at slow_1p08V_125C (limits 0.5 ns and 0.6 ns), and a clock-pin slew of
+at most 86.8 ps at typ_1p20V_25C (limit 150 ps). The constraints set no
+clock-path slew limit, so none was checked.
 
 The flow builds the registers on the trunk and below the control root gate,
 the lanes' registers and the 50 pixel port registers 0.3 ns earlier than the
@@ -209,8 +218,8 @@ clock buffers and inverters on the trunks and below the control and lane root
 gates down to the smallest that keep 0.15 ns of slew at the slow corner, to
 save power on the nets that run on every edge (``flow/clock_power.tcl``). The
 branch to the trunk's registers is then faster, and the earliest port register
-is the enable flop of lane 1's root gate, which ``m_axis_tready`` reaches,
-0.396 ns before the mean. Sign-off's port skew figure above holds that within
+is the enable flop of lane 3's root gate, which ``m_axis_tready`` reaches,
+0.254 ns before the mean. Sign-off's port skew figure above holds that within
 its limit.
 
 Resets
@@ -264,44 +273,44 @@ clock pins, with the insertion delay inside their arcs.
      - 3.4 ns
      -
      - ``sg13g2_buf_2``
-     - +2.362 ns
-     - +0.143 ns
+     - +2.150 ns
+     - +0.157 ns
    * - ``s_axis_tready``
      - ``clk``
      -
      - 3.4 ns
      - 20 fF
-     - +3.687 ns
-     - +0.247 ns
+     - +3.791 ns
+     - +0.178 ns
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
      - ``clk``
      -
      - 3.8 ns
      - 40 fF
-     - +3.310 ns
-     - +0.209 ns
+     - +3.290 ns
+     - +0.203 ns
    * - ``m_axis_tready``
      - ``clk``
      - 3.8 ns
      -
      - ``sg13g2_buf_2``
-     - +1.543 ns
-     - +0.409 ns
+     - +1.683 ns
+     - +0.444 ns
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
        ``apb_pwdata``
      - ``pclk``
      - 9.0 ns
      -
      - ``sg13g2_buf_2``
-     - +9.793 ns
-     - +0.117 ns
+     - +9.764 ns
+     - +0.091 ns
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - ``pclk``
      -
      - 9.0 ns
      - 20 fF
-     - +9.882 ns
-     - +0.168 ns
+     - +9.969 ns
+     - +0.155 ns
 
 Source of the slacks: sign-off, ``func`` mode, from its table of the worst path
 at each endpoint, taking the endpoints whose worst path starts or ends at these
@@ -309,8 +318,8 @@ ports. ``clk`` runs at 117.5 MHz (8.51 ns) and ``pclk`` at 50 MHz. The tightest
 input is ``m_axis_tready``, the one input without a flop at its pin. It reaches
 the output register's load enable and the FIFO pop, and on the summary record
 the end of the pass, which sets the run state and the enable flops of the root
-clock gates, all within the same cycle. Its worst path in run 17 ends at the
-enable flop of lane 1's root gate, which stands beside the control root gate
+clock gates, all within the same cycle. Its worst path in run 21 ends at the
+enable flop of lane 3's root gate, which stands beside the control root gate
 near the west end of the middle strip. The DMA engine must therefore drive it
 within the 3.8 ns budget. ``s_axis_tvalid`` and ``apb_psel`` also drive the
 enable of a clock gate beside their pins. The scan ports are constrained at 40%
@@ -354,88 +363,112 @@ every such pair in which one line is wider than 5 um.
 
    * - Rail
      - Block's share of the static IR drop
-     - Measured, run 17
-     - Worst place
+     - Whole workload, 43.1 mW (run 21)
+     - Full-rate capture, 86.6 mW (run 21)
    * - VDD
      - 3%, 36 mV at 1.2 V
-     - 0.213 mV (0.018%)
-     - ``clkbuf_0__00736_`` at (1,328.75, 555.33)
+     - 0.177 mV (0.015%) at ``clkbuf_leaf_0_clk``, (1,463.28, 578.85)
+     - 0.362 mV (0.030%) at ``hold11349``, (1,156.04, 804.82)
    * - VSS
      - 3%, 36 mV at 1.2 V
-     - 0.369 mV (0.031%)
-     - ``clkbuf_4_2__f__00700_`` at (1,974.22, 52.63)
+     - 0.378 mV (0.032%) at ``u_capture.beat_pixels[2]``, (1,787.94, 68.34)
+     - 0.711 mV (0.059%) at ``clkbuf_leaf_0__00700_``, (1,781.26, 75.31)
 
-Source: sign-off, static analysis with ideal supplies on the TopMetal1 pins
-and the power of the sign-off workload. The share is measured from the
-TopMetal1 pins down. The chip's drop from its pads to those pins comes on top
-and is budgeted at chip level.
+Source: sign-off, static analysis with ideal supplies on the TopMetal1 pins at
+typ_1p20V_25C. The whole-workload figures are those of the main configuration.
+The full-rate figures come from ``signoff/pda-fullrate.toml``, whose power
+window runs from the bench's ``full_start_ns`` to ``full_end_ns`` (5,770 to
+36,261 ns of the workload run), with ``make ir-fullrate``. The share is
+measured from the TopMetal1 pins down. The chip's drop from its pads to those
+pins comes on top and is budgeted at chip level.
 
 Current drawn, at 1.2 V:
 
-- 36.0 mA on average over the bench's workload run: 43.2 mW at
-  typ_1p20V_25C, 35.2 mW of it in the SRAMs (sign-off). The IR drop
-  above is measured at this current.
-- 70.3 mA at full-rate capture, the most that the block draws in operation
-  (see Power, check-power). At that current the measured drop, scaled in
-  proportion, would be about 0.7 mV on VSS. This is an estimate, not a
-  measurement.
+- 35.9 mA on average over the bench's workload run: 43.1 mW at
+  typ_1p20V_25C, 35.2 mW of it in the SRAMs (sign-off).
+- 72.2 mA at full-rate capture, the most that the block draws in operation:
+  86.6 mW, 74.2 mW of it in the SRAMs (sign-off, full-rate window).
 
 Power
 -----
 
 check-power takes the activity of the bench's workload run on the final
-netlist at typ_1p20V_25C, with the parasitics of the sign-off run's typical
-corner, in three windows that the run marks. The full-rate window holds frames
-1 to 7 of its run, which read and add to earlier frames as the half-rate frames
-do. The shares and their limits count standard-cell power only. SRAM power is
-not part of the ratios. The SRAMs' power comes from their typical Liberty and
-the bench's activity.
+netlist in three windows that the run marks, and computes power at
+slow_1p08V_125C, where the specification holds its targets, and at
+typ_1p20V_25C, each with the Liberty and the sign-off run's parasitics of that
+corner. The full-rate window holds frames 1 to 7 of its run, which read and add
+to earlier frames as the half-rate frames do. The shares and their limits count
+standard-cell power only. SRAM power is not part of the ratios.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 12 16 14 10
+   :widths: 22 10 13 13 16 14 12
 
-   * - Phase, typ_1p20V_25C
+   * - Phase
+     - Corner
      - Standard cells
      - SRAMs
-     - Block, current at 1.2 V
+     - Block, current
      - Standard cells, share of full rate
      - Limit
    * - idle, clock running, no frames
-     - 0.549 mW
-     - 0.003 mW
-     - 0.552 mW, 0.46 mA
-     - 5.4%
+     - slow
+     - 0.486 mW
+     - 0.015 mW
+     - 0.501 mW, 0.46 mA
+     - 5.8%
      - at most 15%
+   * -
+     - typ
+     - 0.535 mW
+     - 0.003 mW
+     - 0.538 mW, 0.45 mA
+     - 5.3%
+     -
    * - half-rate capture, a beat every other cycle
-     - 5.985 mW
-     - 37.155 mW
-     - 43.14 mW, 36.0 mA
-     - 58.7%, met
+     - slow
+     - 4.958 mW
+     - 30.460 mW
+     - 35.42 mW, 32.8 mA
+     - 59.0%, met
      - at most 60%
+   * -
+     - typ
+     - 5.921 mW
+     - 37.155 mW
+     - 43.08 mW, 35.9 mA
+     - 58.7%
+     -
    * - full-rate capture
-     - 10.194 mW
+     - slow
+     - 8.399 mW
+     - 60.808 mW
+     - 69.21 mW, 64.1 mA
+     - 100%
+     -
+   * -
+     - typ
+     - 10.081 mW
      - 74.186 mW
-     - 84.38 mW, 70.3 mA
+     - 84.27 mW, 70.2 mA
      - 100%
      -
 
-Source: check-power. The half-rate limit is 2H - F <= 0.2 F, with F and H the
-standard-cell power at full and half rate: 2H - F = 1.776 mW against 0.2 F =
-2.039 mW. Run 14, on the layout before the clock cells on the nets that run on
-every edge were sized to their load, measured 60.3% and missed the limit. Run
-16, the fourth attempt at this figure, sized those cells
-(``flow/clock_power.tcl``) and measured 58.7% on this layout with parasitics
-that the check extracted itself (F = 10.262 mW, H = 6.025 mW). In its table of
-2H - F the clock trunk fell from 0.365 to 0.195 mW, the tree below the control
-root gate from 0.203 to 0.109 mW, and the trees below the four lane root gates
-from 0.226 to 0.093 mW.
+Source: check-power, run 21. Slow is slow_1p08V_125C at 1.08 V, typ is
+typ_1p20V_25C at 1.2 V. The half-rate limit is 2H - F <= 0.2 F, with F and H
+the standard-cell power at full and half rate: at the slow corner 2H - F =
+1.517 mW against 0.2 F = 1.680 mW, at the typical corner 1.761 mW against 2.016
+mW. Leakage is 0.048 to 0.050 mW in each phase at the slow corner and 0.011 mW
+at the typical one. Run 14 measured 60.3% at the typical corner and missed the limit.
+Run 16, the fourth attempt at this figure, sized the clock cells on the nets
+that run on every edge (``flow/clock_power.tcl``) and measured 58.7%.
 
-Over the whole workload run, sign-off gives 43.2 mW at typ_1p20V_25C: 2.19 mW
-in the clock network, 35.2 mW in the SRAMs and 0.014 mW of leakage. Its
-activity comes from a run without cell delays, so glitch power is left out.
-check-gating finds 9,644 of 9,666 flops behind a clock gate, 99.8% against at
-least 85%.
+Over the whole workload run, sign-off gives 43.1 mW at typ_1p20V_25C: 2.18 mW
+in the clock network, 35.2 mW in the SRAMs and 0.014 mW of leakage (run 21).
+Its activity comes from a run without cell delays, so glitch power is left out.
+check-gating finds 9,644 of 9,746 flops behind a clock gate, 99.0% against at
+least 85%. The 80 spare flops, whose clock is tied, count as flops not behind a
+gate.
 
 The SRAM figures follow from the Liberty's energy per access. The SRAMs'
 typical Liberty gives 36.0099 pJ per clock rise for a read (``MEN`` and ``REN``
@@ -472,9 +505,10 @@ Scan
      - ``pclk``
      - 115
 
-Source: check-scan and the flow's chain report. All 9,666 flops are on the
-eight chains, from ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses
-between clocks. Each scan port has a buffer beside its pin. In shift,
+Source: check-scan and the flow's chain report. All 9,666 flops of the design
+are on the eight chains, from ``scan_in[i]`` to ``scan_out[i]``, and no chain
+crosses between clocks. The 80 spare flops, whose clock is tied, are on none
+(see Spare cells). Each scan port has a buffer beside its pin. In shift,
 ``test_mode`` and ``scan_en`` are high, both resets are held high and both
 clocks run at 25 MHz (40 ns). ``scan_en`` opens every clock gate. One load
 takes 1,365 shifts, 54.60 us. Capture cycles run at the shift clock. In use
@@ -482,14 +516,113 @@ both test inputs are tied low. The chain order is in the listing that ``make
 views`` writes beside the netlist.
 
 check-scan shifted a pattern through all eight chains in 1,621 shifts with no
-unknown value. Sign-off timed the ``shift`` mode at +2.980 ns of setup slack at
-slow_1p08V_125C and +0.059 ns of hold slack at fast_1p32V_m40C.
+unknown value. Sign-off timed the ``shift`` mode at +3.058 ns of setup slack at
+slow_1p08V_125C and +0.058 ns of hold slack at fast_1p32V_m40C.
+
+Spare cells
+-----------
+
+The block holds 40 groups of spare cells for changes in metal alone, 680 cells
+in all with 80 flops, 10,814 um\ :sup:`2`. Every group has the same 17 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - In the block
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 80
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 80
+   * - ``sg13g2_inv_1``
+     - 2
+     - 80
+   * - ``sg13g2_a21o_1`` (AND-OR)
+     - 1
+     - 40
+   * - ``sg13g2_o21ai_1`` (OR-AND, inverting)
+     - 1
+     - 40
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 40
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 40
+   * - ``sg13g2_buf_2``
+     - 1
+     - 40
+   * - ``sg13g2_sdfrbp_1`` (scan flop with reset)
+     - 2
+     - 80
+   * - ``sg13g2_tielo``
+     - 4
+     - 160
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Region
+     - Groups
+     - Lower-left corner of each group (um)
+   * - lane 0
+     - 3
+     - (525, 745), (548, 306), (784, 798)
+   * - lane 1
+     - 3
+     - (1,160, 306), (1,277, 767), (1,364, 325)
+   * - lane 2
+     - 3
+     - (2,048, 726), (2,136, 310), (2,490, 805)
+   * - lane 3
+     - 3
+     - (2,762, 287), (3,049, 321), (3,114, 756)
+   * - control and registers
+     - 4
+     - (153, 344), (847, 397), (949, 457), (1,234, 427)
+   * - window and labeler
+     - 10
+     - (425, 510), (669, 499), (873, 688), (1,437, 627), (1,982, 507),
+       (2,321, 680), (2,393, 431), (2,700, 575), (2,964, 571), (3,233, 476)
+   * - reductions and result logic
+     - 7
+     - (1,003, 348), (1,081, 593), (1,266, 518), (1,463, 665), (1,481, 389),
+       (1,663, 635), (1,676, 420)
+   * - pixel port
+     - 4
+     - (1,199, 370), (1,784, 91), (1,930, 83), (1,943, 98)
+   * - result port
+     - 3
+     - (1,783, 968), (1,809, 983), (1,896, 1,047)
+
+Source: ``pda_spare_cells.txt``, the hand-off view that ``make views`` writes
+with each cell's instance, cell, place, orientation, region and group (run 22).
+An instance is named ``spare_<region>_<group>_<cell>``. A group is two rows,
+about 42 x 7.6 um, with one site between cells.
+
+Every input is tied low by a ``sg13g2_tielo`` of its group, and every output is
+open. The cells are placed as FIXED, and the logic cells, tie cells and tie
+nets are ``dont_touch``. The spare flops have ``CLK`` and ``RESET_B`` tied low,
+so they hold Q at 0, draw no clock power and are on no scan chain. To use one,
+connect its clock to a leaf net of its region and its reset to its domain's
+synchronized reset, and move its ``D`` and ``SCE`` off the tie. A flop that
+is left off the chains is not tested by scan.
+
+Routing room over each group and 2 um round it, as the share of tracks that no
+wire of the final layout takes (``scripts/spare_room.py``, run 22): median 62%
+on Metal2, 54% on Metal3 and 81% on Metal4. The most crowded group is
+``analysis_9``, at the east end of the labeler, with 9% of Metal2, 11% of
+Metal3 and 46% of Metal4 tracks free.
 
 Known limits
 ------------
 
 No limit of the specification is missed on this layout: the sign-off command
-passed, and so did the project's own checks on the layout (run 17). What was
+passed, and so did the project's own checks on the layout (run 21). What was
 not checked, and the smallest margins, are these:
 
 - The block holds no fill and fails the kit's density rules (run 19, ``make
@@ -502,25 +635,29 @@ not checked, and the smallest margins, are these:
 - The kit's extra DRC rules found no marker in five of their six parts; the
   latch-up part (LU.c, LU.c1) had not finished after four hours (run 19). The
   SRAMs are black boxes in DRC and LVS.
-- In the comparison of the layout with the RTL, 255 of 31,607 compare points
-  rest on 20,000 random cycles rather than proof (run 17, sign-off). Both
+- In the comparison of the layout with the RTL, 254 of 31,607 compare points
+  rest on 20,000 random cycles rather than proof (run 21, sign-off). Both
   equivalence checks compare with ``scan_en`` and ``test_mode`` low and leave
   out ``scan_out``, whose path check-scan covers by simulation.
 - The crossing check does not search the ``shift`` mode.
 - No clock-path slew limit is set, so none was checked.
-- The IR drop at full-rate capture was not measured (see Supply).
+- The spare cells are not tested: their logic is not simulated with toggling
+  inputs, and a spare flop put to use is on no scan chain until a change adds
+  it to one. Over the most crowded group, ``analysis_9``, 9% of the Metal2
+  tracks are free (see Spare cells).
 - At the fast corner the kit characterizes the SRAM at -55 C and the cells at
   -40 C, and the block is timed with both views as shipped.
-- The port A clock pins of the SRAMs arrive 0.23 to 0.30 ns after the earliest
+- The port A clock pins of the SRAMs arrive 0.13 to 0.25 ns after the earliest
   read-data flop of their SRAM, and the port B clock pins of the sum SRAMs of
-  lanes 0 and 3 0.01 and 0.10 ns after theirs (the flow's clock report after the
-  tree), since the lanes' registers are built 0.3 ns early. The read path keeps
-  +0.621 ns of setup slack at slow_1p08V_125C (sign-off).
-- The smallest margins are, inside the block, hold at fast_1p32V_m40C, +0.059
-  ns from ``scan_in[1]`` to a window flop, and +0.067 ns at an SRAM address
-  pin, and setup at slow_1p08V_125C, +0.621 ns on an SRAM read path; at the
-  ports, setup on ``m_axis_tready``, +1.543 ns at slow_1p08V_125C, and hold on
-  ``apb_pwdata``, +0.117 ns at fast_1p32V_m40C (sign-off).
+  lanes 0 and 3 0.056 and 0.025 ns after theirs (the flow's clock report after
+  the tree), since the lanes' registers are built 0.3 ns early. The read path
+  keeps +0.662 ns of setup slack at slow_1p08V_125C (sign-off).
+- The smallest margins are, inside the block, hold at fast_1p32V_m40C, +0.058
+  ns from a pixel port register to the scan input of a reductions flop, and
+  +0.060 ns at an SRAM address pin, and setup at slow_1p08V_125C, +0.662 ns on
+  an SRAM read path; at the ports, setup on ``m_axis_tready``, +1.683 ns at
+  slow_1p08V_125C, and hold on ``apb_pwdata``, +0.091 ns at fast_1p32V_m40C
+  (sign-off).
 
 Not provided
 ------------

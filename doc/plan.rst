@@ -12,16 +12,18 @@ MHz, with eight two-port 512 x 32 SRAMs, 28,558 standard cells after synthesis
 in the Interface chapter. This chapter gives the implementation, its floorplan
 and its clocking.
 
-Figures measured on the design name the run that gave them (see runs/). Run 17
+Figures measured on the design name the run that gave them (see runs/). Run 21
 is the whole sign-off run on the final layout, ``make signoff`` from a clean
-checkout of commit cf1b234 with the RTL of commit abbd901, and run 18 is the
+checkout of commit b81b121 with the RTL of commit abbd901, and run 22 is the
 release run of the sign-off command and the build of the hand-off views on the
 same layout. The RTL was changed after the freeze at commit e967244 because run
 11, the sign-off run of that RTL, missed the half-rate power limit. Run 13 built
 the layout of run 14 in steps, and run 16 sized the clock cells on the nets that
-run on every edge, which gave the final layout; each gives the figures of its
-steps. Limits are the specification's and are not changed by what a run
-measured.
+run on every edge, which gave the layout of release 1.1 (runs 17 and 18); each
+gives the figures of its steps. The final layout differs from that one by 40
+groups of spare cells added after global placement, with placement, clock tree
+and routing done anew (run 20). Limits are the specification's and are not
+changed by what a run measured.
 
 Data flow
 ---------
@@ -319,7 +321,7 @@ records follow the reads. The stream then carries 47 defect records, the row
 sum of row 31, 22 column-sum records, 32 cluster records and the summary, 103
 records at one a cycle. With the output register the pass was estimated to end
 near cycle 621 against the limit of 640. The bench measures 614 cycles for it
-(run 17, ``bench_analysis_cycles``), a margin of 26. The stall does fire here,
+(run 21, ``bench_analysis_cycles``), a margin of 26. The stall does fire here,
 because 47 records arrive faster than one a cycle, but it costs no cycles
 because the stream stays busy throughout. The labeler sees row 30's pixels at
 the same pace and has the 22 column-sum cycles to finish before the cluster
@@ -330,7 +332,7 @@ min(32, g + 63 - d) + 24 records, and d + g - 1 must not exceed the 62 interior
 columns. The maximum is at d = 47 and g = 16. The same end was estimated for
 two-pixel clusters in the 31 odd columns of rows 29 and 30 and one single
 defect elsewhere, because row 29's records start 16 cycles earlier and 16 more
-records follow them. The bench measures 628 cycles for this pattern (run 17,
+records follow them. The bench measures 628 cycles for this pattern (run 21,
 ``bench_analysis_cycles_pairs``), 14 more than for the first and the longest
 pass measured, 12 cycles within the limit. Defects in earlier rows are sent
 while reads continue, and when they stall the reads the stream is busy
@@ -340,7 +342,7 @@ The testbench's workload run uses the first pattern and reports the pass as
 ``FIGURE analysis_cycles``, and its ``test=defects`` run the second as
 ``FIGURE analysis_cycles_pairs``. The workload run also reports ``FIGURE
 capture_stall_cycles``, the cycles in which a beat of a frame met
-``s_axis_tready`` low, which must be 0 and is 0 in run 17.
+``s_axis_tready`` low, which must be 0 and is 0 in run 21.
 
 Runs
 ----
@@ -496,7 +498,7 @@ registers, 0.3 ns earlier than the tree's latency, as skew
 and analysis, these branches held chains of buffers on nets that run on every
 edge (run 13). The enable flops then lie far from the lane and analysis root
 gates, and that wire is in the gate's setup path, which sign-off times. In run
-17 (final DEF) the root gates stand in the middle strip:
+21 (final DEF) the root gates stand in the middle strip:
 
 .. list-table::
    :header-rows: 1
@@ -506,32 +508,32 @@ gates, and that wire is in the gate's setup path, which sign-off times. In run
      - Enable flop from the gate (um)
      - Leaf gates below it (distance from the gate, um)
    * - lane 0
-     - 593.28, 570.78
-     - 655.6
-     - 8 gates, 6.2 to 30.7
+     - 588.48, 559.44
+     - 681.2
+     - 8 gates, 3.8 to 22.3
    * - lane 1
-     - 1,311.84, 551.88
-     - 441.8
-     - 8 gates, 5.7 to 19.9
+     - 1,312.32, 548.10
+     - 442.9
+     - 8 gates, 8.0 to 24.4
    * - lane 2
-     - 2,186.40, 544.32
-     - 1,342.1
-     - 8 gates, 6.7 to 35.3
+     - 2,179.20, 525.42
+     - 1,290.9, through a buffer
+     - 8 gates, 7.6 to 23.9
    * - lane 3
-     - 3,047.52, 548.10
-     - 2,190.2
-     - 8 gates, 8.2 to 46.0
+     - 3,066.24, 555.66
+     - 2,191.4, through two inverters
+     - 8 gates, 8.0 to 31.5
    * - analysis
      - 1,785.12, 551.88
-     - 902.2, through two buffers or inverters
+     - 936.3, through four buffers or inverters
      - 175 gates, 20 of them in the lanes, and 75 flops with no leaf gate
    * - registers and control
-     - 1,063.68, 359.10
+     - 1,043.52, 374.22
      - not measured
-     - 21 gates, 4.7 to 56.9, and 23 flops with no leaf gate
+     - 21 gates, 7.6 to 51.3, and 23 flops with no leaf gate
 
 Places are cell origins, and distances are Manhattan between origins. The
-enable flops stand between x 1,021.92 and 1,066.56 and y 355.32 and 385.56,
+enable flops stand between x 1,041.60 and 1,075.20 and y 351.54 and 359.10,
 beside the control root gate.
 
 The tree builder balances the branches below each gate with buffers, and on a
@@ -549,12 +551,14 @@ sized to the smallest cell of its kind (``sg13g2_buf_1`` to ``_16``,
 ``sg13g2_inv_1`` to ``_16``) that keeps the slew at every pin of its net within
 ``PDA_ALWAYS_ON_SLEW`` = 0.15 ns at the slow corner (``flow/config.mk``). The
 timing repair that follows restores setup and hold with the new arrivals. In
-run 17, 60 of the 88 cells were sized down, and their area fell from 1,785.4 to
-723.9 um\ :sup:`2` (the flow's log of the tree stage). The smaller cells make
-the branch to the trunk's registers faster: the enable flop of lane 1's root
-gate, which ``m_axis_tready`` reaches, takes the clock 0.396 ns before the mean
-of ``clk`` at slow_1p08V_125C, within the 0.5 ns port skew limit (run 17,
-sign-off's port skew; it was 0.303 ns in run 14).
+run 21, 53 of the 81 cells were sized down, and their area fell from 1,540.4 to
+655.0 um\ :sup:`2` (the flow's log of the tree stage). The smaller cells make
+the branch to the trunk's registers faster. The earliest port register is the
+enable flop of lane 3's root gate, which ``m_axis_tready`` reaches. It takes
+the clock 0.254 ns before the mean of ``clk`` at slow_1p08V_125C, within the
+0.5 ns port skew limit (run 21, sign-off's port skew). It was 0.303 ns in run
+14, before the sizing, and 0.396 ns, at lane 1's enable flop, on the layout of
+release 1.1 (run 17).
 
 Below the root gates, leaf gates (``sg13g2_slgcp_1``) enable each register
 group from its stage's valid bit, and every group of eight or more flops that
@@ -572,16 +576,17 @@ flow places each lane's valid registers and the logic that makes its leaf
 gates' enables (up to three levels, cells whose loads all lie in the lane)
 beside the lane's leaf gates.
 
-The synthesized netlist of run 17 holds 237 clock gates (``sg13g2_slgcp_1``
+The synthesized netlist of run 21 holds 237 clock gates (``sg13g2_slgcp_1``
 instances in the flow's synthesized netlist), and the final layout the same
-number. Only 22 flops stay on free-running clocks (run 17: check-gating counts
+number. Only 22 flops stay on free-running clocks (run 21: check-gating counts
 them, and the final DEF names them): on ``clk`` the five enable flops of the
 lane and analysis root gates and the four flops of the two reset synchronizers,
 and on ``pclk`` seven flops of the bridge (its state, request, completion,
 answer and the sample of ``apb_psel``), its acknowledge synchronizer and the
 four flops of the domain's two reset synchronizers. The ``pclk`` domain holds
-115 flops. In all, 9,644 of 9,666 flops, 99.8%, are gated against the 85%
-required.
+115 flops. The 80 spare flops have their clock tied low and count as not
+gated. In all, 9,644 of 9,746 flops, 99.0%, are gated against the 85%
+required, and 9,644 of the design's 9,666 flops, 99.8%.
 
 Half-rate capture is the tightest power ratio. Let a be the share of full-rate
 standard-cell power that runs at the clock rate whatever the traffic (the
@@ -592,7 +597,7 @@ the beats: the lane clock wiring between each root gate and its leaf gates,
 because a beat in every other cycle keeps alternate stages busy and the lane's
 root gate open every cycle, and the nets that toggle on every half-rate cycle.
 The 60% limit needs a + w of at most 20%. The leaf gates are therefore placed
-beside their lane's root gate, within 46.0 um of it in run 17. Most of the
+beside their lane's root gate, within 31.5 um of it in run 21. Most of the
 lane's clock wiring then lies below them and toggles only with a beat.
 
 The plan estimated 59%. On the RTL of the freeze, run 11 measured 65.2% with a
@@ -615,39 +620,42 @@ than their loads, such as drive-16 buffers before a single gate pin. Sizing
 those cells to their load, as described above, brought the trunk to 0.195 mW,
 the control root tree to 0.109 mW and the lanes' root trees to 0.093 mW, and
 half rate to 58.7% of full rate with the parasitics that the power check
-extracts itself (run 16). On the final layout the power check of run 17, with
-the parasitics of the sign-off run's typical corner, measures idle at 5.4% and
-half rate at 58.7% of full rate (F = 10.194 mW, H = 5.985 mW, 2H - F = 1.776 mW
-against 0.2 F = 2.039 mW), which meets the limit.
+extracts itself (run 16). On the final layout the power check of run 21, with
+the sign-off run's parasitics of each corner, measures idle at 5.8% and half
+rate at 59.0% of full rate at slow_1p08V_125C (F = 8.399 mW, H = 4.958 mW, 2H -
+F = 1.517 mW against 0.2 F = 1.680 mW), and 5.3% and 58.7% at typ_1p20V_25C
+(F = 10.081 mW, H = 5.921 mW), which meets the limit at both corners.
 
 Scan
 ----
 
-All flops are muxed-D scan flops, 9,606 ``sg13g2_sdfrbpq_1`` and 60
-``sg13g2_sdfrbpq_2`` in run 17 (final DEF). There are eight chains,
-``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the 9,551 ``clk`` flops,
-1,365 in each of chains 0 to 2 and 1,364 in each of chains 3 to 6, and chain 7
-holds the 115 ``pclk`` flops (run 17, the flow's chain report). No chain
-crosses between clocks, and no lock-up latches are needed. One load takes 1,365
-x 40 ns = 54.60 us.
+All flops are muxed-D scan flops, 9,607 ``sg13g2_sdfrbpq_1`` and 59
+``sg13g2_sdfrbpq_2`` in run 21 (final DEF), and the 80 spare flops are
+``sg13g2_sdfrbp_1``. There are eight chains, ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 6 hold the 9,551 ``clk`` flops, 1,365 in each of
+chains 0 to 2 and 1,364 in each of chains 3 to 6, and chain 7 holds the 115
+``pclk`` flops (run 21, the flow's chain report). The spare flops are on no
+chain. No chain crosses between clocks, and no lock-up latches are needed. One
+load takes 1,365 x 40 ns = 54.60 us.
 
 The chains are stitched by location in the clock-tree hook
 (``flow/clock_gates_hold.tcl`` runs ``flow/scan_stitch.tcl``), after the clock
 gates and the registers beside them have moved, which is the last move of a
 register before the tree. Each scan port then gets a buffer beside its pin
 (16 buffers), since the flow buffered its ports before the chains existed.
-``flow/scan_report.tcl`` writes each chain's length and longest hop. In run 17
-the longest hops of chains 0 to 7 are 345.3, 201.8, 241.6, 186.4, 254.1,
-246.6, 361.8 and 96.6 um. Those over 200 um are the turns between the bands in
+``flow/scan_report.tcl`` writes each chain's length and longest hop. In run 21
+the longest hops of chains 0 to 7 are 347.2, 200.9, 236.8, 186.9, 256.0,
+242.3, 359.5 and 97.6 um. Those over 200 um are the turns between the bands in
 which the chains run. A chain does not end on the first stage of a
 synchronizer. That stage then drives only its second stage and a nearby scan
 input, not the wire to a pin, which would slow its settling.
 
-``scan_en`` drives the scan enable of every flop and the test enable of every
-clock gate through a buffer tree, and all gates are open during shift.
+``scan_en`` drives the scan enable of every flop except the spare flops, whose
+scan enable is tied low, and the test enable of every clock gate through a
+buffer tree, and all gates are open during shift.
 ``scan_en`` and ``test_mode`` are static in both timed modes. Capture cycles of
-scan test run at the shift clock. In run 17 the shift mode has +2.980 ns of
-setup slack at the slow corner and +0.059 ns of hold slack at the fast corner
+scan test run at the shift clock. In run 21 the shift mode has +3.058 ns of
+setup slack at the slow corner and +0.058 ns of hold slack at the fast corner
 (sign-off).
 
 Memories
@@ -655,7 +663,7 @@ Memories
 
 Each lane owns two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros, 685.49 x 219.77
 um or 150,650 um\ :sup:`2` each, 1.205 mm\ :sup:`2` for all eight (1,205,201
-um\ :sup:`2` in run 17, sign-off). Each port takes a clock edge only in a cycle
+um\ :sup:`2` in run 21, sign-off). Each port takes a clock edge only in a cycle
 of an access. Its clock comes from a leaf gate in the lane, ``u_gate_sram_a``
 or ``u_gate_sram_b``, which serves the same port of both macros of the lane,
 because the two macros are read in the same cycles and written in the same
@@ -677,29 +685,30 @@ it at most 7.20 ns. Of the 8.26 ns left after uncertainty, about 1 ns remains
 for the wire, the setup of the capturing flop and any clock skew. Read data
 therefore goes straight into a flop within about 50 um of its pin, with one
 load on each output, and the SRAM clock pins should not arrive later than
-those flops. In run 17 the 284 read-data flops stand at most 53.3 um from
-their SRAM pins (``u_lane_1``'s sum-of-squares ``A_DOUT[11]``), 29.7 um at the
+those flops. In run 21 the 284 read-data flops stand at most 51.7 um from
+their SRAM pins (``u_lane_0``'s sum-of-squares ``A_DOUT[29]``), 30.1 um at the
 median (final DEF, Manhattan from the pin centre to the flop's origin). The
 lanes' registers are built 0.3 ns early, and the flow's clock report after the
-tree (``cts_sram_clock.txt``) has each port A clock pin 0.23 to 0.30 ns later
+tree (``cts_sram_clock.txt``) has each port A clock pin 0.13 to 0.25 ns later
 than the earliest read-data flop of its SRAM. The port B clocks of the sum SRAMs
-of lanes 1 and 2 arrive before theirs, and those of lanes 0 and 3 0.01 and 0.10
-ns after. The read path sets the block's worst setup slack, +0.621 ns from
-``u_lane_1``'s sum SRAM ``A_DOUT[12]`` (run 17, sign-off).
+of lanes 1 and 2 arrive before theirs, and those of lanes 0 and 3 0.056 and
+0.025 ns after. The read path sets the block's worst setup slack, +0.662 ns
+from ``u_lane_3``'s sum SRAM ``A_DOUT[4]`` (run 21, sign-off).
 
 Inputs need the opposite care at the fast corner. The SRAM's address, data and
 enable pins ask for 0.2 to 0.4 ns of hold, and the flow repairs hold to a 0.1
 ns margin. The plan estimated about 0.7 ns of delay on about 400 nets (address,
-write data and enables of the 16 ports). The final layout of run 17 holds 1,892
-cells added by hold repair (1,293 after the clock tree and 599 after global
+write data and enables of the 16 ports). The final layout of run 21 holds 1,424
+cells added by hold repair (1,221 after the clock tree and 203 after global
 routing, the flow's logs and the final DEF), and sign-off measures the least
-hold slack at an SRAM pin at +0.067 ns, at ``u_lane_1``'s sum-of-squares
-``A_ADDR[2]`` at the fast corner. The least hold slack of the block, +0.059 ns,
-is from ``scan_in[1]`` to the scan input of a window flop at the fast corner, in
-both modes. Sign-off extracts at minimum RC for hold, where the flow's repair
-uses nominal extraction, which explains the smaller margin (run 9). At the fast
-corner the kit characterizes the SRAM at -55 C, against -40 C for the cells, and
-the block is timed with both views as shipped.
+hold slack at an SRAM pin at +0.060 ns, at ``u_lane_0``'s sum-of-squares
+``A_ADDR[7]`` at the fast corner. The least hold slack of the block, +0.058 ns,
+is on the longest hop of scan chain 0, from the pixel port register
+``u_capture.beat_pixels[2]`` to the scan input of a reductions flop at the fast
+corner, in both modes. Sign-off extracts at minimum RC for hold, where the
+flow's repair uses nominal extraction, which explains the smaller margin (run
+9). At the fast corner the kit characterizes the SRAM at -55 C, against -40 C
+for the cells, and the block is timed with both views as shipped.
 
 Floorplan
 ---------
@@ -719,13 +728,14 @@ freeze (run 11) that rule gave 3,770.40 x 1,077.30 um. The die is now fixed at
 these dimensions (``PDA_DIE_WIDTH`` and ``PDA_DIE_HEIGHT`` in
 ``flow/config.mk``), the floorplan check holds the die to them, and the
 utilization follows the cell area and is reported. The final design has
-28,558 synthesized cells and 9,666 flops:
+28,558 synthesized cells and 9,666 flops, and the layout adds 680 spare cells
+with 80 flops:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run 17
+     - Run 21
      - Source
    * - die
      - 3,770.40 x 1,077.30 um, aspect 3.500
@@ -742,10 +752,10 @@ utilization follows the cell area and is reported. The final design has
        of SRAMs)
      - floorplan log
    * - standard-cell area, final
-     - 909,677 um\ :sup:`2`, 40,318 cells without fill
+     - 914,461 um\ :sup:`2`, 40,461 cells without fill
      - sign-off
    * - utilization, final
-     - 54.9%, once the tree, repair and hold cells are in
+     - 55.1%, once the tree, repair, hold and spare cells are in
      - sign-off
 
 SRAM rows
@@ -772,7 +782,7 @@ arrangement holds for any core wider than 2,742 + 4 x 60 + 250 = 3,232 um.
    :header-rows: 1
 
    * - Figure
-     - Run 17 (final DEF)
+     - Run 21 (final DEF)
    * - west edge of lanes 0 to 3
      - x 328.32, 1,074.24, 2,009.76, 2,755.68
    * - south row, sum SRAMs
@@ -799,8 +809,8 @@ The band holds the logic in three strips:
 
 Pixels come up through the south gap and spread east and west to the lanes.
 Means and variances travel to the centre and records leave through the north
-gap. The standard-cell rows of run 17 cover 2.425 mm\ :sup:`2` (final DEF) for
-0.910 mm\ :sup:`2` of cells, a local density of 37.5%, which leaves room for the
+gap. The standard-cell rows of run 21 cover 2.425 mm\ :sup:`2` (final DEF) for
+0.914 mm\ :sup:`2` of cells, a local density of 37.7%, which leaves room for the
 long east-west wires of the lanes and the line-buffer taps. Macro and pin
 placement are scripts that find the SRAMs and ports by query.
 
@@ -813,7 +823,7 @@ Pins
    * - Edge
      - Ports
      - Pins
-     - Span in run 17 (final DEF)
+     - Span in run 21 (final DEF)
    * - south, centre gap
      - ``clk``, ``rst_n``, ``s_axis_*``
      - 70
@@ -834,7 +844,7 @@ Pins
 
 Pins sit on Metal2 on the north and south edges and on Metal3 on the west edge,
 below the ring. The stream pins keep a halo's width from the SRAMs, which
-leaves 250 - 2 x 20 = 210 um of each gap. In run 17 the south pins spread over
+leaves 250 - 2 x 20 = 210 um of each gap. In run 21 the south pins spread over
 209.3 um of it, 3.0 um a pin on average, and the north pins stand at a 0.96 um
 pitch in its west 63.4 um. The west pins stay between the SRAM rows and spread
 over 551.9 um of the band's 552.4 um, 5.5 um a pin on average.
@@ -847,29 +857,34 @@ um wide, 2 um apart and 4.5 um from the core, and take 16.5 um of the 20 um
 margin. The edge pins pass below the ring.
 
 TopMetal1 straps run north to south over the whole core, VDD and VSS in turn, 4
-um wide with each net every 75.6 um. In run 17 there are 49 VDD and 50 VSS
+um wide with each net every 75.6 um. In run 21 there are 49 VDD and 50 VSS
 straps, and with the ring's east and west sides VDD has 51 and VSS 52 TopMetal1
 pin shapes (final DEF). They are the block's supply pins, and the chip joins
 them from its TopMetal2. The Metal1 rails of the standard-cell rows reach
 TopMetal1 through via stacks at every crossing. Metal5 straps, 2 um wide at a
 20 um pitch, run east to west over each SRAM and connect down to the macro's
 Metal4 supply pins and up to the TopMetal1 straps. Metal5 over the band is left
-to signals. Nothing is drawn on TopMetal2 (run 17, check-tm2).
+to signals. Nothing is drawn on TopMetal2 (run 21, check-tm2).
 
 Static IR drop is at most 3% on VDD and on VSS, 36 mV at 1.2 V, measured from
 the TopMetal1 straps down. The drop in the chip's grid to those straps adds to
 it and is the chip's share. Between straps 75.6 um apart a Metal1 rail (0.44
 um, 0.135 ohm per square) loses well under 1 mV, so the via stacks and the SRAM
-connections take most of the block's drop. Run 17 measures 0.213 mV (0.018%)
-on VDD and 0.369 mV (0.031%) on VSS (sign-off), with the power of the bench's
-workload run, 43.2 mW at typ_1p20V_25C or 36.0 mA on average. Of that, 35.2 mW
-is in the SRAMs, against 8.2 mW on the RTL of the freeze (run 11).
+connections take most of the block's drop. Run 21 measures 0.177 mV (0.015%)
+on VDD and 0.378 mV (0.032%) on VSS (sign-off), with the power of the bench's
+workload run, 43.1 mW at typ_1p20V_25C or 35.9 mA on average. Of that, 35.2 mW
+is in the SRAMs, against 8.2 mW on the RTL of the freeze (run 11). Over the
+full-rate capture window, 86.6 mW or 72.2 mA, it measures 0.362 mV (0.030%) on
+VDD and 0.711 mV (0.059%) on VSS (run 21, the sign-off command's full-rate
+variant).
 
 The plan estimated about 95 mA at full-rate capture, from about 74 mW in the
 SRAMs, taken from their typical Liberty, and about 40 mW in the cells. On the
-final layout the power check measures 10.194 mW in the cells and 74.19 mW in
-the SRAMs at full rate (run 17, check-power), from the SRAMs' typical Liberty
-and the bench's activity, so the block draws 84.38 mW, 70.3 mA, at full rate.
+final layout the power check measures 10.081 mW in the cells and 74.19 mW in
+the SRAMs at full rate at typ_1p20V_25C (run 21, check-power), from the SRAMs'
+typical Liberty and the bench's activity, so the block draws 84.27 mW, 70.2 mA,
+at full rate. The sign-off command's full-rate variant gives 86.6 mW, 72.2 mA,
+over the same window (run 21).
 
 The SRAM figures follow from the Liberty's energy per access. The SRAMs' typical
 Liberty gives 36.0099 pJ per clock rise for a read (``MEN`` and ``REN`` high,
@@ -883,16 +898,113 @@ accesses, and the power analysis weights each clock edge by the average level of
 the enable condition, not by its level at the edge. With the enables high in
 about half the cycles at half rate, the estimate of that RTL (9.73 mW at half
 rate, run 12) was near a quarter of the accesses' energy. The workload figure of
-sign-off moved from 8.2 mW (run 11) to 35.2 mW (run 17) for this reason, not
+sign-off moved from 8.2 mW (run 11) to 35.2 mW (run 21) for this reason, not
 because the SRAMs draw more. This is a computation from the Liberty, not a
 measurement of silicon.
+
+Spare cells
+-----------
+
+After hand-off the block can be changed in metal alone, and only where spare
+gates lie in the base layers. Groups of spare cells are therefore placed over
+the standard-cell area, by region of the data flow and by where the region's
+registers lie, since a fix to a region's logic is wired from cells near its
+registers.
+
+Each group holds the cells that a small functional change needs, in two rows
+with one site between cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - gating, inversion, small decodes
+   * - ``sg13g2_a21o_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - AND-OR and OR-AND (the kit has the second only inverting)
+   * - ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - 1 each
+     - compare, parity, select
+   * - ``sg13g2_buf_2``
+     - 1
+     - a repeater or a hold fix
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - a new register, with scan mux and reset
+   * - ``sg13g2_tielo``
+     - 4
+     - inputs tied low, at most eight pins on a tie
+
+A group takes 270.3 um\ :sup:`2` and about 42 x 7.6 um. Forty groups, 680
+cells with 80 flops and 10,814 um\ :sup:`2`, are 1.2% of the final
+standard-cell area, inside the usual 1% to 2%. The groups are shared out by the
+regions' logic and by how likely a change is. The lanes' read-square-add-write
+pipelines and the labeler carry the arithmetic and the rules that the
+specification is most likely to revise, and the port regions carry the
+protocol logic that integration tends to change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Registers that place it
+     - Groups
+   * - each lane (read, square, add, write)
+     - ``u_lane_k``
+     - 3 a lane, 12
+   * - control and registers
+     - ``u_control``, ``u_regs``, ``u_apb_bridge``, reset synchronizers
+     - 4
+   * - window and labeler
+     - ``u_window``, ``u_labeler``
+     - 10
+   * - reductions and result logic
+     - ``u_reduce``, ``u_result``
+     - 7
+   * - pixel port
+     - ``u_capture``, the ``s_axis_*`` port cells
+     - 4
+   * - result port
+     - the ``m_axis_*`` port cells
+     - 3
+
+``flow/spares.tcl`` adds the groups after global placement, once the port cells
+are held at their pins. The registers of each region are clustered by place
+(k-means), and each group goes to the nearest free place of the row grid to a
+cluster centre, at least 5 um from any fixed cell and from the other groups.
+Inputs are tied low and outputs left open. The cells are placed and locked, and
+the logic cells, tie cells and tie nets are ``dont_touch``. The spare flops
+are not ``dont_touch``, because the tree builder stops on a ``dont_touch``
+flop. Their clock and reset are tied low, so they draw no clock power in any
+phase, hold Q at 0, and stay off the scan chains and off ``scan_en``. A change
+that uses one connects its clock to a leaf net of its region, its reset to its
+domain's synchronized reset and, where it must be scanned, adds it to a chain.
+
+The spares count as follows. Equivalence compares outputs and registers of the
+RTL, and the spares reach neither. Every bench run on the netlist simulates
+them with constant inputs. The gated-flop share counts the 80 spare flops as
+flops not behind a gate (99.0%). The scan check and the floorplan check set
+flops with a tied clock apart and require all their inputs tied. Power counts
+their leakage, since their inputs never toggle. Sign-off's cell count and area
+include them.
+
+Each group can be reached on Metal2 to Metal4 after routing. Over a group and
+2 um round it, the share of tracks that no wire takes has a median of 62% on
+Metal2, 54% on Metal3 and 81% on Metal4 over the 40 groups. The least is over
+``analysis_9`` at the east end of the labeler, 9% of Metal2 and 11% of Metal3
+tracks with 46% of Metal4 (run 22, ``scripts/spare_room.py`` in ``make
+views``).
 
 Timing budgets
 --------------
 
 Port budgets follow from the input and output delays of the specification's
 limits (see Interface, Ports for the ports). Budgets are at the slow corner
-except the SRAM input hold. Run 17's slack is sign-off's, in the ``func`` mode.
+except the SRAM input hold. Run 21's slack is sign-off's, in the ``func`` mode.
 
 .. list-table::
    :header-rows: 1
@@ -900,33 +1012,33 @@ except the SRAM input hold. Run 17's slack is sign-off's, in the ``func`` mode.
 
    * - Path
      - Budget
-     - Run 17 slack
+     - Run 21 slack
    * - register to register on ``clk``
      - 8.51 - 0.25 = 8.26 ns, about 7.9 ns of path after 5% OCV, scan mux
        included
-     - +0.621 ns, the SRAM read path below
+     - +0.662 ns, the SRAM read path below
    * - pixel input pin to first flop, and flop to ``s_axis_tready``
      - 8.51 - 3.4 - 0.25 = 4.86 ns, less OCV
-     - +2.362 ns in, +3.687 ns out
+     - +2.150 ns in, +3.791 ns out
    * - last flop to north pin
      - 8.51 - 3.8 - 0.25 = 4.46 ns, less OCV
-     - +3.310 ns
+     - +3.290 ns
    * - ``m_axis_tready`` to the output register's enable and the FIFO pop
      - 4.46 ns, less OCV and the time by which the clock gate's clock
        precedes that of its flops
-     - +1.543 ns, to the enable flop of lane 1's root gate
+     - +1.683 ns, to the enable flop of lane 3's root gate
    * - APB pin to flop and flop to pin
      - 20 - 9 - 0.25 = 10.75 ns
-     - +9.793 ns in, +9.882 ns out
+     - +9.764 ns in, +9.969 ns out
    * - SRAM clock to read data flop
      - 8.26 - 7.20 = 1.06 ns for wire, setup and skew
-     - +0.621 ns
+     - +0.662 ns
    * - SRAM input hold at the fast corner
      - delay added by hold repair, 0.1 ns margin in the flow
-     - +0.067 ns, ``u_lane_1``'s sum-of-squares ``A_ADDR[2]``
+     - +0.060 ns, ``u_lane_0``'s sum-of-squares ``A_ADDR[7]``
    * - crossings and reset ports
      - 8.51 ns without clock latency, no hold check
-     - at least +0.621 ns in ``func``, +2.980 ns in ``shift``
+     - at least +0.662 ns in ``func``, +3.058 ns in ``shift``
 
 The port slacks are the worst of the endpoints whose worst path starts or ends
 at those ports. Minimum input and output delays are 0 ns. Inputs are driven by
@@ -938,13 +1050,14 @@ enable of a clock gate beside their pins.
 Power targets
 -------------
 
+The specification holds its targets at the slow corner, and the power check
+judges them there, at slow_1p08V_125C, with the typical corner beside it.
 Standard-cell power is taken from the activity of the testbench's workload run
-on the final netlist with extracted parasitics, at the typical corner. The run
-holds three phases and prints their window edges as FIGURE lines. The
-full-rate window holds frames 1 to 7 of its run, so that, like the half-rate
-window, it holds only frames that read and add to the sums of earlier frames
-(run 12). SRAM power is not part of the ratios. In run 17 the power check used
-the parasitics of the sign-off run's typical corner.
+on the final netlist, with the Liberty and the sign-off run's extracted
+parasitics of each corner. The run holds three phases and prints their window
+edges as FIGURE lines. The full-rate window holds frames 1 to 7 of its run, so
+that, like the half-rate window, it holds only frames that read and add to the
+sums of earlier frames (run 12). SRAM power is not part of the ratios.
 
 .. list-table::
    :header-rows: 1
@@ -952,25 +1065,31 @@ the parasitics of the sign-off run's typical corner.
    * - Figure
      - Limit
      - Plan's estimate
-     - Run 17
+     - Run 21, slow_1p08V_125C
+     - Run 21, typ_1p20V_25C
    * - idle, clock running, no frames
      - at most 15% of full-rate capture
      - near 15%
-     - 5.4% (0.549 of 10.194 mW), check-power
+     - 5.8% (0.486 of 8.399 mW)
+     - 5.3% (0.535 of 10.081 mW)
    * - half-rate capture, a beat every other cycle
      - at most 60% of full-rate capture
      - 59%
-     - 58.7% (5.985 of 10.194 mW), met, check-power
+     - 59.0% (4.958 of 8.399 mW)
+     - 58.7% (5.921 of 10.081 mW)
    * - flops behind a clock gate
      - at least 85% of all flops
      - 96%
-     - 99.8% (9,644 of 9,666), check-gating
+     - 99.0% (9,644 of 9,746, the 80 spare flops counted as not gated)
+     -
 
-Half rate was 60.3% of full rate in run 14 and missed the limit. Run 16 sized
-the clock cells on the nets that run on every edge (see Clock gating) and
-measured 58.7% with the parasitics that the power check extracts itself (F =
-10.262 mW, H = 6.025 mW). Run 17 confirms 58.7% on the same layout with the
-sign-off run's parasitics: 2H - F = 1.776 mW against 0.2 F = 2.039 mW.
+At the slow corner 2H - F = 1.517 mW against 0.2 F = 1.680 mW. The cells draw
+less dynamic power at 1.08 V, and leakage, 0.048 to 0.050 mW against 0.011
+mW at the typical corner, is under 1% of F, so the ratios differ by 0.3 points
+at half rate and 0.5 points at idle between the corners. Half rate was 60.3% of full rate at the typical corner in run 14
+and missed the limit. Run 16 sized the clock cells on the nets that run on
+every edge (see Clock gating), which brought it to 58.7%. ``make power-table``
+gives 2H - F by part at the slow corner.
 
 Size estimates
 --------------
@@ -1026,20 +1145,21 @@ labeler FIFOs, and the synthesized figures set the floorplan.
 The first synthesis of the whole block at 64 columns gave 28,320 cells and
 9,774 flops (32 columns gave 23,193 cells), so the region width stays at 64
 (run 1). The final RTL synthesizes to 28,558 cells, 27,258 of them other
-than buffers and ties, and 9,666 flops (run 17, sign-off). The RTL of the
+than buffers and ties, and 9,666 flops (run 21, sign-off). The RTL of the
 freeze gave 28,543 cells and 9,662 flops (run 11); the four more flops are the
 lanes' ``read_phase`` registers. The labeler is about twice its estimate
 because its 63 cluster records (31 open, 32 closed) of 34 to 39 bits need
 about 2,300 flops with three 32-way read ports and 32 rank comparators, and
 the lanes' pipelines hold 349 flops each. Flops by unit come from the final
-DEF of run 17. Cells by unit were counted only when each unit was synthesized
-alone in run 1, on an earlier RTL, and were not measured for the final RTL.
+DEF of run 21, which holds the 80 spare flops outside every unit. Cells by
+unit were counted only when each unit was synthesized alone in run 1, on an
+earlier RTL, and were not measured for the final RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Flops, run 17
+     - Flops, run 21
      - Cells synthesized alone, run 1
    * - lane (each of 4)
      - 349
