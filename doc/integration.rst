@@ -625,16 +625,17 @@ No limit of the specification is missed on this layout: the sign-off command
 passed, and so did the project's own checks on the layout (run 21). What was
 not checked, and the smallest margins, are these:
 
-- The block holds no fill and fails the kit's density rules (run 19, ``make
-  drc-extra``): over the die Activ is at 29.38% and Metal1 to Metal5 at 24.80%,
-  15.58%, 17.94%, 16.85% and 10.08% against at least 35%, TopMetal1 at 10.90%
+- The block holds no fill and fails the kit's density rules (run 23, ``make
+  drc-extra``): over the die Activ is at 29.40% and Metal1 to Metal5 at 24.83%,
+  15.58%, 17.98%, 16.84% and 10.09% against at least 35%, TopMetal1 at 10.90%
   and TopMetal2 at 0% against at least 25%, with 18 windows under the minimum
-  on each of Metal2 to Metal5 and 6 on Metal1. Fill is the chip's step; the
+  on each of Metal2 to Metal5 and 6 on Metal1. Fill is the chip's step. The
   chip's fill and straps over the block add coupling that the block's sign-off
   did not see.
-- The kit's extra DRC rules found no marker in five of their six parts; the
-  latch-up part (LU.c, LU.c1) had not finished after four hours (run 19). The
-  SRAMs are black boxes in DRC and LVS.
+- The kit's extra DRC rules found no marker in five of their six parts. The
+  latch-up part (LU.c, LU.c1) was still running after four hours on one core
+  (run 23, and run 19 on the 1.1 layout). The SRAMs are black boxes in DRC and
+  LVS.
 - In the comparison of the layout with the RTL, 254 of 31,607 compare points
   rest on 20,000 random cycles rather than proof (run 21, sign-off). Both
   equivalence checks compare with ``scan_en`` and ``test_mode`` low and leave

@@ -33,6 +33,7 @@ Run  Record                 Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 20   20_spare_cells.rst     sign-off    +0.662    0         +0.157     1         0    2,119,662
 21   21_signoff.rst         sign-off    +0.662    0         +0.157     1         0    2,119,662
 22   22_release.rst         release     +0.662    0         +0.157     1         0    2,119,662
+23   23_drc_extra.rst       DRC         n/a       n/a       n/a        n/a       86   2,119,662
 ===  =====================  ==========  ========  ========  =========  ========  ===  ==========
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The hold figures before the
@@ -41,6 +42,6 @@ flow's own figures, because it was not signed off; run 13 gives the flow's figur
 step (m) before the ECO, and run 14 the sign-off of that layout. Runs 16 to 18 share one layout
 (commit cf1b234): run 16 gives sign-off's slack of it, run 17 the whole sign-off from a clean
 checkout, and run 18 the release run. Run 19's DRC figure counts the density markers of the kit's whole
-deck on that layout. Runs 20 to 22 share the layout with spare cells (commit b81b121): run 20 gives
-sign-off's slack of it in the working build, run 21 the whole sign-off from a clean checkout, and run
-22 the release run and the views.
+deck on that layout. Runs 20 to 23 share the layout with spare cells (commit b81b121): run 20 gives
+sign-off's slack of it in the working build, run 21 the whole sign-off from a clean checkout, run 22
+the release run and the views, and run 23 the density markers of the kit's whole deck.
