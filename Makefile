@@ -24,9 +24,10 @@ PLACE_FILES := flow/pins.tcl flow/port_registers.tcl flow/spares.tcl flow/report
 CTS_FILES := flow/clock_power.tcl flow/clock_gates.tcl flow/clock_gates_hold.tcl flow/scan_stitch.tcl flow/scan_report.tcl flow/post_cts.tcl flow/report_cts.tcl \
 	flow/report_sram_clock.tcl
 GRT_FILES := flow/report_grt.tcl
-ROUTE_FILES := flow/config.mk
+ROUTE_FILES := flow/config.mk flow/decaps.tcl
 ECO_FILES := flow/eco.tcl
-unkeyed := $(filter-out $(FLOORPLAN_FILES) $(PLACE_FILES) $(CTS_FILES) $(GRT_FILES) $(ROUTE_FILES) $(ECO_FILES),\
+FILL_FILES := flow/fill.py flow/fill.tcl
+unkeyed := $(filter-out $(FLOORPLAN_FILES) $(PLACE_FILES) $(CTS_FILES) $(GRT_FILES) $(ROUTE_FILES) $(ECO_FILES) $(FILL_FILES),\
 	$(wildcard flow/*))
 $(if $(unkeyed),$(error $(unkeyed) belong to no stage of the flow))
 SYNTH_KEY := $(call content_key,$(PARAMETERS),$(SYNTH_FILES))
@@ -80,7 +81,7 @@ $(STAMPS)/place-$(PLACE_KEY): | $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 	touch $@
 
 $(STAMPS)/cts-$(CTS_KEY): | $(STAMPS)/place-$(PLACE_KEY)
-	rm -f $(STAMPS)/cts-* $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/eco-*
+	rm -f $(STAMPS)/cts-* $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/eco-* $(STAMPS)/fill-*
 	$(ORFS_CMD) do-cts
 	cp $(RESULTS)/4_cts.def $(FLOW_WORK)/cts.def
 	touch $@
@@ -92,13 +93,13 @@ REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/pda/base
 picture_env = PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_WIDTH=$(3) PICTURE_HEAT=$(4)
 
 $(STAMPS)/grt-$(GRT_KEY): | $(STAMPS)/cts-$(CTS_KEY)
-	rm -f $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/eco-*
+	rm -f $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/eco-* $(STAMPS)/fill-*
 	$(ORFS_CMD) do-5_1_grt
 	$(call picture_env,$(RESULTS)/5_1_grt.def,$(REPORTS)/grt_congestion.png,2400,1) $(PICTURE_CMD) scripts/picture.tcl
 	touch $@
 
 $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/grt-$(GRT_KEY)
-	rm -f $(STAMPS)/route-* $(STAMPS)/eco-*
+	rm -f $(STAMPS)/route-* $(STAMPS)/eco-* $(STAMPS)/fill-*
 	$(ORFS_CMD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS_CMD) do-finish
 	$(ORFS_CMD) do-gds
@@ -127,8 +128,31 @@ $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
 	$(ORFS_CMD) FLOW_VARIANT=eco do-gds
 	touch $@
 
-picture: eco
-	$(call picture_env,$(ECO_RESULTS)/6_final.def,$(PDA_ROOT)/doc/layout.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
+# metal fill of the repaired layout, as the variant fill. Removing its results hands a changed routing
+# back to it, and its own first step takes off any fill that the database still holds.
+FILL_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pda/fill
+FILL_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/pda/fill
+fill_env = PDA_FILL_SIGNAL_SPACE="Metal1=1.0 Metal2=0.6 Metal3=1.0 Metal4=1.0 Metal5=1.0 TopMetal1=3.0" PDA_FILL_CLOCK_SPACE=2.0 PDA_FILL_PIN_SPACE=2.0 PDA_FILL_EDGE_SPACE=1.0 \
+	PDA_FILL_SPARE_MARGIN=5.0 PDA_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map PDA_SRAM_MASTER=$(SRAM)
+FILL_KEY := $(call content_key,$(ECO_KEY) $(fill_env),$(FILL_FILES))
+.PHONY: fill
+fill: $(STAMPS)/fill-$(FILL_KEY)
+
+$(STAMPS)/fill-$(FILL_KEY): | $(STAMPS)/eco-$(ECO_KEY)
+	rm -f $(STAMPS)/fill-*
+	rm -rf $(FILL_RESULTS) $(FILL_REPORTS)
+	mkdir -p $(FILL_RESULTS) $(FILL_REPORTS)
+	$(fill_env) $(PYTHON_EXE) flow/fill.py $(ECO_RESULTS)/6_final.def $(FILL_REPORTS)/fill_shapes.txt \
+		$(FILL_REPORTS)/fill.txt $(CHECK_LEFS) > $(FILL_REPORTS)/fill_py.log 2>&1 || { tail -20 $(FILL_REPORTS)/fill_py.log; exit 1; }
+	ROUTED_DB=$(ECO_RESULTS)/6_final.odb FILL_SHAPES=$(FILL_REPORTS)/fill_shapes.txt FILL_RESULTS=$(FILL_RESULTS) \
+		$(LAYOUT_CMD) flow/fill.tcl > $(FILL_REPORTS)/fill.log 2>&1 || { tail -20 $(FILL_REPORTS)/fill.log; exit 1; }
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(FILL_RESULTS)/6_1_fill.sdc
+	$(ORFS_CMD) FLOW_VARIANT=fill do-6_report
+	$(ORFS_CMD) FLOW_VARIANT=fill do-gds
+	touch $@
+
+picture: fill
+	$(call picture_env,$(FILL_RESULTS)/6_final.def,$(PDA_ROOT)/doc/layout.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
 	$(call picture_env,$(FLOW_WORK)/placed.def,$(PDA_ROOT)/doc/layout_place.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
 
 CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
@@ -194,9 +218,9 @@ $(EQUIV_WORK)/in/hints: $(STAMPS)/synth-$(SYNTH_KEY)
 	mkdir -p $(@D)
 	cp -r $(EQUIV_HINTS) $@
 
-$(EQUIV_WORK)/in/final.v: $(STAMPS)/eco-$(ECO_KEY) scripts/layout_netlist.tcl
+$(EQUIV_WORK)/in/final.v: $(STAMPS)/fill-$(FILL_KEY) scripts/layout_netlist.tcl
 	mkdir -p $(@D)
-	NETLIST_LEFS="$(CHECK_LEFS)" LAYOUT_DEF=$(ECO_RESULTS)/6_final.def NETLIST=$(EQUIV_WORK)/final.v \
+	NETLIST_LEFS="$(CHECK_LEFS)" LAYOUT_DEF=$(FILL_RESULTS)/6_final.def NETLIST=$(EQUIV_WORK)/final.v \
 		NETLIST_CUT=$@ NETLIST_CUT_PORTS="scan_out*" $(LAYOUT_CMD) scripts/layout_netlist.tcl \
 		> $(EQUIV_WORK)/netlist.log 2>&1 || { tail -20 $(EQUIV_WORK)/netlist.log; exit 1; }
 
@@ -215,7 +239,8 @@ equiv-case: $(EQUIV_INPUTS) $(EQUIV_WORK)/in/final_fault.v
 
 # own checks of the final layout, after the sign-off command
 OWN_CHECKS := build/checks
-final_file = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/pda.toml", "rb"))["files"]["$(1)"])' 2>/dev/null)
+final_file = $(shell python3 -c 'import tomllib; c = tomllib.load(open("signoff/pda.toml", "rb")); \
+	print(c["files"]["$(1)"].replace("$$layout", c["vars"]["layout"]))' 2>/dev/null)
 CHECK_DEF ?= $(call final_file,def)
 CHECK_GDS ?= $(call final_file,gds)
 CHECK_NETLIST ?= $(OWN_CHECKS)/netlist/pda.v
@@ -271,7 +296,7 @@ $(OWN_CHECKS)/netlist/pda.v: FORCE
 FORCE:
 
 # power, judged at the slow corner, where the specification holds its targets, and at the typical
-# corner beside it, each with the sign-off run's parasitics of that corner
+# corner beside it, each with the parasitics of that corner with the fill (make fill-rc)
 POWER_WORK := $(OWN_CHECKS)/power
 POWER_CORNERS := slow_1p08V_125C typ_1p20V_25C
 power_env = CHECK_LEFS="$(CHECK_LEFS)" POWER_LIBS="$(LIBS_$(7))" POWER_CORNER=$(7) POWER_DEF=$(1) POWER_SDC=$(2) \
@@ -298,10 +323,10 @@ $(POWER_WORK)/%.saif: $(POWER_WORK)/workload.log scripts/power_window.sv
 	@grep '^WINDOW' $(@:.saif=.log)
 
 # the check passes only where both corners pass
-check-power: $(POWER_WORK)/full.saif $(POWER_WORK)/half.saif $(POWER_WORK)/idle.saif
+check-power: $(POWER_WORK)/full.saif $(POWER_WORK)/half.saif $(POWER_WORK)/idle.saif $(if $(filter extracted,$(CHECK_PARASITICS)),fill-rc)
 	@status=0; for corner in $(POWER_CORNERS); do mkdir -p $(POWER_WORK)/$$corner; done; \
 	$(foreach corner,$(POWER_CORNERS),\
-		$(call power_env,$(CHECK_DEF),constraints/pda_func.sdc,$(SIGNOFF_SPEF)/$(corner).spef,$(CHECK_PARASITICS),$(POWER_WORK),$(POWER_WORK)/$(corner),$(corner)) \
+		$(call power_env,$(CHECK_DEF),constraints/pda_func.sdc,$(FILL_RC)/$(corner).spef,$(CHECK_PARASITICS),$(POWER_WORK),$(POWER_WORK)/$(corner),$(corner)) \
 		$(LAYOUT_CMD) scripts/check_power.tcl > $(POWER_WORK)/$(corner)/check.log 2>&1; \
 		( $(call show_check,$(POWER_WORK)/$(corner)/check.log,POWER CHECK) ) || status=1;) \
 	test $$status -eq 0 && echo "POWER CHECK PASSED at $(POWER_CORNERS)" || { echo "POWER CHECK FAILED"; exit 1; }
@@ -337,13 +362,13 @@ check-gating-case:
 
 # utilization, insertion delay, skew and, where limited, clock-tree slew in each mode and corner
 clock_env = CHECK_LEFS="$(CHECK_LEFS)" CLOCK_LIBS="$(LIBS_$(4))" CLOCK_DEF=$(1) CLOCK_SDC=$(2) CLOCK_MODE=$(3) \
-	CLOCK_CORNER=$(4) CLOCK_SPEF=$(SIGNOFF_SPEF)/$(4).spef CLOCK_PARASITICS=$(5) CLOCK_UTILIZATION=$(6) \
+	CLOCK_CORNER=$(4) CLOCK_SPEF=$(FILL_RC)/$(4).spef CLOCK_PARASITICS=$(5) CLOCK_UTILIZATION=$(6) \
 	CLOCK_WORK=$(dir $(7)) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES)
 clock_run = $(call clock_env,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) $(LAYOUT_CMD) scripts/check_clocks.tcl > $(7) 2>&1 || status=1; \
 	grep -v -e '^\[INFO' -e '^read ' -e 'generated-by' -e 'CLOCK FIGURES READ' $(7); grep -q 'CLOCK FIGURES READ' $(7) || status=1;
 first_run = $(if $(and $(filter $(firstword $(CHECK_MODES)),$(1)),$(filter $(firstword $(CLOCK_CORNERS)),$(2))),1,0)
 
-check-clocks:
+check-clocks: $(if $(filter extracted,$(CHECK_PARASITICS)),fill-rc)
 	@test -f "$(CHECK_DEF)" || { echo "CLOCK CHECK FAILED: '$(CHECK_DEF)' is missing"; exit 1; }
 	@mkdir -p $(OWN_CHECKS)/clocks
 	@status=0; $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
@@ -398,14 +423,15 @@ check-tm2-case:
 		$(call show_case,$(OWN_CHECKS)/tm2-case/check.log,TM2 CHECK FAILED: 2 shapes on TopMetal2)
 
 # sign-off: every level from a clean checkout to GDS, the sign-off command, its full-rate power and
-# IR variant, then the own checks. The own checks run even when the sign-off command finds misses, and
-# make fails if any of them did.
+# IR variant, timing with the fill's parasitics, then the own checks. The own checks run even when the
+# sign-off command finds misses, and make fails if any of them did.
 # SIGNOFF_ARGS=--record also writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: eco
+signoff: fill
 	signoff run signoff/pda.toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory ir-fullrate || status=1; \
+	$(MAKE) --no-print-directory fill-timing || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-placed check-floorplan || status=1; \
 	exit $$status
@@ -413,13 +439,68 @@ signoff: eco
 # power and static IR drop over the full-rate capture window of the workload run, measured by the
 # sign-off command in the variant signoff/pda-fullrate.toml (about 6 minutes)
 .PHONY: ir-fullrate
-ir-fullrate: eco
+ir-fullrate: fill
 	signoff run signoff/pda-fullrate.toml --only power,ir --out build/signoff-fullrate
+
+# parasitics with the fill. The sign-off run's extraction reads no fill shapes, so the same extraction
+# runs again here with each fill shape tied to VSS as supply wiring, which it does read. Its result
+# without the fill must equal the sign-off run's, and each corner takes the sign-off run's scale.
+FILL_RC := build/fill-rc
+FILL_RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_RC_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+EXTRACT_CMD := openroad -no_splash -no_init -threads 1 -exit
+fill_rc_run = FILL_RC_LEFS="$(CHECK_LEFS)" FILL_RC_DEF=$(CHECK_DEF) FILL_RC_RULES=$(FILL_RC_RULES) FILL_RC_WITH_FILL=$(1) \
+	FILL_RC_SPEF=$(FILL_RC)/$(2).raw $(EXTRACT_CMD) scripts/fill_extract.tcl > $(FILL_RC)/$(2).log 2>&1; \
+	grep -q 'FILL EXTRACTION WRITTEN' $(FILL_RC)/$(2).log || { cat $(FILL_RC)/$(2).log; echo "FILL EXTRACTION FAILED"; exit 1; }
+spef_body = grep -v -e '^\*DATE' -e '^\*C_UNIT' $(1)
+
+.PHONY: fill-rc fill-timing
+fill-rc: $(FILL_RC)/slow_1p08V_125C.spef
+
+$(FILL_RC)/slow_1p08V_125C.spef: $(CHECK_DEF) $(foreach corner,$(FILL_RC_CORNERS),$(SIGNOFF_SPEF)/$(corner).spef) \
+		scripts/fill_extract.tcl scripts/fill_parasitics.py
+	@mkdir -p $(FILL_RC)
+	@$(call fill_rc_run,0,nofill)
+	@$(call fill_rc_run,1,fill)
+	@$(call spef_body,$(FILL_RC)/nofill.raw) > $(FILL_RC)/nofill.body
+	@$(call spef_body,$(SIGNOFF_SPEF)/typ_1p20V_25C.spef) > $(FILL_RC)/signoff.body
+	@cmp -s $(FILL_RC)/nofill.body $(FILL_RC)/signoff.body || \
+		{ echo "FILL EXTRACTION FAILED: without fill it differs from the sign-off run's"; exit 1; }
+	@for corner in $(FILL_RC_CORNERS); do \
+		unit=$$(grep -m1 '^\*C_UNIT' $(SIGNOFF_SPEF)/$$corner.spef); test -n "$$unit" || exit 1; \
+		sed "s/^\*C_UNIT.*/$$unit/" $(FILL_RC)/fill.raw > $(FILL_RC)/$$corner.spef.new; \
+		sed "s/^\*C_UNIT.*/$$unit/" $(FILL_RC)/nofill.raw > $(FILL_RC)/$$corner.nofill.spef; done
+	@rm $(FILL_RC)/*.body
+	@python3 scripts/fill_parasitics.py $(CHECK_DEF) $(FILL_RC)/slow_1p08V_125C.nofill.spef \
+		$(FILL_RC)/slow_1p08V_125C.spef.new > $(FILL_RC)/parasitics.txt || { cat $(FILL_RC)/parasitics.txt; exit 1; }
+	@for corner in $(FILL_RC_CORNERS); do mv $(FILL_RC)/$$corner.spef.new $(FILL_RC)/$$corner.spef; done
+	@echo "fill extraction: equals the sign-off run's without fill; slow corner with and without fill:"
+	@head -4 $(FILL_RC)/parasitics.txt
+
+# worst setup and hold in each mode at both corners, on the parasitics with and without fill, in the
+# sign-off run's timer
+TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+timing_run = TIMING_LIBS="$(LIBS_$(2))" TIMING_LEFS="$(CHECK_LEFS)" TIMING_DEF=$(CHECK_DEF) TIMING_SPEF=$(3) \
+	TIMING_SDC=constraints/pda_$(1).sdc TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_REPORT=$(FILL_RC)/timing/$(1)_$(2)_$(4).rpt \
+	$(EXTRACT_CMD) scripts/fill_timing.tcl > $(FILL_RC)/timing/$(1)_$(2)_$(4).log 2>&1; \
+	grep '^TIMING' $(FILL_RC)/timing/$(1)_$(2)_$(4).log | sed 's/$$/ $(4)/' >> $(FILL_RC)/timing.txt || \
+	{ tail -5 $(FILL_RC)/timing/$(1)_$(2)_$(4).log; echo "FILL TIMING FAILED: no figures for $(1) at $(2)"; status=1; };
+
+fill-timing: fill-rc
+	@rm -rf $(FILL_RC)/timing $(FILL_RC)/timing.txt
+	@mkdir -p $(FILL_RC)/timing
+	@status=0; $(foreach mode,$(CHECK_MODES),$(foreach corner,$(TIMING_CORNERS),\
+		$(call timing_run,$(mode),$(corner),$(FILL_RC)/$(corner).nofill.spef,nofill) \
+		$(call timing_run,$(mode),$(corner),$(FILL_RC)/$(corner).spef,fill))) \
+	test $$status -eq 0 || exit 1; cat $(FILL_RC)/timing.txt; \
+	test $$(grep -c ' fill$$' $(FILL_RC)/timing.txt) -eq 4 || { echo "FILL TIMING FAILED: not every run gave figures"; exit 1; }; \
+	awk '$$NF == "fill" && ($$5 < 0 || $$7 < 0) { bad = 1 } END { exit bad }' $(FILL_RC)/timing.txt && \
+		echo "FILL TIMING PASSED" || { echo "FILL TIMING FAILED: a slack with the fill is negative"; exit 1; }
 
 # the kit's whole DRC deck on the final GDS: extra rules and density, which the main configuration and
 # a release of this size leave out (about an hour and a half)
 .PHONY: drc-extra
-drc-extra: eco
+drc-extra: fill
 	signoff run signoff/pda-extra.toml --only drc --out build/signoff-extra
 
 # hand-off views of the final layout

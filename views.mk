@@ -12,9 +12,9 @@ VIEW_CHECKS := view-layout view-lib view-timing view-sdc view-netlist view-spare
 corner_short = $(firstword $(subst _, ,$(1)))
 comma := ,
 
-# the sign-off run's parasitics are taken when they are newer than the layout
-VIEW_SPEF_FROM = $(shell test $(SIGNOFF_SPEF)/slow_1p08V_125C.spef -nt "$(VIEW_DEF)" && \
-	test $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef -nt "$(VIEW_DEF)" && echo $(SIGNOFF_SPEF))
+# the parasitics with the fill (make fill-rc) are taken when they are newer than the layout
+VIEW_SPEF_FROM = $(shell test $(FILL_RC)/slow_1p08V_125C.spef -nt "$(VIEW_DEF)" && \
+	test $(FILL_RC)/fast_1p32V_m40C.spef -nt "$(VIEW_DEF)" && echo $(FILL_RC))
 
 view_env = VIEW_LEFS="$(CHECK_LEFS)" VIEW_DEF=$(VIEW_DEF)
 view_run = $(LAYOUT_CMD) $(1) > $(VIEWS)/logs/$(2).log 2>&1 || { tail -20 $(VIEWS)/logs/$(2).log; \
@@ -29,8 +29,8 @@ source.pda_spare_cells.txt = spare cells of $(VIEW_DEF) (instance, cell, place, 
 source.pda_scan_chains.txt = order of each scan chain of pda.v from scan_in[i] to scan_out[i], traced by scripts/scan_chains.tcl
 source.pda_slow_1p08V_125C.lib = timing model on pda_slow.spef with the cells at slow_1p08V_125C and the SRAM at slow_1p08V_125C
 source.pda_fast_1p32V_m40C.lib = timing model on pda_fast.spef with the cells at fast_1p32V_m40C and the SRAM at fast_1p32V_m55C
-source.spef = $(if $(VIEW_SPEF_FROM),copy of the sign-off run's $(VIEW_SPEF_FROM)/CORNER.spef,extracted from $(VIEW_DEF) \
-	with $(RCX_RULES). The rules hold one model$(comma) so both corners have the same parasitics)
+source.spef = $(if $(VIEW_SPEF_FROM),copy of $(VIEW_SPEF_FROM)/CORNER.spef$(comma) the sign-off extraction with the fill,extracted from $(VIEW_DEF) \
+	with $(RCX_RULES) and without the fill. The rules hold one model$(comma) so both corners have the same parasitics)
 source.pda_slow.spef = $(subst CORNER,slow_1p08V_125C,$(source.spef))
 source.pda_fast.spef = $(subst CORNER,fast_1p32V_m40C,$(source.spef))
 source.pda_func.sdc = constraints/pda_func.sdc as the timer reads it on the layout at slow_1p08V_125C
@@ -39,7 +39,7 @@ source.pda_shift.sdc = constraints/pda_shift.sdc as the timer reads it on the la
 # write_timing_model counts the input driver into every arc, so the models are written without it, and
 # each corner has a session of its own because the fast model takes the slow clock-to-output otherwise.
 # Every view is then read back (the check-view-* targets below); VIEWS BUILT only when all of them pass.
-.PHONY: views $(foreach check,$(VIEW_CHECKS),check-$(check)) check-view-timing-case check-view-spares-case
+.PHONY: views $(foreach check,$(VIEW_CHECKS),check-$(check)) check-view-timing-case check-view-spares-case check-view-layout-case
 views $(foreach check,$(VIEW_CHECKS),check-$(check)) check-view-timing-case check-view-spares-case: THREADS = 4
 views:
 	@test -f "$(VIEW_DEF)" && test -f "$(VIEW_GDS)" || \
@@ -116,6 +116,14 @@ check-view-layout:
 	@$(call view_need,pda.lef pda.gds,VIEW LAYOUT CHECK)
 	@$(KLAYOUT_PYTHON) scripts/check_view_layout.py $(VIEW_DEF) $(VIEWS)/pda.lef $(VIEWS)/pda.gds \
 		> $(VIEWS)/logs/check_layout.log 2>&1; $(call show_check,$(VIEWS)/logs/check_layout.log,VIEW LAYOUT CHECK)
+
+# the GDS without its Metal3 fill
+check-view-layout-case:
+	@$(call view_need,pda.lef pda.gds,VIEW LAYOUT CHECK)
+	@mkdir -p $(VIEWS)/case
+	@$(KLAYOUT_PYTHON) tests/cases/drop_fill.py $(VIEWS)/pda.gds $(VIEWS)/case/pda.gds 30
+	@$(KLAYOUT_PYTHON) scripts/check_view_layout.py $(VIEW_DEF) $(VIEWS)/pda.lef $(VIEWS)/case/pda.gds \
+		> $(VIEWS)/case/check_layout.log 2>&1; $(call show_case,$(VIEWS)/case/check_layout.log,GDS: metal fill)
 
 # LEF and both Liberty models read together by the timer, one instance of pda in a small top
 view_lib_env = VIEW_LEFS="$(CHECK_LEFS)" VIEW_LEF=$(VIEWS)/pda.lef VIEW_CORNERS="$(VIEW_CORNERS)" \

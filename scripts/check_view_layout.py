@@ -6,7 +6,8 @@ LEF: one macro pda of class BLOCK whose size is the layout's die; the same pins 
 with its direction, use, layers and rectangles; the supply pins on TopMetal1 only; obstructions on
 exactly Metal1 to Metal5 and TopMetal1, inside the die; nothing on TopMetal2.
 GDS: one top cell pda whose extent is the die; as many fill cells of each kind as the layout places;
-no shape on TopVia2 or TopMetal2.
+as many metal fill shapes on each layer, in the top cell, as the layout's FILLS hold; no shape on TopVia2
+or TopMetal2.
 The verdict is the last line: VIEW LAYOUT CHECK PASSED or VIEW LAYOUT CHECK FAILED.
 """
 
@@ -22,6 +23,9 @@ FORBIDDEN = "TopMetal2"
 # the kit's GDS numbers of the layers the chip keeps for itself
 GDS_FORBIDDEN = {133: "TopVia2", 134: "TopMetal2"}
 FILL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
+# the kit's GDS numbers of the filled layers, whose fill shapes take datatype 22
+FILL_LAYERS = {8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5", 126: "TopMetal1", 134: "TopMetal2"}
+FILL_DATATYPE = 22
 
 misses = []
 
@@ -223,7 +227,20 @@ def check_lef(path, units, die, def_pins):
           f"{', '.join(layers)}")
 
 
-def check_gds(path, die, units, fills):
+def read_def_fills(path):
+    """Metal fill shapes of the layout's FILLS section, counted by layer."""
+    text = open(path).read()
+    if "\nFILLS " not in text:
+        return collections.Counter()
+    section = text[text.index("\nFILLS "):text.index("\nEND FILLS")]
+    declared = int(re.match(r"\nFILLS (\d+)", section).group(1))
+    shapes = collections.Counter(re.findall(r"- LAYER (\S+)(?: \+ \S+)* RECT", section))
+    if sum(shapes.values()) != declared:
+        fail(f"{path}: FILLS declares {declared} shapes and {sum(shapes.values())} are read")
+    return shapes
+
+
+def check_gds(path, die, units, fills, metal_fills):
     layout = db.Layout()
     try:
         layout.read(path)
@@ -256,8 +273,17 @@ def check_gds(path, die, units, fills):
     for layer, count in drawn.items():
         if count:
             miss(f"GDS: {count} shapes on {layer}")
+    streamed = collections.Counter()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer in FILL_LAYERS and info.datatype == FILL_DATATYPE:
+            streamed[FILL_LAYERS[info.layer]] += top.shapes(index).size()
+    streamed = +streamed
+    if streamed != metal_fills:
+        miss(f"GDS: metal fill {dict(sorted(streamed.items()))}, the layout holds {dict(sorted(metal_fills.items()))}")
     print(f"{path}: top cell pda, {(box.right - box.left) * layout.dbu:g} x {(box.top - box.bottom) * layout.dbu:g} um, "
           f"{', '.join(f'{count} {name}' for name, count in sorted(placed.items()))}, "
+          f"metal fill {', '.join(f'{count} on {name}' for name, count in sorted(streamed.items())) or 'none'}, "
           f"nothing on {' or '.join(GDS_FORBIDDEN.values())}")
 
 
@@ -269,7 +295,7 @@ def main():
     if not pins:
         fail(f"{def_path} has no pins")
     check_lef(lef_path, units, die, pins)
-    check_gds(gds_path, die, units, fills)
+    check_gds(gds_path, die, units, fills, read_def_fills(def_path))
     for text in misses[:40]:
         print(f"MISS  {text}")
     if misses:

@@ -1,10 +1,12 @@
 """Routing room over each spare group of the final layout: the share of Metal2, Metal3 and Metal4
 tracks over the group's box (widened by 2 um) that no signal wire of the layout takes. Metal2 and
 Metal4 run north-south and Metal3 east-west, on the 0.48 um x and 0.42 um y track grids of the flow.
-Reads the DEF's spare instances (spare_<region>_<group>_<cell>) and its signal wires.
+Reads the DEF's spare instances (spare_<region>_<group>_<cell>), its signal wires and its fill, which
+takes every track that it covers.
 
 usage: spare_room.py DEF LEF... ; prints one line per group and fails if the DEF has no spares
 """
+import math
 import re
 import sys
 from collections import defaultdict
@@ -64,6 +66,16 @@ def main():
                 used[(group, layer)].add(round(lo_x / pitch))
             elif axis == "y" and lo_y == hi_y:
                 used[(group, layer)].add(round(lo_y / pitch))
+    fills = text[text.index("\nFILLS "):text.index("\nEND FILLS")] if "\nFILLS " in text else ""
+    for layer, x0, y0, x1, y1 in re.findall(
+            r"LAYER (Metal[234])(?: \+ \S+)* RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", fills):
+        lo_x, lo_y, hi_x, hi_y = int(x0) / dbu, int(y0) / dbu, int(x1) / dbu, int(y1) / dbu
+        axis, pitch = PITCH[layer]
+        for group, (gx0, gy0, gx1, gy1) in boxes.items():
+            if hi_x < gx0 or lo_x > gx1 or hi_y < gy0 or lo_y > gy1:
+                continue
+            low, high = (lo_x, hi_x) if axis == "x" else (lo_y, hi_y)
+            used[(group, layer)].update(range(math.ceil(low / pitch), math.floor(high / pitch) + 1))
     print(f"{'group':24s} {'box (um)':36s} " + " ".join(f"{layer:>8s}" for layer in PITCH))
     least = 1.0
     for group in sorted(boxes, key=lambda name: (re.sub(r"_\d+$", "", name), int(name.rsplit("_", 1)[1]))):

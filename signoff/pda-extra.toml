@@ -1,12 +1,17 @@
-# A variant of pda.toml that make drc-extra runs with --only drc on the final GDS.
+# A variant of pda.toml that make drc-extra runs with --only drc on the final GDS. Its latch-up part
+# has run for over four hours on one core, so the time-outs are stretched beyond a working day.
 include = "signoff/pda.limits.toml"
 design = "design.json"
-patience = 3
+patience = 20
+
+# the filled layout; -D layout=eco takes the same routing before fill
+[vars]
+layout = "fill"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/pda/base/1_2_yosys.v"
-def = "build/flow/results/ihp-sg13g2/pda/eco/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/pda/eco/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/pda/$layout/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/pda/$layout/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -1,0 +1,167 @@
+import os
+import re
+import sys
+
+import klayout.db as db
+
+# layer, GDS number, long side along the routing direction, width and length, spacing, rounds of
+# smaller shapes after the first
+LAYERS = [
+    ("Metal1", 8, "x", 2.0, 5.0, 0.6),
+    ("Metal2", 10, "y", 2.0, 5.0, 0.6),
+    ("Metal3", 30, "x", 2.0, 5.0, 0.6),
+    ("Metal4", 50, "y", 2.0, 5.0, 0.6),
+    ("Metal5", 67, "x", 2.0, 5.0, 0.6),
+    ("TopMetal1", 126, "y", 5.0, 10.0, 3.0),
+]
+SMALLER = {"Metal1": [(2.0, 2.0), (1.0, 2.0), (1.0, 1.0)], "TopMetal1": [(5.0, 5.0)]}
+for name in ("Metal2", "Metal3", "Metal4", "Metal5"):
+    SMALLER[name] = SMALLER["Metal1"]
+
+SPARE_LAYERS = {"Metal2", "Metal3", "Metal4"}
+
+
+def setting(name):
+    return float(os.environ[name])
+
+
+def clock_nets(def_text):
+    nets = def_text[def_text.index("\nNETS "):def_text.index("\nEND NETS")]
+    found = set()
+    for entry in nets.split(";"):
+        match = re.match(r"\s*- (\S+)", entry)
+        if match and "+ USE CLOCK" in entry:
+            found.add(match.group(1).replace("\\", ""))
+    return found
+
+
+def spare_boxes(def_text, layout, dbu):
+    boxes = {}
+    for inst in layout.top_cell().each_inst():
+        name = inst.property("inst")
+        match = re.match(r"spare_(.+?_\d+)_[a-z]", name or "")
+        if not match:
+            continue
+        box = inst.bbox()
+        group = match.group(1)
+        boxes[group] = boxes[group] + box if group in boxes else box
+    return boxes
+
+
+def fill_layer(layout, area, along, width, length, space, smaller):
+    # each round fills what the larger shapes left, with the fill's spacing kept to them
+    top = layout.top_cell()
+    marker = layout.layer(db.LayerInfo("pda_fill_%d" % layout.layers()))
+    space_dbu = int(round(space / layout.dbu))
+    for narrow, long_side in [(width, length)] + smaller:
+        size_x, size_y = (long_side, narrow) if along == "x" else (narrow, long_side)
+        sx, sy = int(round(size_x / layout.dbu)), int(round(size_y / layout.dbu))
+        cell = layout.create_cell("pda_fill_%d_%d_%d" % (marker, sx, sy))
+        cell.shapes(marker).insert(db.Box(0, 0, sx, sy))
+        remaining = db.Region()
+        top.fill_region(area, cell.cell_index(), db.Box(0, 0, sx, sy), db.Vector(sx + space_dbu, 0),
+                        db.Vector(0, sy + space_dbu), None, remaining, db.Vector(space_dbu, space_dbu), None)
+        area = remaining
+    boxes = []
+    shapes = top.begin_shapes_rec(marker)
+    while not shapes.at_end():
+        boxes.append(shapes.shape().box.transformed(shapes.trans()))
+        shapes.next()
+    return boxes
+
+
+def main():
+    def_path, out_path, report_path = sys.argv[1:4]
+    lefs = sys.argv[4:]
+    signal_space = dict(item.split("=") for item in os.environ["PDA_FILL_SIGNAL_SPACE"].split())
+    clock_space = setting("PDA_FILL_CLOCK_SPACE")
+    pin_space = setting("PDA_FILL_PIN_SPACE")
+    edge_space = setting("PDA_FILL_EDGE_SPACE")
+    spare_margin = setting("PDA_FILL_SPARE_MARGIN")
+    sram = os.environ["PDA_SRAM_MASTER"]
+
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = lefs
+    config.read_lef_with_def = False
+    config.map_file = os.environ["PDA_LAYER_MAP"]
+    config.macro_resolution_mode = 1
+    config.produce_net_names = True
+    config.net_property_name = "net"
+    config.produce_inst_names = True
+    config.instance_property_name = "inst"
+    layout = db.Layout()
+    layout.read(def_path, options)
+    dbu = layout.dbu
+    top = layout.top_cell()
+    def_text = open(def_path).read()
+    clocks = clock_nets(def_text)
+    spares = spare_boxes(def_text, layout, dbu)
+    if not spares:
+        print("FILL FAILED: the layout holds no spare cells")
+        return 1
+    match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", def_text)
+    die = db.Region(db.Box(*[int(round(int(value) / 1000.0 / dbu)) for value in match.groups()]))
+    die_area = die.area()
+
+    def um(value):
+        return int(round(value / dbu))
+
+    # clock wires keep their distance from fill on their own layer and on the layers next to it
+    clock = []
+    for name, number, along, width, length, space in LAYERS:
+        wires = db.Region()
+        index = layout.find_layer(number, 0)
+        if index is not None:
+            for shape in top.shapes(index).each():
+                if shape.property("net") in clocks:
+                    wires.insert(shape.polygon)
+        clock.append(wires.sized(um(clock_space)))
+
+    rows = []
+    figures = []
+    for level, (name, number, along, width, length, space) in enumerate(LAYERS):
+        drawn = db.Region()
+        for datatype in (0, 2, 4):
+            index = layout.find_layer(number, datatype)
+            if index is not None:
+                drawn += db.Region(top.begin_shapes_rec(index))
+        drawn.merge()
+        pins = db.Region()
+        index = layout.find_layer(number, 2)
+        if index is not None:
+            pins += db.Region(top.shapes(index))
+            for inst in top.each_inst():
+                if inst.cell.name == sram:
+                    pins += db.Region(inst.cell.shapes(index)).transformed(inst.cplx_trans)
+        keep_out = drawn.sized(um(float(signal_space[name]))) + pins.sized(um(pin_space))
+        for near in (level - 1, level, level + 1):
+            if 0 <= near < len(LAYERS):
+                keep_out += clock[near]
+        if name in SPARE_LAYERS:
+            for box in spares.values():
+                keep_out.insert(box.enlarged(um(spare_margin), um(spare_margin)))
+        area = die.sized(-um(edge_space)) - keep_out
+        boxes = fill_layer(layout, area, along, width, length, space, SMALLER[name])
+        for box in boxes:
+            rows.append("%s %d %d %d %d" % (name, box.left, box.bottom, box.right, box.top))
+        drawn_share = 100.0 * drawn.area() / die_area
+        fill_share = 100.0 * sum(box.area() for box in boxes) / die_area
+        figures.append("%-9s  drawn %5.2f%%  fill %5.2f%%  total %5.2f%%  fill shapes %d"
+                       % (name, drawn_share, fill_share, drawn_share + fill_share, len(boxes)))
+
+    with open(out_path, "w") as out:
+        out.write("\n".join(rows) + "\n")
+    with open(report_path, "w") as report:
+        report.write("fill over the die from the layout's abstract views (cells and SRAMs by their LEF)\n")
+        report.write("spacing to wires and cells: %s um\n" % os.environ["PDA_FILL_SIGNAL_SPACE"])
+        report.write("spacing: clock %.2f, pins %.2f, die edge %.2f, spare groups %.2f um\n"
+                     % (clock_space, pin_space, edge_space, spare_margin))
+        report.write("clock nets %d, spare groups %d\n" % (len(clocks), len(spares)))
+        report.write("\n".join(figures) + "\n")
+    print(open(report_path).read())
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
