@@ -331,6 +331,15 @@ check-power: $(POWER_WORK)/full.saif $(POWER_WORK)/half.saif $(POWER_WORK)/idle.
 		( $(call show_check,$(POWER_WORK)/$(corner)/check.log,POWER CHECK) ) || status=1;) \
 	test $$status -eq 0 && echo "POWER CHECK PASSED at $(POWER_CORNERS)" || { echo "POWER CHECK FAILED"; exit 1; }
 
+# leakage and capacitance of the decoupling cells in the final layout, at the power corners
+DECAP_WORK := $(OWN_CHECKS)/decap
+.PHONY: decap-cost
+decap-cost:
+	@mkdir -p $(DECAP_WORK)
+	@python3 scripts/decap_capacitance.py > $(DECAP_WORK)/capacitance.txt || { cat $(DECAP_WORK)/capacitance.txt; exit 1; }
+	@python3 scripts/decap_cost.py $(CHECK_DEF) $(DECAP_WORK)/capacitance.txt \
+		$(foreach corner,$(POWER_CORNERS),$(corner)=$(firstword $(LIBS_$(corner)))) | tee $(DECAP_WORK)/cost.txt
+
 # 2H - F by part of the block, from the per-instance figures of the power check's phases at one corner
 POWER_TABLE_CORNER ?= slow_1p08V_125C
 .PHONY: power-table
