@@ -269,7 +269,7 @@ show_case = status=$$?; grep -v -e '^\[INFO' -e '^read ' -e 'generated-by' -e '^
 	test $$status -ne 0 && grep -q '$(2)' $(1)
 netlist_env = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(LIBS_typ_1p20V_25C)" CHECK_NETLIST=$(1)
 
-OWN_CHECK_NAMES := power gating clocks scan xprop tm2
+OWN_CHECK_NAMES := power gating clocks scan xprop tm2 fill
 OWN_CHECK_TARGETS := own-checks own-checks-cases $(foreach name,$(OWN_CHECK_NAMES),check-$(name) check-$(name)-case)
 .PHONY: $(OWN_CHECK_TARGETS)
 $(OWN_CHECK_TARGETS): THREADS = 4
@@ -430,6 +430,19 @@ check-tm2-case:
 	@$(KLAYOUT_PYTHON) tests/cases/tm2_straps.py $(OWN_CHECKS)/tm2-case/straps.gds
 	@$(KLAYOUT_PYTHON) scripts/check_tm2.py $(OWN_CHECKS)/tm2-case/straps.gds > $(OWN_CHECKS)/tm2-case/check.log 2>&1; \
 		$(call show_case,$(OWN_CHECKS)/tm2-case/check.log,TM2 CHECK FAILED: 2 shapes on TopMetal2)
+
+# spacing and width of the fill shapes against the kit's filler rules
+check-fill:
+	@mkdir -p $(OWN_CHECKS)/fill
+	@test -s $(FILL_REPORTS)/fill_shapes.txt || { echo "FILL CHECK FAILED: no fill shapes; run make fill"; exit 1; }
+	@$(PYTHON_EXE) flow/fill.py --check $(FILL_REPORTS)/fill_shapes.txt > $(OWN_CHECKS)/fill/check.log 2>&1; \
+		$(call show_check,$(OWN_CHECKS)/fill/check.log,FILL CHECK)
+
+# two Metal2 fill shapes 0.3 um apart
+check-fill-case:
+	@mkdir -p $(OWN_CHECKS)/fill-case
+	@$(PYTHON_EXE) flow/fill.py --check tests/cases/fill_close.txt > $(OWN_CHECKS)/fill-case/check.log 2>&1; \
+		$(call show_case,$(OWN_CHECKS)/fill-case/check.log,Metal2 .* 1 closer than 0.42)
 
 # sign-off: every level from a clean checkout to GDS, the sign-off command, its full-rate power and
 # IR variant, timing with the fill's parasitics, then the own checks. The own checks run even when the

@@ -519,6 +519,91 @@ check-scan shifted a pattern through all eight chains in 1,621 shifts with no
 unknown value. Sign-off timed the ``shift`` mode at +3.058 ns of setup slack at
 slow_1p08V_125C and +0.058 ns of hold slack at fast_1p32V_m40C.
 
+Fill and decoupling cells
+-------------------------
+
+The block is delivered filled. Its rows hold the kit's decoupling cells
+wherever one fits (111,205 ``sg13g2_decap_8`` and 7,038 ``sg13g2_decap_4``,
+1.46 mm\ :sup:`2`), and plain filler cells only in the 17,850 gaps too narrow
+for one (flow log, run 26). The decoupling cells hold 3.88 nF between VDD and
+VSS at slow_1p08V_125C and 4.07 nF at typ_1p20V_25C, and leak 0.023 and 0.091
+mW (``make decap-cost``, run 24). Metal1 to Metal5 and TopMetal1 carry metal
+fill in the top cell, stored in the database as fill and streamed to datatype
+22. The block draws no Activ or GatPoly fill shapes, because the decoupling
+cells bring Activ to 36.8%. Nothing is drawn on TopMetal2.
+
+The fill keeps these distances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - Distance
+     - Reason
+   * - wires, vias, cell pins and obstructions on the same layer
+     - 1.0 um (0.6 um on Metal2, 3.0 um on TopMetal1)
+     - limits the added coupling; Metal2 needs the closer fill to reach 25% in
+       the windows over the SRAM rows, and TopMetal1 keeps the kit's TM1Fil.c
+   * - clock wires, on their layer and the layers above and below
+     - 2.0 um
+     - clock capacitance costs power on every edge and moves insertion delay
+   * - signal pins of the block and of the SRAMs
+     - 2.0 um
+     - access for the chip's wires and for a later change in the block
+   * - spare groups, Metal2 to Metal4
+     - 5.0 um round each group
+     - room to reach the group in a change in metal alone
+   * - die edge
+     - 1.0 um
+     - spacing to the chip's fill across the edge
+
+Density over the die, from the kit's density deck on the final GDS (run 25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Kit's global limits
+   * - Activ
+     - 36.82%
+     - 35% to 55%
+   * - GatPoly
+     - 23.90%
+     - at least 15%
+   * - Metal1, Metal2, Metal3
+     - 43.36%, 39.12%, 39.50%
+     - 35% to 60%
+   * - Metal4, Metal5
+     - 40.48%, 42.34%
+     - 35% to 60%
+   * - TopMetal1
+     - 35.86%
+     - 25% to 70%
+   * - TopMetal2
+     - 0%
+     - 25% to 70%, met by the chip
+
+Every 800 um window of the block lies within the kit's window limits on
+Activ and Metal1 to Metal5, and TM2.c is the deck's only marker. The fill's
+coupling is in the views: the SPEF and the Liberty models come from the
+extraction of ``make fill-rc``, which ties each fill shape to ground (see the
+sign-off notes in runs/24_fill.rst). The sign-off command's own extraction
+does not read fill.
+
+The chip must fill TopMetal2 over the block as over the rest of the die, with
+its straps, keeping TM2.bR (see Supply). It must not add fill inside the
+outline on Metal1 to TopMetal1, which the LEF obstructs; the block's own fill
+there is timed, and chip fill would add coupling that the block's sign-off did
+not see. Across the outline the block's fill stands at least 1 um inside it.
+On Metal1 to Metal5 the kit asks 0.42 um between fill shapes, so chip fill may
+come up to the outline. On TopMetal1 it asks 3 um, so chip fill must stay 2 um
+outside the outline. The kit's fill set-up keeps 1 um (4.9 um on TopMetal1)
+from any obstruction, which meets both. The kit's 800 um density windows that
+straddle the outline count both fills. The block's own windows lie above the
+minima, so chip fill at its usual density keeps a straddling window above them
+too.
+
 Spare cells
 -----------
 

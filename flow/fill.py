@@ -19,6 +19,10 @@ for name in ("Metal2", "Metal3", "Metal4", "Metal5"):
     SMALLER[name] = SMALLER["Metal1"]
 
 SPARE_LAYERS = {"Metal2", "Metal3", "Metal4"}
+# the kit's filler rules: least space between fill shapes, and least and most width
+FILLER_RULES = {"TopMetal1": (3.0, (5.0, 10.0))}
+for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
+    FILLER_RULES[name] = (0.42, (1.0, 5.0))
 
 
 def setting(name):
@@ -48,29 +52,99 @@ def spare_boxes(def_text, layout, dbu):
     return boxes
 
 
+class Spacing:
+    """Fill shapes taken so far, on a grid of buckets, for the spacing between them."""
+
+    def __init__(self, space):
+        self.space = space
+        self.bucket = 20 * space
+        self.taken = {}
+
+    def keys(self, box, reach):
+        for x in range((box.left - reach) // self.bucket, (box.right + reach) // self.bucket + 1):
+            for y in range((box.bottom - reach) // self.bucket, (box.top + reach) // self.bucket + 1):
+                yield x, y
+
+    def clear(self, box):
+        for key in self.keys(box, self.space):
+            for other in self.taken.get(key, ()):
+                dx = max(0, max(box.left, other.left) - min(box.right, other.right))
+                dy = max(0, max(box.bottom, other.bottom) - min(box.top, other.top))
+                if dx * dx + dy * dy < self.space * self.space:
+                    return False
+        return True
+
+    def take(self, box):
+        for key in self.keys(box, 0):
+            self.taken.setdefault(key, []).append(box)
+
+
 def fill_layer(layout, area, along, width, length, space, smaller):
-    # each round fills what the larger shapes left, with the fill's spacing kept to them
+    # each round fills what the larger shapes left. The fill of one round is laid out for each part of
+    # the area alone, so a shape that comes too close to one already taken is dropped.
     top = layout.top_cell()
-    marker = layout.layer(db.LayerInfo("pda_fill_%d" % layout.layers()))
     space_dbu = int(round(space / layout.dbu))
+    spacing = Spacing(space_dbu)
+    boxes = []
     for narrow, long_side in [(width, length)] + smaller:
         size_x, size_y = (long_side, narrow) if along == "x" else (narrow, long_side)
         sx, sy = int(round(size_x / layout.dbu)), int(round(size_y / layout.dbu))
+        marker = layout.layer(db.LayerInfo("pda_fill_%d" % layout.layers()))
         cell = layout.create_cell("pda_fill_%d_%d_%d" % (marker, sx, sy))
         cell.shapes(marker).insert(db.Box(0, 0, sx, sy))
-        remaining = db.Region()
         top.fill_region(area, cell.cell_index(), db.Box(0, 0, sx, sy), db.Vector(sx + space_dbu, 0),
-                        db.Vector(0, sy + space_dbu), None, remaining, db.Vector(space_dbu, space_dbu), None)
-        area = remaining
-    boxes = []
-    shapes = top.begin_shapes_rec(marker)
-    while not shapes.at_end():
-        boxes.append(shapes.shape().box.transformed(shapes.trans()))
-        shapes.next()
+                        db.Vector(0, sy + space_dbu), None, None, db.Vector(space_dbu, space_dbu), None)
+        placed = []
+        shapes = top.begin_shapes_rec(marker)
+        while not shapes.at_end():
+            placed.append(shapes.shape().box.transformed(shapes.trans()))
+            shapes.next()
+        taken = db.Region()
+        for box in sorted(placed, key=lambda box: (box.left, box.bottom)):
+            if spacing.clear(box):
+                spacing.take(box)
+                boxes.append(box)
+                taken.insert(box)
+        area = area - taken.sized(space_dbu)
     return boxes
 
 
+def check_fill(boxes, space, widths, dbu):
+    """Spacing and width of the fill shapes of one layer, as the kit's filler rules count them."""
+    region = db.Region()
+    for box in boxes:
+        region.insert(box)
+    close = region.space_check(int(round(space / dbu))).count()
+    narrow, wide = widths
+    sizes = [min(box.width(), box.height()) * dbu for box in boxes] + [max(box.width(), box.height()) * dbu for box in boxes]
+    bad = sum(1 for size in sizes if size < narrow - 1e-6 or size > wide + 1e-6)
+    return close, bad
+
+
+def check_shapes(path):
+    boxes = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) != 5 or fields[0] not in FILLER_RULES:
+            print("FILL CHECK FAILED: '%s' in %s is not read" % (line.strip(), path))
+            return 1
+        boxes.setdefault(fields[0], []).append(db.Box(*[int(value) for value in fields[1:]]))
+    if not boxes:
+        print("FILL CHECK FAILED: %s holds no fill" % path)
+        return 1
+    failed = False
+    for name, layer_boxes in boxes.items():
+        close, bad = check_fill(layer_boxes, FILLER_RULES[name][0], FILLER_RULES[name][1], 0.001)
+        print("%-9s %7d shapes, %d closer than %.2f um, %d sides outside %s um"
+              % (name, len(layer_boxes), close, FILLER_RULES[name][0], bad, FILLER_RULES[name][1]))
+        failed = failed or close or bad
+    print("FILL CHECK FAILED" if failed else "FILL CHECK PASSED")
+    return 1 if failed else 0
+
+
 def main():
+    if sys.argv[1] == "--check":
+        return check_shapes(sys.argv[2])
     def_path, out_path, report_path = sys.argv[1:4]
     lefs = sys.argv[4:]
     signal_space = dict(item.split("=") for item in os.environ["PDA_FILL_SIGNAL_SPACE"].split())
@@ -143,6 +217,11 @@ def main():
                 keep_out.insert(box.enlarged(um(spare_margin), um(spare_margin)))
         area = die.sized(-um(edge_space)) - keep_out
         boxes = fill_layer(layout, area, along, width, length, space, SMALLER[name])
+        close, bad = check_fill(boxes, FILLER_RULES[name][0], FILLER_RULES[name][1], dbu)
+        if close or bad:
+            print("FILL FAILED: %s holds %d fill shapes closer than %.2f um and %d sides outside %s um"
+                  % (name, close, FILLER_RULES[name][0], bad, FILLER_RULES[name][1]))
+            return 1
         for box in boxes:
             rows.append("%s %d %d %d %d" % (name, box.left, box.bottom, box.right, box.top))
         drawn_share = 100.0 * drawn.area() / die_area
