@@ -26,7 +26,7 @@ CTS_FILES := flow/clock_power.tcl flow/clock_gates.tcl flow/clock_gates_hold.tcl
 GRT_FILES := flow/report_grt.tcl
 ROUTE_FILES := flow/config.mk flow/decaps.tcl
 ECO_FILES := flow/eco.tcl
-FILL_FILES := flow/fill.py flow/fill.tcl
+FILL_FILES := flow/fill.py flow/fill.tcl flow/fill_gds.py
 unkeyed := $(filter-out $(FLOORPLAN_FILES) $(PLACE_FILES) $(CTS_FILES) $(GRT_FILES) $(ROUTE_FILES) $(ECO_FILES) $(FILL_FILES),\
 	$(wildcard flow/*))
 $(if $(unkeyed),$(error $(unkeyed) belong to no stage of the flow))
@@ -129,7 +129,8 @@ $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
 	touch $@
 
 # metal fill of the repaired layout, as the variant fill. Removing its results hands a changed routing
-# back to it, and its own first step takes off any fill that the database still holds.
+# back to it, and its own first step takes off any fill that the database still holds. The GDS merge
+# streams the fill into a cell of its own, which is then emptied into the top cell.
 FILL_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pda/fill
 FILL_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/pda/fill
 fill_env = PDA_FILL_SIGNAL_SPACE="Metal1=1.0 Metal2=0.6 Metal3=1.0 Metal4=1.0 Metal5=1.0 TopMetal1=3.0" PDA_FILL_CLOCK_SPACE=2.0 PDA_FILL_PIN_SPACE=2.0 PDA_FILL_EDGE_SPACE=1.0 \
@@ -149,11 +150,15 @@ $(STAMPS)/fill-$(FILL_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(FILL_RESULTS)/6_1_fill.sdc
 	$(ORFS_CMD) FLOW_VARIANT=fill do-6_report
 	$(ORFS_CMD) FLOW_VARIANT=fill do-gds
+	$(PYTHON_EXE) flow/fill_gds.py $(FILL_RESULTS)/6_final.gds $(FILL_RESULTS)/6_final_flat.gds
+	mv $(FILL_RESULTS)/6_final_flat.gds $(FILL_RESULTS)/6_final.gds
 	touch $@
 
 picture: fill
 	$(call picture_env,$(FILL_RESULTS)/6_final.def,$(PDA_ROOT)/doc/layout.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
 	$(call picture_env,$(FLOW_WORK)/placed.def,$(PDA_ROOT)/doc/layout_place.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
+	$(call picture_env,$(FILL_RESULTS)/6_final.def,$(PDA_ROOT)/doc/layout_fill.png,1000,0) PICTURE_LAYER=Metal2 \
+		PICTURE_AREA="3180 440 3330 520" $(PICTURE_CMD) scripts/picture.tcl
 
 CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
 check_env = FLOW_CONFIG=flow/config.mk CHECK_LEFS="$(CHECK_LEFS)" FLOORPLAN_DEF=$(1) PLACED_DEF=$(2)
