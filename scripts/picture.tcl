@@ -13,6 +13,14 @@ proc draw_picture {} {
     if {$::env(PICTURE_HEAT)} {
         gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
     }
-    save_image -width $::env(PICTURE_WIDTH) [file normalize $::env(PICTURE_FILE)]
+    set area {}
+    if {[info exists ::env(PICTURE_LAYER)]} {
+        gui::set_display_controls "Layers/*" visible false
+        gui::set_display_controls "Layers/$::env(PICTURE_LAYER)" visible true
+        gui::set_display_controls "Shape Types/Fills" visible true
+        gui::set_display_controls "Instances/Physical/*" visible true
+        set area [list -area $::env(PICTURE_AREA)]
+    }
+    save_image {*}$area -width $::env(PICTURE_WIDTH) [file normalize $::env(PICTURE_FILE)]
 }
 gui::show draw_picture false
