@@ -6,7 +6,9 @@ decoupling cells into the rows before detailed routing (commit 478022e), adds a 
 the ECO stage (478022e), an extraction that sees the fill and timing on it (478022e), and the cost
 of the decoupling cells (f0a7cbc). The netlist's logic, the die, the placement of every logic cell
 and the clock tree are those of release 1.2. All figures are from the working build of commit
-f0a7cbc; runs 25 to 27 repeat them from a clean checkout and on the final GDS.
+f0a7cbc. The kit's extra rules then found fill shapes closer than their spacing rule on this fill
+(run 25), and commit e01a6cd corrected the fill stage; runs 26 to 28 give the figures of the
+corrected fill, from the deck and from a clean checkout.
 
 Decoupling cells
 ----------------
@@ -96,7 +98,7 @@ obstruction on Metal1 to Metal4)::
     Metal5     drawn 10.09%  fill 32.25%  total 42.34%  fill shapes 178036
     TopMetal1  drawn 10.90%  fill 24.96%  total 35.86%  fill shapes 21278
 
-The kit's density deck on the final GDS (run 25) gives Activ 36.82%, GatPoly 23.90%, Metal1 to
+The kit's density deck on this GDS (run 25) gives Activ 36.82%, GatPoly 23.90%, Metal1 to
 Metal5 39.12% to 43.36%, TopMetal1 35.86% and TopMetal2 0%, with TM2.c its only marker. Activ
 reaches 35% from the decoupling cells alone (29.40% in run 23), so no Activ or GatPoly fill was
 added.

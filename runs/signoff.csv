@@ -17,7 +17,7 @@ pda,exceptions,10
 pda,hold_slack_ns,0.05768
 pda,max_delays_ns,8.51
 pda,period_ns,8.51
-pda,power_mw,43.0955
+pda,power_mw,43.1862
 pda,setup_slack_ns,0.661713
 pda,synth_cells,28558
 pda,timed_endpoints,49452

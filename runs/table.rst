@@ -34,6 +34,11 @@ Run  Record                 Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 21   21_signoff.rst         sign-off    +0.662    0         +0.157     1         0    2,119,662
 22   22_release.rst         release     +0.662    0         +0.157     1         0    2,119,662
 23   23_drc_extra.rst       DRC         n/a       n/a       n/a        n/a       86   2,119,662
+24   24_fill.rst            fill        +0.662    0         +0.157     1         0    2,119,662
+25   25_drc_extra.rst       DRC         n/a       n/a       n/a        n/a       62   2,119,662
+26   26_drc_extra.rst       DRC         n/a       n/a       n/a        n/a       1    2,119,662
+27   27_signoff.rst         sign-off    +0.662    0         +0.157     1         0    2,119,662
+28   28_release.rst         release     +0.662    0         +0.157     1         0    2,119,662
 ===  =====================  ==========  ========  ========  =========  ========  ===  ==========
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The hold figures before the
@@ -44,4 +49,8 @@ step (m) before the ECO, and run 14 the sign-off of that layout. Runs 16 to 18 s
 checkout, and run 18 the release run. Run 19's DRC figure counts the density markers of the kit's whole
 deck on that layout. Runs 20 to 23 share the layout with spare cells (commit b81b121): run 20 gives
 sign-off's slack of it in the working build, run 21 the whole sign-off from a clean checkout, run 22
-the release run and the views, and run 23 the density markers of the kit's whole deck.
+the release run and the views, and run 23 the density markers of the kit's whole deck. Runs 24 to
+28 add decoupling cells and fill to that layout. Their slack is sign-off's, whose extraction reads
+no fill (with fill, run 27: setup +0.661 ns, hold +0.180 ns at the slow corner). Run 25 counts the
+61 filler spacing markers and TM2.c of the first fill, and run 26 TM2.c alone, on the corrected
+fill of commit ca5afee, which runs 27 and 28 share.
