@@ -58,7 +58,7 @@ Step                        1.3 layout (run 24)  1.2 layout (run 23)
 NWell, pSD polygons         176,572, 363,178     462,011, 934,056
 NAct polygons               248,357              533,796
 ``Abut_NWell_Tie_PAct``     38 s                 49 s
-``Abut_PWell_Tie_NAct``     81 s                 not ended after 30 min
+``Abut_PWell_Tie_NAct``     81 s                 not ended in 2 h 26 min
 contact growth, 29 steps    4 to 8 s each        not reached
 whole part                  13 min               over 4 h (runs 19, 23)
 ==========================  ===================  ======================
@@ -67,7 +67,8 @@ whole part                  13 min               over 4 h (runs 19, 23)
 ``Abut_PWell_Tie_NAct`` the n-type ones that touch an abutted substrate tie. The contact growth
 then widens the ties' contacts by 0.21 um at a time inside the active area, up to 6 um.
 
-The step that holds the 1.2 layout is an interaction test of every n-type active polygon with the
+The hand run on the 1.2 GDS was stopped after 2 h 26 min in that step, at 16:51 UTC. The step that
+holds the 1.2 layout is an interaction test of every n-type active polygon with the
 abutted substrate ties, run as one flat operation. The 1.2 rows held 421,532 plain filler
 cells, each with its own small well, implant and active pieces, which more than doubled the
 polygons that the step walks. The decoupling cells of 1.3 take those places with far fewer,
