@@ -7,30 +7,39 @@ its west side. It runs on one supply and two asynchronous clocks, and contains
 eight SRAM macros. Its ports and registers are specified in Interface, and its
 floorplan and clocking in Design.
 
-Every figure of the final layout in this chapter comes from run 21, the whole
+Every figure of the final layout in this chapter comes from run 27, the whole
 sign-off run on that layout, ``make signoff`` from a clean checkout of commit
-b81b121 with the RTL of commit abbd901, and names the part of that run that
-gave it:
+ca5afee with the RTL of commit abbd901, and names the part of that run that
+gave it. The layout of ca5afee equals that of commit e01a6cd, whose clean
+checkout gave the same figures. The parts are:
 
 - sign-off: the sign-off command's report and its timing, power and IR drop
-  tables,
+  tables, on its own extraction, which reads no fill,
 - sign-off, full-rate window: the power and IR drop checks of the sign-off
   command's full-rate variant, which ``make signoff`` runs after the main run,
-- check-clocks, check-scan, check-power, check-gating, check-tm2: the project's
-  own checks on the same layout, run after the sign-off command with its
-  parasitics,
-- flow: the flow's logs and reports of the same layout (floorplan log, scan
-  chain report, clock report after the tree),
+- fill-rc and fill-timing: the sign-off command's extraction repeated with
+  every fill shape tied to VSS (``make fill-rc``), and the worst setup and hold
+  slack of each mode and corner with and without the fill (``make
+  fill-timing``),
+- check-clocks, check-scan, check-power, check-gating, check-fill, check-tm2:
+  the project's own checks on the same layout, run after the sign-off command,
+  with check-power and check-clocks on the extraction with fill,
+- flow: the flow's logs and reports of the same layout (floorplan log, routing
+  log with the decoupling cells, scan chain report, clock report after the
+  tree),
 - final DEF: the final layout, read for pin, macro and cell places and for the
   clock of each flop.
 
-Run 22 ran the sign-off command for release on the same layout, and
-``make views``. Run 13 built the layout of run 14 in steps, and run 16 sized
-the clock cells on the nets that run on every edge, which gave the layout of
-release 1.1 (runs 17 and 18). Both give the power figures of each step. The
-final layout differs from that one by 40 groups of spare cells added after
-global placement, with placement, clock tree and routing done anew (run 20). A
-figure of an earlier layout names its run.
+Run 28 ran the sign-off command for release on the same layout, and ``make
+views``, whose SPEF and timing models are on the extraction with fill. Run 26
+ran the kit's extra DRC rules and density rules on the final GDS, and run 24
+developed the fill and the decoupling cells. Run 13 built the layout of run 14
+in steps, and run 16 sized the clock cells on the nets that run on every edge,
+which gave the layout of release 1.1 (runs 17 and 18). Both give the power
+figures of each step. Release 1.2 added 40 groups of spare cells after global
+placement, with placement, clock tree and routing done anew (run 20). The final
+layout keeps its logic, placement and clock tree, and adds decoupling cells in
+the rows and metal fill (run 24). A figure of an earlier layout names its run.
 
 A figure that none of these gives is marked as not measured. Coordinates are in
 um from the lower-left corner of the die.
@@ -44,21 +53,23 @@ Views
    * - View
      - Content
    * - GDS
-     - final layout with the SRAMs and standard cells merged, Metal1 to
-       TopMetal1
+     - final layout with the SRAMs, standard cells, decoupling cells and
+       filler cells merged, Metal1 to TopMetal1, and the metal fill on
+       datatype 22 in the top cell
    * - LEF
      - outline, signal pins, supply pins on TopMetal1, and obstructions on
        every layer from Metal1 to TopMetal1 over the whole block
    * - Liberty
-     - timing model of the block in the ``func`` mode, one at
-       slow_1p08V_125C and one at fast_1p32V_m40C (SRAMs at their
+     - timing model of the block in the ``func`` mode on the SPEF below, one
+       at slow_1p08V_125C and one at fast_1p32V_m40C (SRAMs at their
        fast_1p32V_m55C view)
    * - netlist
      - Verilog of the final layout with the scan chains stitched and without
-       fill cells, and a listing of the flops of each chain in shift order
+       fill or decoupling cells, and a listing of the flops of each chain in
+       shift order
    * - SPEF
-     - parasitics of the final layout at slow_1p08V_125C and
-       fast_1p32V_m40C
+     - parasitics of the final layout with its metal fill at slow_1p08V_125C
+       and fast_1p32V_m40C
    * - SDC
      - one file for each mode, ``func`` and ``shift``
    * - spare cells
@@ -68,19 +79,27 @@ Views
 ``make views`` builds these files from the final layout into ``build/views``
 and reads each one back once before it reports the views as built. It also
 writes a README there that gives the source of each file. The views are not
-committed. The SPEF files are those of the sign-off run, at maximum RC for the
-slow corner and minimum RC for the fast one, when that run is newer than the
-layout. Otherwise they are extracted with the kit's rules, which hold one
-nominal model, and the two corners have the same parasitics. The timing models
-keep the constraints' OCV derates and leave out the exceptions between ``clk``
-and ``pclk``, so they are tighter than the block.
+committed. The SPEF files are those of ``make fill-rc``, the sign-off
+command's extraction with every fill shape tied to VSS, at maximum RC for the
+slow corner and minimum RC for the fast one, when they are newer than the
+layout. Otherwise they are extracted with the kit's rules without the fill,
+and since the rules hold one nominal model, the two corners then have the same
+parasitics. The timing models keep the constraints' OCV derates and leave out
+the exceptions between ``clk`` and ``pclk``, so they are tighter than the
+block. The read-back of the layout (``check-view-layout``) also counts the
+fill shapes of each layer in the GDS's top cell against the fill of the DEF.
+``check-view-layout-case`` runs it on a copy of the GDS without its Metal3
+fill, which the check must report.
 
-In run 22 ``make views`` built every view from this layout, with the SPEF of
-run 21's sign-off, and read each back: the LEF and GDS against the layout, the
-LEF with both Liberty files in the timer, each Liberty file's port timing
-against the block's own timing, the netlist with SPEF and SDC against the
-layout's slacks in both modes, the ten bench runs and the scan shift on
-the netlist, and the spare-cell listing against the netlist.
+In run 28 ``make views`` built every view from this layout, with the SPEF of
+run 27's extraction with fill, and read each back: the LEF and GDS against the
+layout (723,458 fill shapes in the GDS's top cell, as many on each layer as the
+DEF holds), the LEF with both Liberty files in the timer, each Liberty file's
+port timing against the block's own timing, the netlist with SPEF and SDC
+against the layout's slacks in both modes, the ten bench runs and the scan
+shift on the netlist, and the spare-cell listing against the netlist.
+``check-view-layout-case``, ``check-view-timing-case`` and
+``check-view-spares-case`` then failed as they must.
 
 Outline
 -------
@@ -89,7 +108,7 @@ Outline
    :header-rows: 1
 
    * - Figure
-     - Run 21
+     - Run 27
      - Source
    * - die
      - 3,770.40 x 1,077.30 um, long edges north and south, fixed
@@ -99,12 +118,15 @@ Outline
        in y
      - sign-off, final DEF
    * - standard-cell area
-     - 914,461 um\ :sup:`2`, 40,461 cells without fill, 680 of them spare
-       cells
+     - 914,461 um\ :sup:`2`, 40,461 cells without fill and decoupling
+       cells, 680 of them spare cells
      - sign-off
    * - SRAM area
      - 1,205,201 um\ :sup:`2`, eight macros
      - sign-off
+   * - decoupling and filler cells
+     - 1,510,642 um\ :sup:`2`, 136,093 cells (see Fill and decoupling cells)
+     - flow
    * - utilization of the core
      - 52.1% at the floorplan, 55.1% final
      - flow, sign-off
@@ -187,26 +209,27 @@ same figures as ``func``.
      - Skew, fast_1p32V_m40C
    * - ``clk``
      - 8.51 ns / 40 ns
-     - 1.769 to 2.136 ns, mean 2.049 ns
-     - 0.367 ns
-     - 0.686 to 0.940 ns, mean 0.891 ns
-     - 0.254 ns
+     - 1.785 to 2.160 ns, mean 2.049 ns
+     - 0.374 ns
+     - 0.692 to 0.949 ns, mean 0.891 ns
+     - 0.257 ns
    * - ``pclk``
      - 20 ns / 40 ns
-     - 0.866 to 0.918 ns, mean 0.881 ns
-     - 0.053 ns
-     - 0.334 to 0.365 ns, mean 0.356 ns
-     - 0.031 ns
+     - 0.876 to 0.930 ns, mean 0.881 ns
+     - 0.054 ns
+     - 0.338 to 0.367 ns, mean 0.356 ns
+     - 0.030 ns
 
-Source: check-clocks for the ranges and skews (9,567 sinks on ``clk``, 9,551
-flops and the 16 SRAM clock pins, and 115 on ``pclk``), sign-off for the means.
-The latest ``clk`` sink at slow_1p08V_125C is a lane 3 flop
-(``u_lane_3.transport_read``), and the SRAM clock pins arrive within the range
-of the flops. Sign-off also reports a clock skew figure of 0.367 ns, the spread
-over the 9,551 flops on ``clk`` without the SRAM clock pins, a spread of 0.254
-ns on ``clk`` and 0.034 ns on ``pclk`` between the port registers and the mean
-arrival at slow_1p08V_125C (limits 0.5 ns and 0.6 ns), and a clock-pin slew of
-at most 86.8 ps at typ_1p20V_25C (limit 150 ps). The constraints set no
+Source: check-clocks on the extraction with fill for the ranges and skews
+(9,567 sinks on ``clk``, 9,551 flops and the 16 SRAM clock pins, and 115 on
+``pclk``), and sign-off, without the fill, for the means. The latest ``clk``
+sink at slow_1p08V_125C is a lane 3 flop (``u_lane_3.transport_read``). Without
+the fill the SRAM clock pins arrive within the range of the flops (run 21).
+Sign-off, without the fill, also reports a clock skew figure of 0.367 ns, the
+spread over the 9,551 flops on ``clk`` without the SRAM clock pins, a spread of
+0.254 ns on ``clk`` and 0.034 ns on ``pclk`` between the port registers and the
+mean arrival at slow_1p08V_125C (limits 0.5 ns and 0.6 ns), and a clock-pin
+slew of at most 86.8 ps at typ_1p20V_25C (limit 150 ps). The constraints set no
 clock-path slew limit, so none was checked.
 
 The flow builds the registers on the trunk and below the control root gate,
@@ -312,18 +335,18 @@ clock pins, with the insertion delay inside their arcs.
      - +9.969 ns
      - +0.155 ns
 
-Source of the slacks: sign-off, ``func`` mode, from its table of the worst path
-at each endpoint, taking the endpoints whose worst path starts or ends at these
-ports. ``clk`` runs at 117.5 MHz (8.51 ns) and ``pclk`` at 50 MHz. The tightest
-input is ``m_axis_tready``, the one input without a flop at its pin. It reaches
-the output register's load enable and the FIFO pop, and on the summary record
-the end of the pass, which sets the run state and the enable flops of the root
-clock gates, all within the same cycle. Its worst path in run 21 ends at the
-enable flop of lane 3's root gate, which stands beside the control root gate
-near the west end of the middle strip. The DMA engine must therefore drive it
-within the 3.8 ns budget. ``s_axis_tvalid`` and ``apb_psel`` also drive the
-enable of a clock gate beside their pins. The scan ports are constrained at 40%
-of the clock period in each mode.
+Source of the slacks: sign-off, ``func`` mode, without the fill, from its table
+of the worst path at each endpoint, taking the endpoints whose worst path
+starts or ends at these ports. ``clk`` runs at 117.5 MHz (8.51 ns) and ``pclk``
+at 50 MHz. The tightest input is ``m_axis_tready``, the one input without a
+flop at its pin. It reaches the output register's load enable and the FIFO pop,
+and on the summary record the end of the pass, which sets the run state and the
+enable flops of the root clock gates, all within the same cycle. Its worst path
+in run 27 ends at the enable flop of lane 3's root gate, which stands beside
+the control root gate near the west end of the middle strip. The DMA engine
+must therefore drive it within the 3.8 ns budget. ``s_axis_tvalid`` and
+``apb_psel`` also drive the enable of a clock gate beside their pins. The scan
+ports are constrained at 40% of the clock period in each mode.
 
 Supply
 ------
@@ -363,31 +386,33 @@ every such pair in which one line is wider than 5 um.
 
    * - Rail
      - Block's share of the static IR drop
-     - Whole workload, 43.1 mW (run 21)
-     - Full-rate capture, 86.6 mW (run 21)
+     - Whole workload, 43.2 mW (run 27)
+     - Full-rate capture, 86.7 mW (run 27)
    * - VDD
      - 3%, 36 mV at 1.2 V
-     - 0.177 mV (0.015%) at ``clkbuf_leaf_0_clk``, (1,463.28, 578.85)
-     - 0.362 mV (0.030%) at ``hold11349``, (1,156.04, 804.82)
+     - 0.380 mV (0.032%) at ``clkbuf_leaf_2__00627_``, (2,307.43, 298.18)
+     - 0.775 mV (0.065%) at ``clkbuf_leaf_2__00627_``, (2,307.43, 298.18)
    * - VSS
      - 3%, 36 mV at 1.2 V
-     - 0.378 mV (0.032%) at ``u_capture.beat_pixels[2]``, (1,787.94, 68.34)
-     - 0.711 mV (0.059%) at ``clkbuf_leaf_0__00700_``, (1,781.26, 75.31)
+     - 0.322 mV (0.027%) at ``load_slew10286``, (1,790.91, 52.71)
+     - 0.551 mV (0.046%) at ``load_slew10286``, (1,790.91, 52.71)
 
 Source: sign-off, static analysis with ideal supplies on the TopMetal1 pins at
 typ_1p20V_25C. The whole-workload figures are those of the main configuration.
 The full-rate figures come from ``signoff/pda-fullrate.toml``, whose power
 window runs from the bench's ``full_start_ns`` to ``full_end_ns`` (5,770 to
-36,261 ns of the workload run), with ``make ir-fullrate``. The share is
-measured from the TopMetal1 pins down. The chip's drop from its pads to those
-pins comes on top and is budgeted at chip level.
+36,261 ns of the workload run), with ``make ir-fullrate``. Both include the
+decoupling cells but leave out the fill's capacitance, because the sign-off
+command's extraction reads no fill. The fill adds about 0.2% to the full-rate
+power (run 24). The share is measured from the TopMetal1 pins down. The chip's
+drop from its pads to those pins comes on top and is budgeted at chip level.
 
 Current drawn, at 1.2 V:
 
-- 35.9 mA on average over the bench's workload run: 43.1 mW at
+- 36.0 mA on average over the bench's workload run: 43.2 mW at
   typ_1p20V_25C, 35.2 mW of it in the SRAMs (sign-off).
-- 72.2 mA at full-rate capture, the most that the block draws in operation:
-  86.6 mW, 74.2 mW of it in the SRAMs (sign-off, full-rate window).
+- 72.3 mA at full-rate capture, the most that the block draws in operation:
+  86.7 mW, 74.2 mW of it in the SRAMs (sign-off, full-rate window).
 
 Power
 -----
@@ -395,8 +420,9 @@ Power
 check-power takes the activity of the bench's workload run on the final
 netlist in three windows that the run marks, and computes power at
 slow_1p08V_125C, where the specification holds its targets, and at
-typ_1p20V_25C, each with the Liberty and the sign-off run's parasitics of that
-corner. The full-rate window holds frames 1 to 7 of its run, which read and add
+typ_1p20V_25C, each with the Liberty and the extraction with fill of that
+corner (``make fill-rc``). Its figures include the decoupling cells and the
+fill. The full-rate window holds frames 1 to 7 of its run, which read and add
 to earlier frames as the half-rate frames do. The shares and their limits count
 standard-cell power only. SRAM power is not part of the ratios.
 
@@ -413,62 +439,65 @@ standard-cell power only. SRAM power is not part of the ratios.
      - Limit
    * - idle, clock running, no frames
      - slow
-     - 0.486 mW
+     - 0.511 mW
      - 0.015 mW
-     - 0.501 mW, 0.46 mA
-     - 5.8%
+     - 0.526 mW, 0.49 mA
+     - 6.0%
      - at most 15%
    * -
      - typ
-     - 0.535 mW
+     - 0.628 mW
      - 0.003 mW
-     - 0.538 mW, 0.45 mA
-     - 5.3%
+     - 0.631 mW, 0.53 mA
+     - 6.1%
      -
    * - half-rate capture, a beat every other cycle
      - slow
-     - 4.958 mW
-     - 30.460 mW
-     - 35.42 mW, 32.8 mA
-     - 59.0%, met
+     - 5.042 mW
+     - 30.462 mW
+     - 35.50 mW, 32.9 mA
+     - 59.1%, met
      - at most 60%
    * -
      - typ
-     - 5.921 mW
-     - 37.155 mW
-     - 43.08 mW, 35.9 mA
-     - 58.7%
+     - 6.079 mW
+     - 37.158 mW
+     - 43.24 mW, 36.0 mA
+     - 59.1%
      -
    * - full-rate capture
      - slow
-     - 8.399 mW
-     - 60.808 mW
-     - 69.21 mW, 64.1 mA
+     - 8.526 mW
+     - 60.812 mW
+     - 69.34 mW, 64.2 mA
      - 100%
      -
    * -
      - typ
-     - 10.081 mW
-     - 74.186 mW
-     - 84.27 mW, 70.2 mA
+     - 10.288 mW
+     - 74.190 mW
+     - 84.48 mW, 70.4 mA
      - 100%
      -
 
-Source: check-power, run 21. Slow is slow_1p08V_125C at 1.08 V, typ is
+Source: check-power, run 27. Slow is slow_1p08V_125C at 1.08 V, typ is
 typ_1p20V_25C at 1.2 V. The half-rate limit is 2H - F <= 0.2 F, with F and H
 the standard-cell power at full and half rate: at the slow corner 2H - F =
-1.517 mW against 0.2 F = 1.680 mW, at the typical corner 1.761 mW against 2.016
-mW. Leakage is 0.048 to 0.050 mW in each phase at the slow corner and 0.011 mW
-at the typical one. Run 14 measured 60.3% at the typical corner and missed the limit.
-Run 16, the fourth attempt at this figure, sized the clock cells on the nets
-that run on every edge (``flow/clock_power.tcl``) and measured 58.7%.
+1.558 mW against 0.2 F = 1.705 mW, at the typical corner 1.870 mW against 2.058
+mW. Leakage is 0.071 to 0.073 mW in each phase at the slow corner and 0.102 mW
+at the typical one. Release 1.2, without decoupling cells and fill, kept a
+margin of 0.163 mW at the slow corner (run 21), and the decoupling cells'
+leakage and the fill's capacitance narrowed it to 0.147 mW. Run 14 measured
+60.3% at the typical corner and missed the limit. Run 16, the fourth attempt at
+this figure, sized the clock cells on the nets that run on every edge
+(``flow/clock_power.tcl``) and measured 58.7%.
 
-Over the whole workload run, sign-off gives 43.1 mW at typ_1p20V_25C: 2.18 mW
-in the clock network, 35.2 mW in the SRAMs and 0.014 mW of leakage (run 21).
-Its activity comes from a run without cell delays, so glitch power is left out.
-check-gating finds 9,644 of 9,746 flops behind a clock gate, 99.0% against at
-least 85%. The 80 spare flops, whose clock is tied, count as flops not behind a
-gate.
+Over the whole workload run, sign-off gives 43.2 mW at typ_1p20V_25C: 2.18 mW
+in the clock network, 35.2 mW in the SRAMs and 0.104 mW of leakage, without the
+fill's capacitance. Its activity comes from a run without cell delays, so
+glitch power is left out. check-gating finds 9,644 of 9,746 flops behind a
+clock gate, 99.0% against at least 85%. The 80 spare flops, whose clock is
+tied, count as flops not behind a gate.
 
 The SRAM figures follow from the Liberty's energy per access. The SRAMs'
 typical Liberty gives 36.0099 pJ per clock rise for a read (``MEN`` and ``REN``
@@ -517,20 +546,22 @@ views`` writes beside the netlist.
 
 check-scan shifted a pattern through all eight chains in 1,621 shifts with no
 unknown value. Sign-off timed the ``shift`` mode at +3.058 ns of setup slack at
-slow_1p08V_125C and +0.058 ns of hold slack at fast_1p32V_m40C.
+slow_1p08V_125C and +0.058 ns of hold slack at fast_1p32V_m40C, without the
+fill. With the fill they are +2.899 ns and +0.072 ns (fill-timing).
 
 Fill and decoupling cells
 -------------------------
 
 The block is delivered filled. Its rows hold the kit's decoupling cells
 wherever one fits (111,205 ``sg13g2_decap_8`` and 7,038 ``sg13g2_decap_4``,
-1.46 mm\ :sup:`2`), and plain filler cells only in the 17,850 gaps too narrow
-for one (flow log, run 26). The decoupling cells hold 3.88 nF between VDD and
-VSS at slow_1p08V_125C and 4.07 nF at typ_1p20V_25C, and leak 0.023 and 0.091
-mW (``make decap-cost``, run 24). Metal1 to Metal5 and TopMetal1 carry metal
-fill in the top cell, stored in the database as fill and streamed to datatype
-22. The block draws no Activ or GatPoly fill shapes, because the decoupling
-cells bring Activ to 36.8%. Nothing is drawn on TopMetal2.
+1.46 mm\ :sup:`2`), and plain filler cells (9,702 ``sg13g2_fill_1`` and 8,148
+``sg13g2_fill_2``) only in the gaps too narrow for one (flow log, run 27). The
+decoupling cells hold 3.88 nF between VDD and VSS at slow_1p08V_125C and 4.07
+nF at typ_1p20V_25C, and leak 0.023 and 0.091 mW (``make decap-cost``, run 24).
+Metal1 to Metal5 and TopMetal1 carry metal fill in the top cell, stored in the
+database as fill and streamed to datatype 22. The block draws no Activ or
+GatPoly fill shapes, because the decoupling cells bring Activ to 36.8%. Nothing
+is drawn on TopMetal2.
 
 The fill keeps these distances:
 
@@ -557,7 +588,7 @@ The fill keeps these distances:
      - 1.0 um
      - spacing to the chip's fill across the edge
 
-Density over the die, from the kit's density deck on the final GDS (run 25):
+Density over the die, from the kit's density deck on the final GDS (run 26):
 
 .. list-table::
    :header-rows: 1
@@ -572,20 +603,23 @@ Density over the die, from the kit's density deck on the final GDS (run 25):
      - 23.90%
      - at least 15%
    * - Metal1, Metal2, Metal3
-     - 43.36%, 39.12%, 39.50%
+     - 43.44%, 40.36%, 40.26%
      - 35% to 60%
    * - Metal4, Metal5
-     - 40.48%, 42.34%
+     - 41.30%, 43.90%
      - 35% to 60%
    * - TopMetal1
-     - 35.86%
+     - 36.23%
      - 25% to 70%
    * - TopMetal2
      - 0%
      - 25% to 70%, met by the chip
 
 Every 800 um window of the block lies within the kit's window limits on
-Activ and Metal1 to Metal5, and TM2.c is the deck's only marker. The fill's
+Activ and Metal1 to Metal5, and TM2.c is the deck's only marker. The least
+window is 29.4% on Metal3 and 30.2% on Metal2, both over the SRAMs of lanes 0
+and 1, and the largest 51.6% on Metal5 (``scripts/fill_density.py``, run 26's
+GDS). The fill's
 coupling is in the views: the SPEF and the Liberty models come from the
 extraction of ``make fill-rc``, which ties each fill shape to ground (see the
 sign-off notes in runs/24_fill.rst). The sign-off command's own extraction
@@ -685,7 +719,7 @@ in all with 80 flops, 10,814 um\ :sup:`2`. Every group has the same 17 cells:
      - (1,783, 968), (1,809, 983), (1,896, 1,047)
 
 Source: ``pda_spare_cells.txt``, the hand-off view that ``make views`` writes
-with each cell's instance, cell, place, orientation, region and group (run 22).
+with each cell's instance, cell, place, orientation, region and group (run 28).
 An instance is named ``spare_<region>_<group>_<cell>``. A group is two rows,
 about 42 x 7.6 um, with one site between cells.
 
@@ -698,31 +732,35 @@ synchronized reset, and move its ``D`` and ``SCE`` off the tie. A flop that
 is left off the chains is not tested by scan.
 
 Routing room over each group and 2 um round it, as the share of tracks that no
-wire of the final layout takes (``scripts/spare_room.py``, run 22): median 62%
-on Metal2, 54% on Metal3 and 81% on Metal4. The most crowded group is
-``analysis_9``, at the east end of the labeler, with 9% of Metal2, 11% of
-Metal3 and 46% of Metal4 tracks free.
+wire or fill shape of the final layout takes (``scripts/spare_room.py``, run
+28): median 62% on Metal2, 54% on Metal3 and 81% on Metal4. The most crowded
+group is ``analysis_9``, at the east end of the labeler, with 9% of Metal2, 11%
+of Metal3 and 46% of Metal4 tracks free. These equal the figures of release
+1.2 (run 22), because the fill keeps 5 um clear round every group on Metal2 to
+Metal4 and the routing over the groups is unchanged.
 
 Known limits
 ------------
 
 No limit of the specification is missed on this layout: the sign-off command
-passed, and so did the project's own checks on the layout (run 21). What was
+passed, and so did the project's own checks on the layout (run 27). What was
 not checked, and the smallest margins, are these:
 
-- The block holds no fill and fails the kit's density rules (run 23, ``make
-  drc-extra``): over the die Activ is at 29.40% and Metal1 to Metal5 at 24.83%,
-  15.58%, 17.98%, 16.84% and 10.09% against at least 35%, TopMetal1 at 10.90%
-  and TopMetal2 at 0% against at least 25%, with 18 windows under the minimum
-  on each of Metal2 to Metal5 and 6 on Metal1. Fill is the chip's step. The
-  chip's fill and straps over the block add coupling that the block's sign-off
-  did not see.
-- The kit's extra DRC rules found no marker in five of their six parts. The
-  latch-up part (LU.c, LU.c1) was still running after four hours on one core
-  (run 23, and run 19 on the 1.1 layout). The SRAMs are black boxes in DRC and
-  LVS.
+- TopMetal2 is left empty for the chip, so the kit's global TopMetal2 density
+  rule (TM2.c) fails on the block alone and stays open for the chip to meet.
+  Every other density rule and every part of the kit's extra DRC rules,
+  latch-up (LU.a, LU.c, LU.c1, LU.d, LU.d1) included, found no marker on the
+  final GDS (run 26). The SRAMs are black boxes in DRC and LVS.
+- The sign-off command's extraction reads no fill, so its own timing, power
+  and IR drop leave the fill out. The project's extraction with fill (``make
+  fill-rc``) stands in for it. Without the fill it equals the sign-off
+  command's extraction line for line, and with the fill the capacitance at
+  slow_1p08V_125C rises by 2.06% on the clock nets and 7.49% on the other
+  signal nets (fill-rc). check-power, check-clocks, fill-timing and the views
+  read it. The chip's straps and fill on TopMetal2 over the block add coupling
+  that neither extraction sees.
 - In the comparison of the layout with the RTL, 254 of 31,607 compare points
-  rest on 20,000 random cycles rather than proof (run 21, sign-off). Both
+  rest on 20,000 random cycles rather than proof (run 27, sign-off). Both
   equivalence checks compare with ``scan_en`` and ``test_mode`` low and leave
   out ``scan_out``, whose path check-scan covers by simulation.
 - The crossing check does not search the ``shift`` mode.
@@ -737,13 +775,17 @@ not checked, and the smallest margins, are these:
   read-data flop of their SRAM, and the port B clock pins of the sum SRAMs of
   lanes 0 and 3 0.056 and 0.025 ns after theirs (the flow's clock report after
   the tree), since the lanes' registers are built 0.3 ns early. The read path
-  keeps +0.662 ns of setup slack at slow_1p08V_125C (sign-off).
-- The smallest margins are, inside the block, hold at fast_1p32V_m40C, +0.058
-  ns from a pixel port register to the scan input of a reductions flop, and
-  +0.060 ns at an SRAM address pin, and setup at slow_1p08V_125C, +0.662 ns on
-  an SRAM read path; at the ports, setup on ``m_axis_tready``, +1.683 ns at
-  slow_1p08V_125C, and hold on ``apb_pwdata``, +0.091 ns at fast_1p32V_m40C
-  (sign-off).
+  keeps +0.662 ns of setup slack at slow_1p08V_125C (sign-off), and +0.661 ns
+  with the fill (fill-timing).
+- The smallest margins inside the block are hold at fast_1p32V_m40C and setup
+  at slow_1p08V_125C. Without the fill (sign-off), hold is +0.058 ns from a
+  pixel port register to the scan input of a reductions flop and +0.060 ns at
+  an SRAM address pin, and setup is +0.662 ns on an SRAM read path. With the
+  fill (fill-timing), hold is +0.072 ns from a lane 3 address register to the
+  scan input of a labeler flop, and setup +0.661 ns on the same read path. At
+  the ports, setup on ``m_axis_tready`` is +1.683 ns at slow_1p08V_125C and
+  hold on ``apb_pwdata`` +0.091 ns at fast_1p32V_m40C (sign-off), and +0.094
+  ns with the fill (fill-timing).
 
 Not provided
 ------------

@@ -12,18 +12,20 @@ MHz, with eight two-port 512 x 32 SRAMs, 28,558 standard cells after synthesis
 in the Interface chapter. This chapter gives the implementation, its floorplan
 and its clocking.
 
-Figures measured on the design name the run that gave them (see runs/). Run 21
+Figures measured on the design name the run that gave them (see runs/). Run 27
 is the whole sign-off run on the final layout, ``make signoff`` from a clean
-checkout of commit b81b121 with the RTL of commit abbd901, and run 22 is the
+checkout of commit ca5afee with the RTL of commit abbd901, and run 28 is the
 release run of the sign-off command and the build of the hand-off views on the
 same layout. The RTL was changed after the freeze at commit e967244 because run
 11, the sign-off run of that RTL, missed the half-rate power limit. Run 13 built
 the layout of run 14 in steps, and run 16 sized the clock cells on the nets that
 run on every edge, which gave the layout of release 1.1 (runs 17 and 18); each
-gives the figures of its steps. The final layout differs from that one by 40
-groups of spare cells added after global placement, with placement, clock tree
-and routing done anew (run 20). Limits are the specification's and are not
-changed by what a run measured.
+gives the figures of its steps. Release 1.2 (runs 21 and 22) added 40 groups of
+spare cells after global placement, with placement, clock tree and routing done
+anew (run 20). The final layout, release 1.3, keeps the logic, placement and
+clock tree of 1.2 and adds decoupling cells in the row gaps, metal fill, and an
+extraction with the fill for timing and power (runs 24 to 26). Limits are the
+specification's and are not changed by what a run measured.
 
 Data flow
 ---------
@@ -321,7 +323,7 @@ records follow the reads. The stream then carries 47 defect records, the row
 sum of row 31, 22 column-sum records, 32 cluster records and the summary, 103
 records at one a cycle. With the output register the pass was estimated to end
 near cycle 621 against the limit of 640. The bench measures 614 cycles for it
-(run 21, ``bench_analysis_cycles``), a margin of 26. The stall does fire here,
+(run 27, ``bench_analysis_cycles``), a margin of 26. The stall does fire here,
 because 47 records arrive faster than one a cycle, but it costs no cycles
 because the stream stays busy throughout. The labeler sees row 30's pixels at
 the same pace and has the 22 column-sum cycles to finish before the cluster
@@ -332,7 +334,7 @@ min(32, g + 63 - d) + 24 records, and d + g - 1 must not exceed the 62 interior
 columns. The maximum is at d = 47 and g = 16. The same end was estimated for
 two-pixel clusters in the 31 odd columns of rows 29 and 30 and one single
 defect elsewhere, because row 29's records start 16 cycles earlier and 16 more
-records follow them. The bench measures 628 cycles for this pattern (run 21,
+records follow them. The bench measures 628 cycles for this pattern (run 27,
 ``bench_analysis_cycles_pairs``), 14 more than for the first and the longest
 pass measured, 12 cycles within the limit. Defects in earlier rows are sent
 while reads continue, and when they stall the reads the stream is busy
@@ -342,7 +344,7 @@ The testbench's workload run uses the first pattern and reports the pass as
 ``FIGURE analysis_cycles``, and its ``test=defects`` run the second as
 ``FIGURE analysis_cycles_pairs``. The workload run also reports ``FIGURE
 capture_stall_cycles``, the cycles in which a beat of a frame met
-``s_axis_tready`` low, which must be 0 and is 0 in run 21.
+``s_axis_tready`` low, which must be 0 and is 0 in run 27.
 
 Runs
 ----
@@ -498,7 +500,7 @@ registers, 0.3 ns earlier than the tree's latency, as skew
 and analysis, these branches held chains of buffers on nets that run on every
 edge (run 13). The enable flops then lie far from the lane and analysis root
 gates, and that wire is in the gate's setup path, which sign-off times. In run
-21 (final DEF) the root gates stand in the middle strip:
+27 (final DEF) the root gates stand in the middle strip:
 
 .. list-table::
    :header-rows: 1
@@ -551,12 +553,12 @@ sized to the smallest cell of its kind (``sg13g2_buf_1`` to ``_16``,
 ``sg13g2_inv_1`` to ``_16``) that keeps the slew at every pin of its net within
 ``PDA_ALWAYS_ON_SLEW`` = 0.15 ns at the slow corner (``flow/config.mk``). The
 timing repair that follows restores setup and hold with the new arrivals. In
-run 21, 53 of the 81 cells were sized down, and their area fell from 1,540.4 to
+run 27, 53 of the 81 cells were sized down, and their area fell from 1,540.4 to
 655.0 um\ :sup:`2` (the flow's log of the tree stage). The smaller cells make
 the branch to the trunk's registers faster. The earliest port register is the
 enable flop of lane 3's root gate, which ``m_axis_tready`` reaches. It takes
 the clock 0.254 ns before the mean of ``clk`` at slow_1p08V_125C, within the
-0.5 ns port skew limit (run 21, sign-off's port skew). It was 0.303 ns in run
+0.5 ns port skew limit (run 27, sign-off's port skew). It was 0.303 ns in run
 14, before the sizing, and 0.396 ns, at lane 1's enable flop, on the layout of
 release 1.1 (run 17).
 
@@ -576,9 +578,9 @@ flow places each lane's valid registers and the logic that makes its leaf
 gates' enables (up to three levels, cells whose loads all lie in the lane)
 beside the lane's leaf gates.
 
-The synthesized netlist of run 21 holds 237 clock gates (``sg13g2_slgcp_1``
+The synthesized netlist of run 27 holds 237 clock gates (``sg13g2_slgcp_1``
 instances in the flow's synthesized netlist), and the final layout the same
-number. Only 22 flops stay on free-running clocks (run 21: check-gating counts
+number. Only 22 flops stay on free-running clocks (run 27: check-gating counts
 them, and the final DEF names them): on ``clk`` the five enable flops of the
 lane and analysis root gates and the four flops of the two reset synchronizers,
 and on ``pclk`` seven flops of the bridge (its state, request, completion,
@@ -597,7 +599,7 @@ the beats: the lane clock wiring between each root gate and its leaf gates,
 because a beat in every other cycle keeps alternate stages busy and the lane's
 root gate open every cycle, and the nets that toggle on every half-rate cycle.
 The 60% limit needs a + w of at most 20%. The leaf gates are therefore placed
-beside their lane's root gate, within 31.5 um of it in run 21. Most of the
+beside their lane's root gate, within 31.5 um of it in run 27. Most of the
 lane's clock wiring then lies below them and toggles only with a beat.
 
 The plan estimated 59%. On the RTL of the freeze, run 11 measured 65.2% with a
@@ -620,21 +622,24 @@ than their loads, such as drive-16 buffers before a single gate pin. Sizing
 those cells to their load, as described above, brought the trunk to 0.195 mW,
 the control root tree to 0.109 mW and the lanes' root trees to 0.093 mW, and
 half rate to 58.7% of full rate with the parasitics that the power check
-extracts itself (run 16). On the final layout the power check of run 21, with
-the sign-off run's parasitics of each corner, measures idle at 5.8% and half
-rate at 59.0% of full rate at slow_1p08V_125C (F = 8.399 mW, H = 4.958 mW, 2H -
-F = 1.517 mW against 0.2 F = 1.680 mW), and 5.3% and 58.7% at typ_1p20V_25C
-(F = 10.081 mW, H = 5.921 mW), which meets the limit at both corners.
+extracts itself (run 16). On the final layout the power check of run 27, with
+the parasitics of each corner extracted with the fill (``make fill-rc``) and
+with the leakage of the decoupling cells, measures idle at 6.0% and half rate
+at 59.1% of full rate at slow_1p08V_125C (F = 8.526 mW, H = 5.042 mW, 2H - F =
+1.558 mW against 0.2 F = 1.705 mW), and 6.1% and 59.1% at typ_1p20V_25C (F =
+10.288 mW, H = 6.079 mW), which meets the limit at both corners. On the layout
+of release 1.2, without either, run 21 measured 59.0% at the slow corner (2H -
+F = 1.517 mW against 1.680 mW).
 
 Scan
 ----
 
 All flops are muxed-D scan flops, 9,607 ``sg13g2_sdfrbpq_1`` and 59
-``sg13g2_sdfrbpq_2`` in run 21 (final DEF), and the 80 spare flops are
+``sg13g2_sdfrbpq_2`` in run 27 (final DEF), and the 80 spare flops are
 ``sg13g2_sdfrbp_1``. There are eight chains, ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 hold the 9,551 ``clk`` flops, 1,365 in each of
 chains 0 to 2 and 1,364 in each of chains 3 to 6, and chain 7 holds the 115
-``pclk`` flops (run 21, the flow's chain report). The spare flops are on no
+``pclk`` flops (run 27, the flow's chain report). The spare flops are on no
 chain. No chain crosses between clocks, and no lock-up latches are needed. One
 load takes 1,365 x 40 ns = 54.60 us.
 
@@ -643,7 +648,7 @@ The chains are stitched by location in the clock-tree hook
 gates and the registers beside them have moved, which is the last move of a
 register before the tree. Each scan port then gets a buffer beside its pin
 (16 buffers), since the flow buffered its ports before the chains existed.
-``flow/scan_report.tcl`` writes each chain's length and longest hop. In run 21
+``flow/scan_report.tcl`` writes each chain's length and longest hop. In run 27
 the longest hops of chains 0 to 7 are 347.2, 200.9, 236.8, 186.9, 256.0,
 242.3, 359.5 and 97.6 um. Those over 200 um are the turns between the bands in
 which the chains run. A chain does not end on the first stage of a
@@ -654,16 +659,17 @@ input, not the wire to a pin, which would slow its settling.
 scan enable is tied low, and the test enable of every clock gate through a
 buffer tree, and all gates are open during shift.
 ``scan_en`` and ``test_mode`` are static in both timed modes. Capture cycles of
-scan test run at the shift clock. In run 21 the shift mode has +3.058 ns of
+scan test run at the shift clock. In run 27 the shift mode has +3.058 ns of
 setup slack at the slow corner and +0.058 ns of hold slack at the fast corner
-(sign-off).
+in sign-off's timing, which does not see the fill, and +2.899 ns and +0.072 ns
+with the fill's parasitics (``make fill-timing``).
 
 Memories
 --------
 
 Each lane owns two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros, 685.49 x 219.77
 um or 150,650 um\ :sup:`2` each, 1.205 mm\ :sup:`2` for all eight (1,205,201
-um\ :sup:`2` in run 21, sign-off). Each port takes a clock edge only in a cycle
+um\ :sup:`2` in run 27, sign-off). Each port takes a clock edge only in a cycle
 of an access. Its clock comes from a leaf gate in the lane, ``u_gate_sram_a``
 or ``u_gate_sram_b``, which serves the same port of both macros of the lane,
 because the two macros are read in the same cycles and written in the same
@@ -685,7 +691,7 @@ it at most 7.20 ns. Of the 8.26 ns left after uncertainty, about 1 ns remains
 for the wire, the setup of the capturing flop and any clock skew. Read data
 therefore goes straight into a flop within about 50 um of its pin, with one
 load on each output, and the SRAM clock pins should not arrive later than
-those flops. In run 21 the 284 read-data flops stand at most 51.7 um from
+those flops. In run 27 the 284 read-data flops stand at most 51.7 um from
 their SRAM pins (``u_lane_0``'s sum-of-squares ``A_DOUT[29]``), 30.1 um at the
 median (final DEF, Manhattan from the pin centre to the flop's origin). The
 lanes' registers are built 0.3 ns early, and the flow's clock report after the
@@ -693,12 +699,13 @@ tree (``cts_sram_clock.txt``) has each port A clock pin 0.13 to 0.25 ns later
 than the earliest read-data flop of its SRAM. The port B clocks of the sum SRAMs
 of lanes 1 and 2 arrive before theirs, and those of lanes 0 and 3 0.056 and
 0.025 ns after. The read path sets the block's worst setup slack, +0.662 ns
-from ``u_lane_3``'s sum SRAM ``A_DOUT[4]`` (run 21, sign-off).
+from ``u_lane_3``'s sum SRAM ``A_DOUT[4]`` in sign-off and +0.661 ns with the
+fill's parasitics (run 27, ``make fill-timing``).
 
 Inputs need the opposite care at the fast corner. The SRAM's address, data and
 enable pins ask for 0.2 to 0.4 ns of hold, and the flow repairs hold to a 0.1
 ns margin. The plan estimated about 0.7 ns of delay on about 400 nets (address,
-write data and enables of the 16 ports). The final layout of run 21 holds 1,424
+write data and enables of the 16 ports). The final layout of run 27 holds 1,424
 cells added by hold repair (1,221 after the clock tree and 203 after global
 routing, the flow's logs and the final DEF), and sign-off measures the least
 hold slack at an SRAM pin at +0.060 ns, at ``u_lane_0``'s sum-of-squares
@@ -707,8 +714,11 @@ is on the longest hop of scan chain 0, from the pixel port register
 ``u_capture.beat_pixels[2]`` to the scan input of a reductions flop at the fast
 corner, in both modes. Sign-off extracts at minimum RC for hold, where the
 flow's repair uses nominal extraction, which explains the smaller margin (run
-9). At the fast corner the kit characterizes the SRAM at -55 C, against -40 C
-for the cells, and the block is timed with both views as shipped.
+9). With the fill's parasitics no hold slack at the fast corner is below +0.072
+ns in either mode (run 27, ``make fill-timing``), since the fill adds more
+delay to the data paths than to the clocks. At the fast corner the kit
+characterizes the SRAM at -55 C, against -40 C for the cells, and the block is
+timed with both views as shipped.
 
 Floorplan
 ---------
@@ -735,7 +745,7 @@ with 80 flops:
    :header-rows: 1
 
    * - Figure
-     - Run 21
+     - Run 27
      - Source
    * - die
      - 3,770.40 x 1,077.30 um, aspect 3.500
@@ -752,11 +762,16 @@ with 80 flops:
        of SRAMs)
      - floorplan log
    * - standard-cell area, final
-     - 914,461 um\ :sup:`2`, 40,461 cells without fill
+     - 914,461 um\ :sup:`2`, 40,461 cells without decoupling cells and
+       fillers
      - sign-off
    * - utilization, final
      - 55.1%, once the tree, repair, hold and spare cells are in
      - sign-off
+   * - decoupling cells and fillers
+     - 1,510,642 um\ :sup:`2`, 136,093 cells, not counted in the
+       utilization
+     - final DEF, check-clocks
 
 SRAM rows
 ~~~~~~~~~
@@ -782,7 +797,7 @@ arrangement holds for any core wider than 2,742 + 4 x 60 + 250 = 3,232 um.
    :header-rows: 1
 
    * - Figure
-     - Run 21 (final DEF)
+     - Run 27 (final DEF)
    * - west edge of lanes 0 to 3
      - x 328.32, 1,074.24, 2,009.76, 2,755.68
    * - south row, sum SRAMs
@@ -809,10 +824,11 @@ The band holds the logic in three strips:
 
 Pixels come up through the south gap and spread east and west to the lanes.
 Means and variances travel to the centre and records leave through the north
-gap. The standard-cell rows of run 21 cover 2.425 mm\ :sup:`2` (final DEF) for
+gap. The standard-cell rows of run 27 cover 2.425 mm\ :sup:`2` (final DEF) for
 0.914 mm\ :sup:`2` of cells, a local density of 37.7%, which leaves room for the
-long east-west wires of the lanes and the line-buffer taps. Macro and pin
-placement are scripts that find the SRAMs and ports by query.
+long east-west wires of the lanes and the line-buffer taps. The rest of the
+rows holds decoupling cells and fillers (see Fill and decoupling cells). Macro
+and pin placement are scripts that find the SRAMs and ports by query.
 
 Pins
 ~~~~
@@ -823,7 +839,7 @@ Pins
    * - Edge
      - Ports
      - Pins
-     - Span in run 21 (final DEF)
+     - Span in run 27 (final DEF)
    * - south, centre gap
      - ``clk``, ``rst_n``, ``s_axis_*``
      - 70
@@ -844,7 +860,7 @@ Pins
 
 Pins sit on Metal2 on the north and south edges and on Metal3 on the west edge,
 below the ring. The stream pins keep a halo's width from the SRAMs, which
-leaves 250 - 2 x 20 = 210 um of each gap. In run 21 the south pins spread over
+leaves 250 - 2 x 20 = 210 um of each gap. In run 27 the south pins spread over
 209.3 um of it, 3.0 um a pin on average, and the north pins stand at a 0.96 um
 pitch in its west 63.4 um. The west pins stay between the SRAM rows and spread
 over 551.9 um of the band's 552.4 um, 5.5 um a pin on average.
@@ -857,34 +873,37 @@ um wide, 2 um apart and 4.5 um from the core, and take 16.5 um of the 20 um
 margin. The edge pins pass below the ring.
 
 TopMetal1 straps run north to south over the whole core, VDD and VSS in turn, 4
-um wide with each net every 75.6 um. In run 21 there are 49 VDD and 50 VSS
+um wide with each net every 75.6 um. In run 27 there are 49 VDD and 50 VSS
 straps, and with the ring's east and west sides VDD has 51 and VSS 52 TopMetal1
 pin shapes (final DEF). They are the block's supply pins, and the chip joins
 them from its TopMetal2. The Metal1 rails of the standard-cell rows reach
 TopMetal1 through via stacks at every crossing. Metal5 straps, 2 um wide at a
 20 um pitch, run east to west over each SRAM and connect down to the macro's
 Metal4 supply pins and up to the TopMetal1 straps. Metal5 over the band is left
-to signals. Nothing is drawn on TopMetal2 (run 21, check-tm2).
+to signals. Nothing is drawn on TopMetal2 (run 27, check-tm2).
 
 Static IR drop is at most 3% on VDD and on VSS, 36 mV at 1.2 V, measured from
 the TopMetal1 straps down. The drop in the chip's grid to those straps adds to
 it and is the chip's share. Between straps 75.6 um apart a Metal1 rail (0.44
 um, 0.135 ohm per square) loses well under 1 mV, so the via stacks and the SRAM
-connections take most of the block's drop. Run 21 measures 0.177 mV (0.015%)
-on VDD and 0.378 mV (0.032%) on VSS (sign-off), with the power of the bench's
-workload run, 43.1 mW at typ_1p20V_25C or 35.9 mA on average. Of that, 35.2 mW
+connections take most of the block's drop. Run 27 measures 0.380 mV (0.032%)
+on VDD and 0.322 mV (0.027%) on VSS (sign-off), with the power of the bench's
+workload run, 43.2 mW at typ_1p20V_25C or 36.0 mA on average. Of that, 35.2 mW
 is in the SRAMs, against 8.2 mW on the RTL of the freeze (run 11). Over the
-full-rate capture window, 86.6 mW or 72.2 mA, it measures 0.362 mV (0.030%) on
-VDD and 0.711 mV (0.059%) on VSS (run 21, the sign-off command's full-rate
-variant).
+full-rate capture window, 86.7 mW or 72.3 mA, it measures 0.775 mV (0.065%) on
+VDD and 0.551 mV (0.046%) on VSS (run 27, the sign-off command's full-rate
+variant). The sign-off command's power includes the leakage of the decoupling
+cells but not the fill's capacitance, because its extraction does not read the
+fill.
 
 The plan estimated about 95 mA at full-rate capture, from about 74 mW in the
 SRAMs, taken from their typical Liberty, and about 40 mW in the cells. On the
-final layout the power check measures 10.081 mW in the cells and 74.19 mW in
-the SRAMs at full rate at typ_1p20V_25C (run 21, check-power), from the SRAMs'
-typical Liberty and the bench's activity, so the block draws 84.27 mW, 70.2 mA,
-at full rate. The sign-off command's full-rate variant gives 86.6 mW, 72.2 mA,
-over the same window (run 21).
+final layout the power check measures 10.288 mW in the cells and 74.19 mW in
+the SRAMs at full rate at typ_1p20V_25C (run 27, check-power, with the fill's
+parasitics and the decoupling cells), from the SRAMs' typical Liberty and the
+bench's activity, so the block draws 84.48 mW, 70.4 mA, at full rate. The
+sign-off command's full-rate variant gives 86.7 mW, 72.3 mA, over the same
+window (run 27).
 
 The SRAM figures follow from the Liberty's energy per access. The SRAMs' typical
 Liberty gives 36.0099 pJ per clock rise for a read (``MEN`` and ``REN`` high,
@@ -898,9 +917,94 @@ accesses, and the power analysis weights each clock edge by the average level of
 the enable condition, not by its level at the edge. With the enables high in
 about half the cycles at half rate, the estimate of that RTL (9.73 mW at half
 rate, run 12) was near a quarter of the accesses' energy. The workload figure of
-sign-off moved from 8.2 mW (run 11) to 35.2 mW (run 21) for this reason, not
+sign-off moved from 8.2 mW (run 11) to 35.2 mW (run 27) for this reason, not
 because the SRAMs draw more. This is a computation from the Liberty, not a
 measurement of silicon.
+
+Fill and decoupling cells
+-------------------------
+
+The kit's density rules hold Activ between 35% and 55% of the die. The
+block's cells and SRAMs alone gave 29.40% (run 23). Activ fill needs room
+outside the rows, and the margin between core and die is only about 5% of the
+die, too little to make up 5.6 points. The missing Activ therefore comes from
+decoupling cells in the row gaps, which also add capacitance between the
+supplies. ``flow/decaps.tcl`` fills every gap before detailed routing, so that
+the router sees their Metal1, and puts the widest cell that fits first. Run 27
+holds 111,205 ``sg13g2_decap_8`` and 7,038 ``sg13g2_decap_4``, 1.46
+mm\ :sup:`2`, and plain fillers only in the gaps too narrow for either, 9,702
+``sg13g2_fill_1`` and 8,148 ``sg13g2_fill_2`` (the flow's log of the routing
+stage). They bring Activ above 35%, and no Activ or GatPoly fill shapes are
+drawn.
+
+The decoupling cells hold 3.876 nF between VDD and VSS at slow_1p08V_125C and
+4.071 nF at typ_1p20V_25C, and leak 0.0226 mW and 0.0908 mW (``make
+decap-cost``, run 24). Leakage L runs in every phase, so 2H - F grows by L
+and 0.2 F by 0.2 L, and the half-rate margin 0.2 F - (2H - F) narrows by 0.8
+L, 0.018 mW at the slow corner. The margin there was 0.163 mW on the layout of
+release 1.2 (run 21) and is 0.147 mW with the decoupling cells and the fill
+(run 27, check-power).
+
+Metal fill is a stage of its own after the ECO stage (``make fill``).
+``flow/fill.py`` reads the repaired layout, with cells and SRAMs as their LEF
+views, and tiles the free area of each of Metal1 to Metal5 and TopMetal1 with
+rectangles along the layer's routing direction, 5 x 2 um first and smaller
+ones in what is left, 0.6 um apart (10 x 5 um and 5 x 5 um, 3 um apart, on
+TopMetal1). A shape is kept only if it clears every shape already taken by
+the kit's filler spacing. ``flow/fill.tcl`` first takes off any fill that the
+database holds and then writes the new shapes as database fill, so a changed
+routing, such as a change in metal alone, is filled again by running the
+stage once more. The final GDS carries the fill in datatype 22 of each layer.
+check-fill holds every shape to the kit's filler spacing and width (run 27).
+The fill keeps these distances:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - From
+     - Distance
+     - Reason
+   * - wires, vias, cell pins and obstructions on the same layer
+     - 1.0 um
+     - coupling of a wire to fill at that distance is small next to its
+       coupling to a neighbour on the next track
+   * - the same, on Metal2
+     - 0.6 um
+     - the density windows over the SRAM rows reach 25% only with the closer
+       fill
+   * - the same, on TopMetal1
+     - 3.0 um
+     - the kit's TM1Fil.c
+   * - clock wires, on their own layer and the layers above and below
+     - 2.0 um
+     - clock capacitance costs power at every edge
+   * - signal pins of the block and of the SRAMs
+     - 2.0 um
+     - access to the pins
+   * - spare groups, Metal2 to Metal4
+     - 5.0 um round each group
+     - room for a change in metal alone
+   * - die edge
+     - 1.0 um
+     - spacing to the chip's fill across the edge
+
+The kit's density deck on the final layout (run 26) gives Activ 36.82% against
+35% to 55%, GatPoly 23.90% against at least 15%, Metal1 to Metal5 43.44%,
+40.36%, 40.26%, 41.30% and 43.90% against 35% to 60%, and TopMetal1 36.23%
+against 25% to 70%. TopMetal2 is at 0%, and its minimum of 25% (TM2.c), the
+deck's only marker, is met by the chip's straps and fill over the block.
+
+The sign-off command's extraction passes over database fill and gives the
+same parasitics with and without it. ``make fill-rc`` repeats that extraction
+with every fill shape tied to VSS as supply wiring, which the extractor does
+read. Without the fill it equals sign-off's SPEF line for line. Tied fill is
+the larger load, and so the bound for setup and power. At the slow corner the
+fill adds 2.06% to the capacitance of the clock nets and 7.49% to that of the
+other signal nets, and leaves their coupling to other signal nets almost as it
+was (run 27). ``make fill-timing`` times both sets of parasitics in sign-off's
+timer (see Timing budgets), and check-power and check-clocks read the one with
+the fill.
 
 Spare cells
 -----------
@@ -992,19 +1096,24 @@ flops with a tied clock apart and require all their inputs tied. Power counts
 their leakage, since their inputs never toggle. Sign-off's cell count and area
 include them.
 
-Each group can be reached on Metal2 to Metal4 after routing. Over a group and
-2 um round it, the share of tracks that no wire takes has a median of 62% on
-Metal2, 54% on Metal3 and 81% on Metal4 over the 40 groups. The least is over
-``analysis_9`` at the east end of the labeler, 9% of Metal2 and 11% of Metal3
-tracks with 46% of Metal4 (run 22, ``scripts/spare_room.py`` in ``make
-views``).
+Each group can be reached on Metal2 to Metal4 after routing and fill. Over a
+group and 2 um round it, the share of tracks that no wire or fill shape takes
+has a median of 62% on Metal2, 54% on Metal3 and 81% on Metal4 over the 40
+groups. The least is over ``analysis_9`` at the east end of the labeler, 9% of
+Metal2 and 11% of Metal3 tracks with 46% of Metal4 (run 28,
+``scripts/spare_room.py`` in ``make views``). These equal the shares of release
+1.2, because the fill keeps clear of the groups on these layers.
 
 Timing budgets
 --------------
 
 Port budgets follow from the input and output delays of the specification's
 limits (see Interface, Ports for the ports). Budgets are at the slow corner
-except the SRAM input hold. Run 21's slack is sign-off's, in the ``func`` mode.
+except the SRAM input hold. Run 27's slack is sign-off's, in the ``func`` mode,
+on sign-off's own extraction, which does not read the fill. The slack in
+parentheses is the worst of the mode and corner with the fill's parasitics
+(``make fill-timing``), which reports only that worst path, so the port rows
+have no figure with the fill.
 
 .. list-table::
    :header-rows: 1
@@ -1012,11 +1121,11 @@ except the SRAM input hold. Run 21's slack is sign-off's, in the ``func`` mode.
 
    * - Path
      - Budget
-     - Run 21 slack
+     - Run 27 slack
    * - register to register on ``clk``
      - 8.51 - 0.25 = 8.26 ns, about 7.9 ns of path after 5% OCV, scan mux
        included
-     - +0.662 ns, the SRAM read path below
+     - +0.662 ns (+0.661 ns with fill), the SRAM read path below
    * - pixel input pin to first flop, and flop to ``s_axis_tready``
      - 8.51 - 3.4 - 0.25 = 4.86 ns, less OCV
      - +2.150 ns in, +3.791 ns out
@@ -1032,13 +1141,15 @@ except the SRAM input hold. Run 21's slack is sign-off's, in the ``func`` mode.
      - +9.764 ns in, +9.969 ns out
    * - SRAM clock to read data flop
      - 8.26 - 7.20 = 1.06 ns for wire, setup and skew
-     - +0.662 ns
+     - +0.662 ns (+0.661 ns with fill)
    * - SRAM input hold at the fast corner
      - delay added by hold repair, 0.1 ns margin in the flow
-     - +0.060 ns, ``u_lane_0``'s sum-of-squares ``A_ADDR[7]``
+     - +0.060 ns, ``u_lane_0``'s sum-of-squares ``A_ADDR[7]`` (no hold
+       slack below +0.072 ns with fill)
    * - crossings and reset ports
      - 8.51 ns without clock latency, no hold check
-     - at least +0.662 ns in ``func``, +3.058 ns in ``shift``
+     - at least +0.662 ns in ``func``, +3.058 ns in ``shift`` (+0.661 ns
+       and +2.899 ns with fill)
 
 The port slacks are the worst of the endpoints whose worst path starts or ends
 at those ports. Minimum input and output delays are 0 ns. Inputs are driven by
@@ -1053,11 +1164,13 @@ Power targets
 The specification holds its targets at the slow corner, and the power check
 judges them there, at slow_1p08V_125C, with the typical corner beside it.
 Standard-cell power is taken from the activity of the testbench's workload run
-on the final netlist, with the Liberty and the sign-off run's extracted
-parasitics of each corner. The run holds three phases and prints their window
-edges as FIGURE lines. The full-rate window holds frames 1 to 7 of its run, so
-that, like the half-rate window, it holds only frames that read and add to the
-sums of earlier frames (run 12). SRAM power is not part of the ratios.
+on the final netlist, with the Liberty and the parasitics of each corner
+extracted with the fill (``make fill-rc``), so that it counts the fill's
+capacitance and the leakage of the decoupling cells. The run holds three
+phases and prints their window edges as FIGURE lines. The full-rate window
+holds frames 1 to 7 of its run, so that, like the half-rate window, it holds
+only frames that read and add to the sums of earlier frames (run 12). SRAM
+power is not part of the ratios.
 
 .. list-table::
    :header-rows: 1
@@ -1065,31 +1178,32 @@ sums of earlier frames (run 12). SRAM power is not part of the ratios.
    * - Figure
      - Limit
      - Plan's estimate
-     - Run 21, slow_1p08V_125C
-     - Run 21, typ_1p20V_25C
+     - Run 27, slow_1p08V_125C
+     - Run 27, typ_1p20V_25C
    * - idle, clock running, no frames
      - at most 15% of full-rate capture
      - near 15%
-     - 5.8% (0.486 of 8.399 mW)
-     - 5.3% (0.535 of 10.081 mW)
+     - 6.0% (0.511 of 8.526 mW)
+     - 6.1% (0.628 of 10.288 mW)
    * - half-rate capture, a beat every other cycle
      - at most 60% of full-rate capture
      - 59%
-     - 59.0% (4.958 of 8.399 mW)
-     - 58.7% (5.921 of 10.081 mW)
+     - 59.1% (5.042 of 8.526 mW)
+     - 59.1% (6.079 of 10.288 mW)
    * - flops behind a clock gate
      - at least 85% of all flops
      - 96%
      - 99.0% (9,644 of 9,746, the 80 spare flops counted as not gated)
      -
 
-At the slow corner 2H - F = 1.517 mW against 0.2 F = 1.680 mW. The cells draw
-less dynamic power at 1.08 V, and leakage, 0.048 to 0.050 mW against 0.011
-mW at the typical corner, is under 1% of F, so the ratios differ by 0.3 points
-at half rate and 0.5 points at idle between the corners. Half rate was 60.3% of full rate at the typical corner in run 14
-and missed the limit. Run 16 sized the clock cells on the nets that run on
-every edge (see Clock gating), which brought it to 58.7%. ``make power-table``
-gives 2H - F by part at the slow corner.
+At the slow corner 2H - F = 1.558 mW against 0.2 F = 1.705 mW. The cells draw
+less dynamic power at 1.08 V. Leakage, with the decoupling cells, is 0.071 to
+0.073 mW at the slow corner and 0.102 mW at the typical corner, at most 1% of
+F. The two corners give the same half-rate ratio, and idle differs by 0.1
+points between them. Half rate was 60.3% of full rate at the typical corner in
+run 14 and missed the limit. Run 16 sized the clock cells on the nets that run
+on every edge (see Clock gating), which brought it to 58.7%. ``make
+power-table`` gives 2H - F by part at the slow corner.
 
 Size estimates
 --------------
@@ -1145,13 +1259,13 @@ labeler FIFOs, and the synthesized figures set the floorplan.
 The first synthesis of the whole block at 64 columns gave 28,320 cells and
 9,774 flops (32 columns gave 23,193 cells), so the region width stays at 64
 (run 1). The final RTL synthesizes to 28,558 cells, 27,258 of them other
-than buffers and ties, and 9,666 flops (run 21, sign-off). The RTL of the
+than buffers and ties, and 9,666 flops (run 27, sign-off). The RTL of the
 freeze gave 28,543 cells and 9,662 flops (run 11); the four more flops are the
 lanes' ``read_phase`` registers. The labeler is about twice its estimate
 because its 63 cluster records (31 open, 32 closed) of 34 to 39 bits need
 about 2,300 flops with three 32-way read ports and 32 rank comparators, and
 the lanes' pipelines hold 349 flops each. Flops by unit come from the final
-DEF of run 21, which holds the 80 spare flops outside every unit. Cells by
+DEF of run 27, which holds the 80 spare flops outside every unit. Cells by
 unit were counted only when each unit was synthesized alone in run 1, on an
 earlier RTL, and were not measured for the final RTL.
 
@@ -1159,7 +1273,7 @@ earlier RTL, and were not measured for the final RTL.
    :header-rows: 1
 
    * - Unit
-     - Flops, run 21
+     - Flops, run 27
      - Cells synthesized alone, run 1
    * - lane (each of 4)
      - 349
