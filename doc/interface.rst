@@ -365,6 +365,16 @@ With the result stream always ready and fewer than 64 defects, the summary
 record is transferred at most 640 cycles after the last beat of the run's last
 frame.
 
+``STATUS`` bit 11 tells the host whether that bound applied to a run, which
+``ANALYSIS_CYCLES`` alone does not. It reads 1 when, in the analysis state of
+the current or last run, there was a cycle with ``m_axis_tvalid`` high and
+``m_axis_tready`` low. The analysis state of an aborted run, in which only its
+summary record is sent, counts as well. The bit is cleared when a write of
+``ARM`` moves the block to armed, and is 0 after the compute reset. A write of
+``ARM`` that the block ignores (in armed, capture or analysis) leaves it
+unchanged, and back-pressure outside the analysis state does not set it. The
+bit was added in release 1.4.
+
 Registers
 ---------
 
@@ -414,7 +424,9 @@ The registers are read and written over APB. Offsets are byte addresses.
      - 0
      - bits 2:0 ``STATE``, bit 8 last run aborted on a malformed frame,
        bit 9 last run aborted by ``ABORT``, bit 10 cluster overflow in the
-       last run, bits 24:16 frames captured in the current or last run
+       last run, bit 11 result stream back-pressured in the last run's
+       analysis (see Result stream), bits 24:16 frames captured in the
+       current or last run
    * - 0x01C
      - ``FRAMES_DROPPED``
      - RC
