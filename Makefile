@@ -14,10 +14,16 @@ SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 COLUMNS ?=
 PARAMETERS := $(if $(COLUMNS),COLUMNS=$(COLUMNS))
 
+# Release 1.4 changes the function in metal alone. The layout is still built from the RTL of
+# release 1.3, whose files that have changed since are kept in release-1.3/rtl, and the patch
+# stage then brings it to the current RTL.
+RELEASE13_RTL := $(wildcard release-1.3/rtl/*.sv)
+LAYOUT_SOURCES ?= $(foreach file,$(SOURCES),$(or $(filter %/$(notdir $(file)),$(RELEASE13_RTL)),$(file)))
+
 # a stage runs again only when the content of its inputs changes: its scripts, the settings that it
 # reads and the key of the stage before it. Every script under flow/ must belong to a stage.
 content_key = $(firstword $(shell (echo '$(1)'; cat $(2)) | sha256sum))
-SYNTH_FILES := $(SOURCES) tools/synth.tcl tools/tools.mk constraints/*.sdc
+SYNTH_FILES := $(LAYOUT_SOURCES) tools/synth.tcl tools/tools.mk constraints/*.sdc
 FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/layers.tcl flow/scan_twins.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/write_floorplan.tcl
 PLACE_FILES := flow/pins.tcl flow/port_registers.tcl flow/spares.tcl flow/report_place.tcl
@@ -50,14 +56,14 @@ SYNTH_DIR := $(FLOW_WORK)/synth
 synth_env = NUM_CORES=$(THREADS) DESIGN_NAME=pda \
 	SYNTH_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib" \
 	SYNTH_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef" \
-	SYNTH_SOURCES="$(SOURCES)" SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_SDC=constraints/pda_func.sdc \
+	SYNTH_SOURCES="$(2)" SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_SDC=constraints/pda_func.sdc \
 	SYNTH_NETLIST=$(1)/pda.v SYNTH_REPORTS=$(1)
 
 $(STAMPS)/synth-$(SYNTH_KEY):
 	@test -n "$(SOURCES)" || { echo "no RTL: design.json is missing or lists no files"; exit 1; }
 	rm -f $(STAMPS)/synth-* $(STAMPS)/floorplan-* $(STAMPS)/place-*
 	mkdir -p $(SYNTH_DIR) $(RESULTS) $(STAMPS)
-	$(call synth_env,$(SYNTH_DIR)) $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(call synth_env,$(SYNTH_DIR),$(LAYOUT_SOURCES)) $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cp $(SYNTH_DIR)/pda.v $(RESULTS)/1_2_yosys.v
 	cp constraints/pda_func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS_CMD) do-1_synth
@@ -66,7 +72,22 @@ $(STAMPS)/synth-$(SYNTH_KEY):
 # a parameter trial that leaves the flow alone (make synth-trial COLUMNS=32)
 synth-trial:
 	mkdir -p $(FLOW_WORK)/synth-trial-$(COLUMNS)
-	$(call synth_env,$(FLOW_WORK)/synth-trial-$(COLUMNS)) $(SYNTH_CMD) > $(FLOW_WORK)/synth-trial-$(COLUMNS)/synth.log 2>&1
+	$(call synth_env,$(FLOW_WORK)/synth-trial-$(COLUMNS),$(SOURCES)) $(SYNTH_CMD) > $(FLOW_WORK)/synth-trial-$(COLUMNS)/synth.log 2>&1
+
+# the current RTL synthesized alone, with the same script and settings: the netlist that the patched
+# layout must equal, and the source of the patch
+RTL_SYNTH_DIR := $(FLOW_WORK)/synth-rtl
+RTL_SYNTH_KEY := $(call content_key,$(PARAMETERS),$(SOURCES) tools/synth.tcl tools/tools.mk constraints/*.sdc)
+.PHONY: synth-rtl
+synth-rtl: $(STAMPS)/synth-rtl-$(RTL_SYNTH_KEY)
+
+$(STAMPS)/synth-rtl-$(RTL_SYNTH_KEY):
+	@test -n "$(SOURCES)" || { echo "no RTL: design.json is missing or lists no files"; exit 1; }
+	rm -f $(STAMPS)/synth-rtl-*
+	rm -rf $(RTL_SYNTH_DIR)
+	mkdir -p $(RTL_SYNTH_DIR) $(STAMPS)
+	$(call synth_env,$(RTL_SYNTH_DIR),$(SOURCES)) $(SYNTH_CMD) > $(RTL_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(RTL_SYNTH_DIR)/synth.log; exit 1; }
+	touch $@
 
 $(STAMPS)/floorplan-$(FLOORPLAN_KEY): | $(STAMPS)/synth-$(SYNTH_KEY)
 	rm -f $(STAMPS)/floorplan-* $(STAMPS)/place-*

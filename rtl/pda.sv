@@ -60,6 +60,7 @@ module pda #(
     logic             status_malformed;
     logic             status_host_abort;
     logic             status_overflow;
+    logic             status_backpressure;
     logic [8:0]       status_frames;
     logic             count_dropped;
     logic             count_malformed;
@@ -258,6 +259,7 @@ module pda #(
         .status_malformed(status_malformed),
         .status_host_abort(status_host_abort),
         .status_overflow(status_overflow),
+        .status_backpressure(status_backpressure),
         .status_frames(status_frames),
         .count_dropped(count_dropped),
         .count_malformed(count_malformed),
@@ -329,10 +331,13 @@ module pda #(
         .summary_run(summary_run),
         .pass_done(pass_done),
         .pass_overflow(pass_overflow),
+        .result_valid(m_axis_tvalid),
+        .result_ready(m_axis_tready),
         .status_state(status_state),
         .status_malformed(status_malformed),
         .status_host_abort(status_host_abort),
         .status_overflow(status_overflow),
+        .status_backpressure(status_backpressure),
         .status_frames(status_frames),
         .run_count(run_count),
         .analysis_cycles(analysis_cycles),

@@ -33,10 +33,13 @@ module pda_control (
     output logic [7:0]  summary_run,
     input  logic        pass_done,
     input  logic        pass_overflow,
+    input  logic        result_valid,
+    input  logic        result_ready,
     output logic [2:0]  status_state,
     output logic        status_malformed,
     output logic        status_host_abort,
     output logic        status_overflow,
+    output logic        status_backpressure,
     output logic [8:0]  status_frames,
     output logic [7:0]  run_count,
     output logic [15:0] analysis_cycles,
@@ -202,6 +205,7 @@ module pda_control (
             status_malformed <= 1'b0;
             status_host_abort <= 1'b0;
             status_overflow <= 1'b0;
+            status_backpressure <= 1'b0;
             pass_start <= 1'b0;
             summary_request <= 1'b0;
         end else begin
@@ -209,6 +213,7 @@ module pda_control (
                 status_malformed <= 1'b0;
                 status_host_abort <= 1'b0;
                 status_overflow <= 1'b0;
+                status_backpressure <= 1'b0;
             end else begin
                 if (run_fault && !host_abort) begin
                     status_malformed <= 1'b1;
@@ -218,6 +223,9 @@ module pda_control (
                 end
                 if (run_finish) begin
                     status_overflow <= pass_overflow;
+                end
+                if (analysing && result_valid && !result_ready) begin
+                    status_backpressure <= 1'b1;
                 end
             end
             pass_start <= run_end;

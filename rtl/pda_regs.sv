@@ -24,6 +24,7 @@ module pda_regs (
     input  logic        status_malformed,
     input  logic        status_host_abort,
     input  logic        status_overflow,
+    input  logic        status_backpressure,
     input  logic [8:0]  status_frames,
     input  logic        count_dropped,
     input  logic        count_malformed,
@@ -149,6 +150,7 @@ module pda_regs (
                 read_data[8] = status_malformed;
                 read_data[9] = status_host_abort;
                 read_data[10] = status_overflow;
+                read_data[11] = status_backpressure;
                 read_data[24:16] = status_frames;
             end
             OFFSET_DROPPED[11:2]: begin
