@@ -33,7 +33,8 @@ GRT_FILES := flow/report_grt.tcl
 ROUTE_FILES := flow/config.mk flow/decaps.tcl
 ECO_FILES := flow/eco.tcl
 FILL_FILES := flow/fill.py flow/fill.tcl flow/fill_gds.py
-unkeyed := $(filter-out $(FLOORPLAN_FILES) $(PLACE_FILES) $(CTS_FILES) $(GRT_FILES) $(ROUTE_FILES) $(ECO_FILES) $(FILL_FILES),\
+PATCH_FILES := flow/patch.tcl flow/patch_edits.tcl flow/patch_splice.py flow/patch_fill.tcl
+unkeyed := $(filter-out $(FLOORPLAN_FILES) $(PLACE_FILES) $(CTS_FILES) $(GRT_FILES) $(ROUTE_FILES) $(ECO_FILES) $(FILL_FILES) $(PATCH_FILES),\
 	$(wildcard flow/*))
 $(if $(unkeyed),$(error $(unkeyed) belong to no stage of the flow))
 SYNTH_KEY := $(call content_key,$(PARAMETERS),$(SYNTH_FILES))
@@ -175,8 +176,57 @@ $(STAMPS)/fill-$(FILL_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 	mv $(FILL_RESULTS)/6_final_flat.gds $(FILL_RESULTS)/6_final.gds
 	touch $@
 
-picture: fill
-	$(call picture_env,$(FILL_RESULTS)/6_final.def,$(PDA_ROOT)/doc/layout.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
+# Release 1.3, rebuilt from the tree: its layout must equal the recorded one, the DEF byte for byte
+# and the GDS with its time stamps left out
+RELEASE13_SUMS := release-1.3/layout.sha256
+.PHONY: release-1.3 release-1.3-case
+release-1.3: fill
+	@python3 scripts/layout_sums.py $(RELEASE13_SUMS) $(FILL_RESULTS)/6_final.def $(FILL_RESULTS)/6_final.gds
+
+# a DEF whose first fill shape has another corner
+release-1.3-case: fill
+	@mkdir -p $(FLOW_WORK)/release-1.3-case
+	@awk '/^FILLS/ { fills = 1 } fills && /RECT/ && !done { sub(/RECT \( [0-9]+/, "&1"); done = 1 } { print }' \
+		$(FILL_RESULTS)/6_final.def > $(FLOW_WORK)/release-1.3-case/6_final.def
+	@! python3 scripts/layout_sums.py $(RELEASE13_SUMS) $(FLOW_WORK)/release-1.3-case/6_final.def $(FILL_RESULTS)/6_final.gds \
+		> $(FLOW_WORK)/release-1.3-case/sums.log 2>&1
+	@cat $(FLOW_WORK)/release-1.3-case/sums.log
+	@grep -q "LAYOUT SUMS FAILED: .*6_final.def differs" $(FLOW_WORK)/release-1.3-case/sums.log
+
+# Release 1.4 in metal alone: the new logic on spare cells of the filled layout of release 1.3, only
+# the touched nets routed anew on Metal1 to Metal4 with every other wire held, and the fill laid
+# again only within PATCH_WINDOW um of their old and new wires
+PATCH_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pda/patch
+PATCH_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/pda/patch
+PATCH_WINDOW := 2.0
+patch_env = PATCH_LEFS="$(CHECK_LEFS)" PATCH_WORK=$(PATCH_REPORTS) PATCH_RESULTS=$(PATCH_RESULTS)
+PATCH_KEY := $(call content_key,$(FILL_KEY) $(fill_env) $(PATCH_WINDOW),$(PATCH_FILES))
+.PHONY: patch
+patch: $(STAMPS)/patch-$(PATCH_KEY)
+
+$(STAMPS)/patch-$(PATCH_KEY): | $(STAMPS)/fill-$(FILL_KEY)
+	rm -f $(STAMPS)/patch-*
+	rm -rf $(PATCH_RESULTS) $(PATCH_REPORTS)
+	mkdir -p $(PATCH_RESULTS) $(PATCH_REPORTS)
+	$(patch_env) PATCH_DEF=$(FILL_RESULTS)/6_final.def PATCH_EDITS=flow/patch_edits.tcl $(LAYOUT_CMD) flow/patch.tcl \
+		> $(PATCH_REPORTS)/patch.log 2>&1 || { tail -20 $(PATCH_REPORTS)/patch.log; exit 1; }
+	test ! -s $(PATCH_REPORTS)/route_drc.rpt || { echo "PATCH FAILED: the router left violations"; exit 1; }
+	python3 flow/patch_splice.py $(PATCH_REPORTS)/patched.def $(PATCH_REPORTS)/scratch.def $(PATCH_REPORTS)/touched.txt \
+		$(PATCH_REPORTS)/routed.def
+	$(fill_env) PDA_FILL_WINDOW=$(PATCH_WINDOW) $(PYTHON_EXE) flow/fill.py --window $(FILL_RESULTS)/6_final.def \
+		$(PATCH_REPORTS)/routed.def $(FILL_REPORTS)/fill_shapes.txt $(PATCH_REPORTS)/touched.txt $(PATCH_REPORTS)/fill_shapes.txt \
+		$(PATCH_REPORTS)/fill.txt $(CHECK_LEFS) > $(PATCH_REPORTS)/fill_py.log 2>&1 || { tail -20 $(PATCH_REPORTS)/fill_py.log; exit 1; }
+	$(patch_env) PATCH_ROUTED_DEF=$(PATCH_REPORTS)/routed.def FILL_SHAPES=$(PATCH_REPORTS)/fill_shapes.txt \
+		$(LAYOUT_CMD) flow/patch_fill.tcl > $(PATCH_REPORTS)/fill.log 2>&1 || { tail -20 $(PATCH_REPORTS)/fill.log; exit 1; }
+	cp $(FILL_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_1_fill.sdc
+	$(ORFS_CMD) FLOW_VARIANT=patch do-6_report
+	$(ORFS_CMD) FLOW_VARIANT=patch do-gds
+	$(PYTHON_EXE) flow/fill_gds.py $(PATCH_RESULTS)/6_final.gds $(PATCH_RESULTS)/6_final_flat.gds
+	mv $(PATCH_RESULTS)/6_final_flat.gds $(PATCH_RESULTS)/6_final.gds
+	touch $@
+
+picture: patch
+	$(call picture_env,$(PATCH_RESULTS)/6_final.def,$(PDA_ROOT)/doc/layout.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
 	$(call picture_env,$(FLOW_WORK)/placed.def,$(PDA_ROOT)/doc/layout_place.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
 	$(call picture_env,$(FILL_RESULTS)/6_final.def,$(PDA_ROOT)/doc/layout_fill.png,1000,0) PICTURE_LAYER=Metal2 \
 		PICTURE_AREA="3180 440 3330 520" $(PICTURE_CMD) scripts/picture.tcl
@@ -235,18 +285,18 @@ ci-early: cts
 EQUIV_WORK := build/equiv
 include tools/equiv.mk
 
-$(EQUIV_WORK)/in/ref.v: $(STAMPS)/synth-$(SYNTH_KEY)
+$(EQUIV_WORK)/in/ref.v: $(STAMPS)/synth-rtl-$(RTL_SYNTH_KEY)
 	mkdir -p $(@D)
 	$(call equiv_reference,$@) > $(EQUIV_WORK)/reference.log 2>&1 || { cat $(EQUIV_WORK)/reference.log; exit 1; }
 
-$(EQUIV_WORK)/in/hints: $(STAMPS)/synth-$(SYNTH_KEY)
+$(EQUIV_WORK)/in/hints: $(STAMPS)/synth-rtl-$(RTL_SYNTH_KEY)
 	rm -rf $@
 	mkdir -p $(@D)
 	cp -r $(EQUIV_HINTS) $@
 
-$(EQUIV_WORK)/in/final.v: $(STAMPS)/fill-$(FILL_KEY) scripts/layout_netlist.tcl
+$(EQUIV_WORK)/in/final.v: $(STAMPS)/patch-$(PATCH_KEY) scripts/layout_netlist.tcl
 	mkdir -p $(@D)
-	NETLIST_LEFS="$(CHECK_LEFS)" LAYOUT_DEF=$(FILL_RESULTS)/6_final.def NETLIST=$(EQUIV_WORK)/final.v \
+	NETLIST_LEFS="$(CHECK_LEFS)" LAYOUT_DEF=$(PATCH_RESULTS)/6_final.def NETLIST=$(EQUIV_WORK)/final.v \
 		NETLIST_CUT=$@ NETLIST_CUT_PORTS="scan_out*" $(LAYOUT_CMD) scripts/layout_netlist.tcl \
 		> $(EQUIV_WORK)/netlist.log 2>&1 || { tail -20 $(EQUIV_WORK)/netlist.log; exit 1; }
 
@@ -295,7 +345,7 @@ show_case = status=$$?; grep -v -e '^\[INFO' -e '^read ' -e 'generated-by' -e '^
 	test $$status -ne 0 && grep -q '$(2)' $(1)
 netlist_env = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(LIBS_typ_1p20V_25C)" CHECK_NETLIST=$(1)
 
-OWN_CHECK_NAMES := power gating clocks scan xprop tm2 fill
+OWN_CHECK_NAMES := power gating clocks scan xprop tm2 fill patch
 OWN_CHECK_TARGETS := own-checks own-checks-cases $(foreach name,$(OWN_CHECK_NAMES),check-$(name) check-$(name)-case)
 .PHONY: $(OWN_CHECK_TARGETS)
 $(OWN_CHECK_TARGETS): THREADS = 4
@@ -460,8 +510,8 @@ check-tm2-case:
 # spacing and width of the fill shapes against the kit's filler rules
 check-fill:
 	@mkdir -p $(OWN_CHECKS)/fill
-	@test -s $(FILL_REPORTS)/fill_shapes.txt || { echo "FILL CHECK FAILED: no fill shapes; run make fill"; exit 1; }
-	@$(PYTHON_EXE) flow/fill.py --check $(FILL_REPORTS)/fill_shapes.txt > $(OWN_CHECKS)/fill/check.log 2>&1; \
+	@test -s $(PATCH_REPORTS)/fill_shapes.txt || { echo "FILL CHECK FAILED: no fill shapes; run make patch"; exit 1; }
+	@$(PYTHON_EXE) flow/fill.py --check $(PATCH_REPORTS)/fill_shapes.txt > $(OWN_CHECKS)/fill/check.log 2>&1; \
 		$(call show_check,$(OWN_CHECKS)/fill/check.log,FILL CHECK)
 
 # two Metal2 fill shapes 0.3 um apart
@@ -470,14 +520,38 @@ check-fill-case:
 	@$(PYTHON_EXE) flow/fill.py --check tests/cases/fill_close.txt > $(OWN_CHECKS)/fill-case/check.log 2>&1; \
 		$(call show_case,$(OWN_CHECKS)/fill-case/check.log,Metal2 .* 1 closer than 0.42)
 
-# sign-off: every level from a clean checkout to GDS, the sign-off command, its full-rate power and
-# IR variant, timing with the fill's parasitics, then the own checks. The own checks run even when the
+# the patched layout against release 1.3: the same cells, places, pins and supply wiring, new wiring
+# only on the nets that the patch touched and on Metal1 to Metal4, and the masks that change, from a
+# layer-by-layer XOR of the two GDS files
+check-patch:
+	@mkdir -p $(OWN_CHECKS)/patch
+	@python3 scripts/patch_compare.py $(FILL_RESULTS)/6_final.def $(PATCH_RESULTS)/6_final.def $(PATCH_REPORTS)/touched.txt \
+		> $(OWN_CHECKS)/patch/compare.log 2>&1; status=$$?; cat $(OWN_CHECKS)/patch/compare.log; \
+	$(KLAYOUT_PYTHON) scripts/gds_xor.py $(FILL_RESULTS)/6_final.gds $(PATCH_RESULTS)/6_final.gds \
+		> $(OWN_CHECKS)/patch/xor.log 2>&1 || status=1; cat $(OWN_CHECKS)/patch/xor.log; \
+	grep -q 'GDS XOR DONE' $(OWN_CHECKS)/patch/xor.log || status=1; \
+	test $$status -eq 0 && grep -q 'PATCH COMPARE PASSED' $(OWN_CHECKS)/patch/compare.log
+
+# the patched DEF with the first wire of one held net shifted by a track and one cell moved
+check-patch-case:
+	@mkdir -p $(OWN_CHECKS)/patch-case
+	@awk '/^NETS/ { nets = 1 } nets && /\+ ROUTED Metal2 \( / && !wire { $$5 = $$5 + 480; wire = 1 } \
+		/^COMPONENTS/ { cells = 1 } cells && /\+ PLACED \( / && !cell { sub(/\+ PLACED \( [0-9]+/, "&0"); cell = 1 } { print }' \
+		$(PATCH_RESULTS)/6_final.def > $(OWN_CHECKS)/patch-case/6_final.def
+	@python3 scripts/patch_compare.py $(FILL_RESULTS)/6_final.def $(OWN_CHECKS)/patch-case/6_final.def $(PATCH_REPORTS)/touched.txt \
+		> $(OWN_CHECKS)/patch-case/compare.log 2>&1; $(call show_case,$(OWN_CHECKS)/patch-case/compare.log,cells moved) && \
+		grep -q 'wiring changed on 1 nets that the patch did not touch' $(OWN_CHECKS)/patch-case/compare.log
+
+# sign-off: every level from a clean checkout to GDS, the sign-off command, release 1.3 against its
+# recorded layout, the full-rate power and IR variant, timing with the fill's parasitics, then the own
+# checks. The own checks run even when the
 # sign-off command finds misses, and make fails if any of them did.
 # SIGNOFF_ARGS=--record also writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: fill
+signoff: patch synth-rtl
 	signoff run signoff/pda.toml $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory release-1.3 || status=1; \
 	$(MAKE) --no-print-directory ir-fullrate || status=1; \
 	$(MAKE) --no-print-directory fill-timing || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -487,7 +561,7 @@ signoff: fill
 # power and static IR drop over the full-rate capture window of the workload run, measured by the
 # sign-off command in the variant signoff/pda-fullrate.toml (about 6 minutes)
 .PHONY: ir-fullrate
-ir-fullrate: fill
+ir-fullrate: patch synth-rtl
 	signoff run signoff/pda-fullrate.toml --only power,ir --out build/signoff-fullrate
 
 # parasitics with the fill. The sign-off run's extraction reads no fill shapes, so the same extraction
@@ -548,7 +622,7 @@ fill-timing: fill-rc
 # the kit's whole DRC deck on the final GDS: extra rules and density, which the main configuration and
 # a release of this size leave out (about an hour and a half)
 .PHONY: drc-extra
-drc-extra: fill
+drc-extra: patch synth-rtl
 	signoff run signoff/pda-extra.toml --only drc --out build/signoff-extra
 
 # hand-off views of the final layout

@@ -79,10 +79,10 @@ class Spacing:
             self.taken.setdefault(key, []).append(box)
 
 
-def fill_layer(layout, area, along, width, length, space, smaller):
+def fill_layer(layout, area, along, width, length, space, smaller, top=None):
     # each round fills what the larger shapes left. The fill of one round is laid out for each part of
     # the area alone, so a shape that comes too close to one already taken is dropped.
-    top = layout.top_cell()
+    top = top or layout.top_cell()
     space_dbu = int(round(space / layout.dbu))
     spacing = Spacing(space_dbu)
     boxes = []
@@ -142,18 +142,7 @@ def check_shapes(path):
     return 1 if failed else 0
 
 
-def main():
-    if sys.argv[1] == "--check":
-        return check_shapes(sys.argv[2])
-    def_path, out_path, report_path = sys.argv[1:4]
-    lefs = sys.argv[4:]
-    signal_space = dict(item.split("=") for item in os.environ["PDA_FILL_SIGNAL_SPACE"].split())
-    clock_space = setting("PDA_FILL_CLOCK_SPACE")
-    pin_space = setting("PDA_FILL_PIN_SPACE")
-    edge_space = setting("PDA_FILL_EDGE_SPACE")
-    spare_margin = setting("PDA_FILL_SPARE_MARGIN")
-    sram = os.environ["PDA_SRAM_MASTER"]
-
+def read_def(path, lefs):
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.lef_files = lefs
@@ -165,7 +154,141 @@ def main():
     config.produce_inst_names = True
     config.instance_property_name = "inst"
     layout = db.Layout()
-    layout.read(def_path, options)
+    layout.read(path, options)
+    return layout
+
+
+def read_shapes(path):
+    boxes = {}
+    for line in open(path):
+        fields = line.split()
+        boxes.setdefault(fields[0], []).append(db.Box(*[int(value) for value in fields[1:]]))
+    return boxes
+
+
+def net_wires(layout, top, number, names):
+    wires = db.Region()
+    index = layout.find_layer(number, 0)
+    if index is not None:
+        for shape in top.shapes(index).each():
+            if shape.property("net") in names:
+                wires.insert(shape.polygon)
+    return wires
+
+
+def refill(argv):
+    """Fill taken off and laid again only near the wires of the nets that a change routed anew."""
+    old_def, new_def, old_shapes, touched_path, out_path, report_path = argv[:6]
+    lefs = argv[6:]
+    window = setting("PDA_FILL_WINDOW")
+    signal_space = dict(item.split("=") for item in os.environ["PDA_FILL_SIGNAL_SPACE"].split())
+    clock_space = setting("PDA_FILL_CLOCK_SPACE")
+    pin_space = setting("PDA_FILL_PIN_SPACE")
+    edge_space = setting("PDA_FILL_EDGE_SPACE")
+    spare_margin = setting("PDA_FILL_SPARE_MARGIN")
+    sram = os.environ["PDA_SRAM_MASTER"]
+    touched = set(line.strip().replace("\\", "") for line in open(touched_path) if line.strip())
+
+    old = read_def(old_def, lefs)
+    layout = read_def(new_def, lefs)
+    dbu = layout.dbu
+    top = layout.top_cell()
+    def_text = open(new_def).read()
+    clocks = clock_nets(def_text)
+    spares = spare_boxes(def_text, layout, dbu)
+    match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", def_text)
+    die = db.Region(db.Box(*[int(round(int(value) / 1000.0 / dbu)) for value in match.groups()]))
+    boxes = read_shapes(old_shapes)
+
+    def um(value):
+        return int(round(value / dbu))
+
+    # the window: the old and new wires of the touched nets, and for their clock wires the layers
+    # next to them as well
+    changed = []
+    clock = []
+    all_clock = []
+    old_top = old.top_cell()
+    for name, number, along, width, length, space in LAYERS:
+        changed.append(net_wires(old, old_top, number, touched) + net_wires(layout, top, number, touched))
+        clock.append(net_wires(old, old_top, number, touched & clocks) + net_wires(layout, top, number, touched & clocks))
+        all_clock.append(net_wires(layout, top, number, clocks).sized(um(clock_space)))
+    rows = []
+    figures = []
+    for level, (name, number, along, width, length, space) in enumerate(LAYERS):
+        area_window = changed[level].sized(um(window))
+        for near in (level - 1, level + 1):
+            if 0 <= near < len(LAYERS):
+                area_window += clock[near].sized(um(window))
+        area_window.merge()
+        layer_fill = db.Region()
+        layer_fill.merged_semantics = False
+        for box in boxes.get(name, []):
+            layer_fill.insert(box)
+        removed = layer_fill.interacting(area_window)
+        gone = set((box.left, box.bottom, box.right, box.top) for box in (polygon.bbox() for polygon in removed.each()))
+        kept = [box for box in boxes.get(name, []) if (box.left, box.bottom, box.right, box.top) not in gone]
+        added = []
+        if not removed.is_empty() or not area_window.is_empty():
+            drawn = db.Region()
+            for datatype in (0, 2, 4):
+                index = layout.find_layer(number, datatype)
+                if index is not None:
+                    drawn += db.Region(top.begin_shapes_rec(index))
+            pins = db.Region()
+            index = layout.find_layer(number, 2)
+            if index is not None:
+                pins += db.Region(top.shapes(index))
+                for inst in top.each_inst():
+                    if inst.cell.name == sram:
+                        pins += db.Region(inst.cell.shapes(index)).transformed(inst.cplx_trans)
+            keep_out = drawn.sized(um(float(signal_space[name]))) + pins.sized(um(pin_space))
+            for near in (level - 1, level, level + 1):
+                if 0 <= near < len(LAYERS):
+                    keep_out += all_clock[near]
+            if name in SPARE_LAYERS:
+                for box in spares.values():
+                    keep_out.insert(box.enlarged(um(spare_margin), um(spare_margin)))
+            others = db.Region()
+            for box in kept:
+                others.insert(box)
+            space_dbu = um(FILLER_RULES[name][0])
+            area = ((area_window + removed) & die.sized(-um(edge_space))) - keep_out - others.sized(space_dbu)
+            added = fill_layer(layout, area, along, width, length, space, SMALLER[name], top)
+        close, bad = check_fill(kept + added, FILLER_RULES[name][0], FILLER_RULES[name][1], dbu)
+        if close or bad:
+            print("FILL FAILED: %s holds %d fill shapes closer than %.2f um and %d sides outside %s um"
+                  % (name, close, FILLER_RULES[name][0], bad, FILLER_RULES[name][1]))
+            return 1
+        for box in kept + added:
+            rows.append("%s %d %d %d %d" % (name, box.left, box.bottom, box.right, box.top))
+        figures.append("%-9s  window %9.1f um2  fill shapes %7d  taken off %5d  laid %5d"
+                       % (name, area_window.area() * dbu * dbu, len(kept) + len(added), removed.count(), len(added)))
+
+    with open(out_path, "w") as out:
+        out.write("\n".join(rows) + "\n")
+    with open(report_path, "w") as report:
+        report.write("fill laid again within %.2f um of the wires of %d nets routed anew\n" % (window, len(touched)))
+        report.write("\n".join(figures) + "\n")
+    print(open(report_path).read())
+    return 0
+
+
+def main():
+    if sys.argv[1] == "--check":
+        return check_shapes(sys.argv[2])
+    if sys.argv[1] == "--window":
+        return refill(sys.argv[2:])
+    def_path, out_path, report_path = sys.argv[1:4]
+    lefs = sys.argv[4:]
+    signal_space = dict(item.split("=") for item in os.environ["PDA_FILL_SIGNAL_SPACE"].split())
+    clock_space = setting("PDA_FILL_CLOCK_SPACE")
+    pin_space = setting("PDA_FILL_PIN_SPACE")
+    edge_space = setting("PDA_FILL_EDGE_SPACE")
+    spare_margin = setting("PDA_FILL_SPARE_MARGIN")
+    sram = os.environ["PDA_SRAM_MASTER"]
+
+    layout = read_def(def_path, lefs)
     dbu = layout.dbu
     top = layout.top_cell()
     def_text = open(def_path).read()

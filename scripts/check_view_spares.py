@@ -1,8 +1,9 @@
 """Read-back of the spare-cell listing against the netlist view.
 
 Every spare instance of the netlist (name spare_*) must be listed with its cell, and every listed
-cell must be in the netlist; each spare's inputs must be on a net driven by a tie cell of the
-spares, and each logic output open. Prints VIEW SPARES CHECK PASSED or FAILED.
+cell must be in the netlist. A cell listed as free must have its inputs on nets driven by the spares'
+tie cells and its logic outputs open; one listed as used must be wired otherwise. Prints VIEW SPARES
+CHECK PASSED or FAILED.
 
 usage: check_view_spares.py NETLIST LISTING
 """
@@ -32,10 +33,10 @@ def main():
         if line.startswith("#") or line.startswith("instance\t"):
             continue
         fields = line.rstrip("\n").split("\t")
-        if len(fields) != 7:
+        if len(fields) != 8 or fields[7] not in ("free", "used"):
             print(f"VIEW SPARES CHECK FAILED: unparsed line in the listing: {line.rstrip()}")
             return 1
-        listed[fields[0]] = fields[1]
+        listed[fields[0]] = (fields[1], fields[7])
     misses = []
     spares = {name: entry for name, entry in cells.items() if name.startswith("spare_")}
     if not spares:
@@ -45,16 +46,23 @@ def main():
     for name, (master, pins) in sorted(spares.items()):
         if name not in listed:
             misses.append(f"{name} is in the netlist but not listed")
-        elif listed[name] != master:
-            misses.append(f"{name} is listed as {listed[name]} and is {master} in the netlist")
+        elif listed[name][0] != master:
+            misses.append(f"{name} is listed as {listed[name][0]} and is {master} in the netlist")
     for name in sorted(set(listed) - set(spares)):
         misses.append(f"{name} is listed but not in the netlist")
     # nets driven by the spares' tie cells
     tie_nets = {pins.get("L_LO") for name, (master, pins) in spares.items() if master.startswith("sg13g2_tie")}
     tie_nets.discard(None)
     tie_nets.discard("")
+    used = 0
     for name, (master, pins) in sorted(spares.items()):
-        if master.startswith("sg13g2_tie"):
+        if master.startswith("sg13g2_tie") or name not in listed:
+            continue
+        wired = [pin for pin, net in pins.items() if (pin in INPUTS and net not in tie_nets) or (pin in OUTPUTS and net != "")]
+        if listed[name][1] == "used":
+            used += 1
+            if not wired:
+                misses.append(f"{name} is listed as used and is still tied")
             continue
         for pin, net in pins.items():
             if pin in INPUTS and net not in tie_nets:
@@ -66,7 +74,7 @@ def main():
     if misses:
         print(f"VIEW SPARES CHECK FAILED: {len(misses)} misses")
         return 1
-    print(f"VIEW SPARES CHECK PASSED: {len(spares)} spare cells listed, inputs tied, outputs open")
+    print(f"VIEW SPARES CHECK PASSED: {len(spares)} spare cells listed, {used} used, the others with inputs tied and outputs open")
     return 0
 
 

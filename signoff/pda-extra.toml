@@ -4,12 +4,12 @@ include = "signoff/pda.limits.toml"
 design = "design.json"
 patience = 20
 
-# the filled layout; -D layout=eco takes the same routing before fill
+# release 1.4; -D layout=fill takes release 1.3
 [vars]
-layout = "fill"
+layout = "patch"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/pda/base/1_2_yosys.v"
+synth = "build/flow/synth-rtl/pda.v"
 def = "build/flow/results/ihp-sg13g2/pda/$layout/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/pda/$layout/6_final.gds"
 

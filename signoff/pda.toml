@@ -2,12 +2,15 @@ include = "signoff/pda.limits.toml"
 design = "design.json"
 patience = 3
 
-# the filled layout; -D layout=eco takes the same routing before fill
+# release 1.4, the filled layout of release 1.3 changed in metal alone; -D layout=fill takes release
+# 1.3, and -D layout=eco its routing before fill
 [vars]
-layout = "fill"
+layout = "patch"
 
+# the current RTL synthesized alone, since the layout keeps the netlist of release 1.3 with the change
+# on spare cells
 [files]
-synth = "build/flow/results/ihp-sg13g2/pda/base/1_2_yosys.v"
+synth = "build/flow/synth-rtl/pda.v"
 def = "build/flow/results/ihp-sg13g2/pda/$layout/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/pda/$layout/6_final.gds"
 
@@ -93,3 +96,13 @@ reason = "scan chains are stitched after placement; in use scan_en and test_mode
 # 10,000 cells leaves them out as well
 [decks]
 extra_rules = false
+
+# The change leaves cells, places, pins and clock tree of release 1.3 as they were, and every mask
+# from Via4 up: layers lists what must not change, so Metal1 to Metal4 and their vias, which the
+# change takes, stand out of it.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/pda/fill/6_final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_reduction_0_flop_0"]
+reason = "the spare flop that holds STATUS bit 11 is a new sink of the control clock's leaf net clknet_leaf_16__00516_"
