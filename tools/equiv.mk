@@ -3,7 +3,7 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 300
 
 EQUIV_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
-EQUIV_HINTS = $(SYNTH_DIR)/stages
+EQUIV_HINTS = $(RTL_SYNTH_DIR)/stages
 
 equiv_comma := ,
 equiv_liberty = $(subst ' ','$(equiv_comma) ',$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
