@@ -268,17 +268,32 @@ check-placed-case: cts
 	grep -q "unconstrained endpoints" build/checks/case/placed.log
 	grep -q "u_lane_1.u_sram_sum" build/checks/case/placed.log
 
-# continuous integration: function, flow through placement, equivalence, early sign-off, plan checks
+# continuous integration: function, flow through the change in metal, equivalence, early sign-off, plan
+# checks, release 1.3 against its recorded layout
 CI_OUT := build/ci
 .PHONY: ci ci-function ci-early
 ci: ci-function check-placed check-placed-case check-floorplan check-floorplan-case equiv equiv-case ci-early \
-	own-checks-cases
+	release-1.3 release-1.3-case own-checks-cases
 
 ci-function:
 	signoff run signoff/pda.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 ci-early: cts
 	signoff run signoff/pda.toml --early $(FLOW_WORK)/cts.def --out $(CI_OUT)/early
+
+# STATUS bit 11 (release 1.4): each hand-made mutant of its set term, clear, reset and read, made in a
+# scratch copy under build/mutants-status, must make some bench run fail (about a minute)
+.PHONY: mutants-status mutants-status-case
+mutants-status:
+	SIM_RTL_CMD="$(SIM_RTL_CMD)" SIM_CACHE="$(SIM_CACHE)" python3 tests/cases/status_mutants.py --out build/mutants-status $(MUTANTS_STATUS_ARGS)
+
+# the same check with the bench's compare of bit 11 compiled out must fail, with survivors named
+mutants-status-case:
+	@mkdir -p build/mutants-status-case
+	@SIM_RTL_CMD="$(SIM_RTL_CMD)" SIM_CACHE="$(SIM_CACHE)" python3 tests/cases/status_mutants.py --out build/mutants-status-case \
+		--define PDA_TB_NO_BIT11 $(MUTANTS_STATUS_ARGS) \
+		> build/mutants-status-case/check.log 2>&1; status=$$?; cat build/mutants-status-case/check.log; \
+		test $$status -ne 0 && grep -q 'MUTANTS STATUS FAILED: .* survived' build/mutants-status-case/check.log
 
 # final netlist against the RTL, with scan held off and the scan outputs left out. The chains are
 # stitched in the clock-tree stage, so the netlist of the final layout is the one compared.
@@ -523,7 +538,7 @@ check-fill-case:
 # the patched layout against release 1.3: the same cells, places, pins and supply wiring, new wiring
 # only on the nets that the patch touched and on Metal1 to Metal4, and the masks that change, from a
 # layer-by-layer XOR of the two GDS files
-check-patch:
+check-patch: patch
 	@mkdir -p $(OWN_CHECKS)/patch
 	@python3 scripts/patch_compare.py $(FILL_RESULTS)/6_final.def $(PATCH_RESULTS)/6_final.def $(PATCH_REPORTS)/touched.txt \
 		> $(OWN_CHECKS)/patch/compare.log 2>&1; status=$$?; cat $(OWN_CHECKS)/patch/compare.log; \
@@ -532,8 +547,30 @@ check-patch:
 	grep -q 'GDS XOR DONE' $(OWN_CHECKS)/patch/xor.log || status=1; \
 	test $$status -eq 0 && grep -q 'PATCH COMPARE PASSED' $(OWN_CHECKS)/patch/compare.log
 
+# setup and hold through each new net of the change and the slew on its pins, at both corners in the
+# sign-off run's extraction, and the routing room left over the spare groups
+PATCH_NETS = $(shell sed -n '/patch_new_nets {/,/}/p' flow/patch_edits.tcl | grep -v '[{}]') clknet_leaf_16__00516_
+.PHONY: patch-paths
+patch_paths_run = PATCH_NETS="$(PATCH_NETS)" TIMING_LIBS="$(LIBS_$(1))" TIMING_LEFS="$(CHECK_LEFS)" \
+	TIMING_DEF=$(PATCH_RESULTS)/6_final.def TIMING_SPEF=$(SIGNOFF_SPEF)/$(1).spef TIMING_SDC=constraints/pda_func.sdc \
+	TIMING_REPORT=$(OWN_CHECKS)/patch/paths_$(1).rpt $(EXTRACT_CMD) scripts/patch_paths.tcl \
+	> $(OWN_CHECKS)/patch/paths_$(1).log 2>&1 || status=1; \
+	grep '^PATH' $(OWN_CHECKS)/patch/paths_$(1).log | sed 's/$$/ $(1)/' >> $(OWN_CHECKS)/patch/paths.txt;
+
+patch-paths: patch
+	@mkdir -p $(OWN_CHECKS)/patch
+	@rm -f $(OWN_CHECKS)/patch/paths.txt
+	@status=0; $(foreach corner,$(TIMING_CORNERS),$(call patch_paths_run,$(corner))) \
+	cat $(OWN_CHECKS)/patch/paths.txt; test $$status -eq 0 && \
+	test $$(wc -l < $(OWN_CHECKS)/patch/paths.txt) -eq $$(( $(words $(PATCH_NETS)) * 2 )) && \
+	awk '$$4 ~ /^-/ || $$6 ~ /^-/ { bad = 1 } END { exit bad }' $(OWN_CHECKS)/patch/paths.txt || \
+		{ echo "PATCH PATHS FAILED"; exit 1; }
+	@python3 scripts/spare_room.py $(PATCH_RESULTS)/6_final.def $(CHECK_LEFS) > $(OWN_CHECKS)/patch/spare_room.txt || \
+		{ cat $(OWN_CHECKS)/patch/spare_room.txt; exit 1; }
+	@echo "PATCH PATHS PASSED"
+
 # the patched DEF with the first wire of one held net shifted by a track and one cell moved
-check-patch-case:
+check-patch-case: patch
 	@mkdir -p $(OWN_CHECKS)/patch-case
 	@awk '/^NETS/ { nets = 1 } nets && /\+ ROUTED Metal2 \( / && !wire { $$5 = $$5 + 480; wire = 1 } \
 		/^COMPONENTS/ { cells = 1 } cells && /\+ PLACED \( / && !cell { sub(/\+ PLACED \( [0-9]+/, "&0"); cell = 1 } { print }' \

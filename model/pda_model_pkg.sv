@@ -334,4 +334,51 @@ package pda_model_pkg;
     endfunction
   endclass
 
+  // STATUS bit 11. Records leave only in the analysis state, so every stall seen at the ports
+  // counts. A read whose transfer spans the setting cycle or a clear may return either value.
+  class pda_backpressure;
+    bit flag;
+    real set_time;
+    real clear_time;
+    int stall_cycles;
+
+    function new();
+      clear(-1.0e18);
+    endfunction
+
+    function void clear(real now);
+      flag = 0;
+      set_time = 1.0e18;
+      clear_time = now;
+      stall_cycles = 0;
+    endfunction
+
+    // one rising edge of clk in the analysis state, with the stream's valid and ready at that edge
+    function void cycle(bit valid, bit ready, real now);
+      if (valid && !ready) begin
+        if (!flag)
+          set_time = now;
+        flag = 1;
+        stall_cycles++;
+      end
+    endfunction
+
+    // the values of bit 11 that a STATUS read which began at read_start and ends now may return
+    function void allowed(real read_start, output bit may_be_0, output bit may_be_1);
+      if (clear_time >= read_start) begin
+        may_be_0 = 1;
+        may_be_1 = 1;
+      end else if (!flag) begin
+        may_be_0 = 1;
+        may_be_1 = 0;
+      end else if (set_time < read_start) begin
+        may_be_0 = 0;
+        may_be_1 = 1;
+      end else begin
+        may_be_0 = 1;
+        may_be_1 = 1;
+      end
+    endfunction
+  endclass
+
 endpackage

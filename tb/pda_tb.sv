@@ -292,6 +292,14 @@ module pda_tb;
   int capture_stall_cycles = 0;
   longint analysis_cycles_seen = 0;
 
+  // STATUS bit 11: stall cycles of the result stream in the analysis state since the last clear
+  pda_backpressure backpressure = new();
+  bit control_abort_in_flight = 0;
+  int analysis_ready_low_idle = 0;
+  int bit11_reads = 0;
+  int bit11_ones = 0;
+  int bit11_racing = 0;
+
   function automatic int clamp_log2(int value);
     int field = value & 15;
     if (field == 0)
@@ -328,6 +336,7 @@ module pda_tb;
     last_overflow = 0;
     last_frames_low = 0;
     last_frames_high = 0;
+    backpressure.clear($realtime);
     expected.delete();
     received.delete();
   endfunction
@@ -419,6 +428,7 @@ module pda_tb;
     end else if (value & ARM) begin
       if (state == IDLE || state == DONE) begin
         state = ARMED;
+        backpressure.clear($realtime);
         frames_done = 0;
         run_log2 = shadow_config;
         run_hot = shadow_hot;
@@ -486,8 +496,17 @@ module pda_tb;
   localparam int MARK_HALF_START = 3;
   localparam int MARK_HALF_END = 4;
 
-  // result sink
+  // result sink: READY_RANDOM holds m_axis_tready high in ready_percent of the cycles, READY_WITH_VALID
+  // raises it only while a record is offered (so it is low in every cycle without one and no record
+  // ever waits), READY_ONE_STALL holds it high but for one cycle on the next record offered (on the
+  // next summary record with stall_summary)
+  localparam int READY_RANDOM = 0;
+  localparam int READY_WITH_VALID = 1;
+  localparam int READY_ONE_STALL = 2;
   int ready_percent = 100;
+  int ready_mode = READY_RANDOM;
+  bit stall_pending = 0;
+  bit stall_summary = 0;
 
   bit compute_checking = 0;
   bit apb_checking = 0;
@@ -531,6 +550,18 @@ module pda_tb;
       capture_stall_cycles++;
     end
 
+    // STATUS bit 11: a cycle with a record held back. Only the analysis state holds records, so the
+    // run state that the bench tracks must allow it: analysis, or armed or capture while a write of
+    // ABORT is in flight (the block acts on it before the transfer ends, the tracker after).
+    if (tracking && rst_n === 1'b1 && m_axis_tvalid === 1'b1) begin
+      if (state != ANALYSIS && !control_abort_in_flight)
+        fail($sformatf("m_axis_tvalid high in run state %0d, outside the analysis state", state));
+      else
+        backpressure.cycle(1'b1, m_axis_tready === 1'b1, $realtime);
+    end
+    if (tracking && rst_n === 1'b1 && state == ANALYSIS && m_axis_tvalid === 1'b0 && m_axis_tready === 1'b0)
+      analysis_ready_low_idle++;
+
     // result records
     if (compute_checking && rst_n) begin
       if (record_held && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== held_data || m_axis_tlast !== held_last))
@@ -572,7 +603,15 @@ module pda_tb;
       s_axis_tuser = source_item.valid ? source_item.user : 1'($urandom());
       s_axis_tlast = source_item.valid ? source_item.last : 1'($urandom());
       s_axis_tdata = source_item.valid ? source_item.data : {$urandom(), $urandom()};
-      if (ready_percent >= 100)
+      if (ready_mode == READY_WITH_VALID) begin
+        m_axis_tready = m_axis_tvalid === 1'b1;
+      end else if (ready_mode == READY_ONE_STALL) begin
+        m_axis_tready = 1;
+        if (stall_pending && m_axis_tvalid === 1'b1 && (!stall_summary || m_axis_tlast === 1'b1)) begin
+          m_axis_tready = 0;
+          stall_pending = 0;
+        end
+      end else if (ready_percent >= 100)
         m_axis_tready = 1;
       else if (ready_percent <= 0)
         m_axis_tready = 0;
@@ -635,6 +674,8 @@ module pda_tb;
   // APB master
   int apb_accesses = 0;
   int apb_idle_max = 2;
+  real apb_setup_time = 0.0;
+  bit apb_judged = 0;
   int counter_snapshot[3];
 
   function automatic bit mapped(bit [11:0] address);
@@ -743,6 +784,7 @@ module pda_tb;
     rdata = '0;
     error = 0;
     completed = 0;
+    apb_judged = 0;
     apb_align();
     while (!presetn)
       pclk_step();
@@ -758,6 +800,8 @@ module pda_tb;
     must_error = !rst_n;
     either = rst_n && ($realtime - compute_rise_time) <= 41.0;
     falls_at_setup = compute_falls;
+    apb_setup_time = $realtime;
+    control_abort_in_flight = write && word == CONTROL && wdata[1];
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write;
@@ -797,6 +841,7 @@ module pda_tb;
     apb_pwrite = 0;
     apb_paddr = '0;
     apb_pwdata = '0;
+    control_abort_in_flight = 0;
 
     if (!completed) begin
       if (write && strict && compute_falls == falls_at_setup)
@@ -823,6 +868,7 @@ module pda_tb;
       fail($sformatf("APB %s of %h: pslverr %0d", write ? "write" : "read", address, error));
     if (write && !error)
       apply_write(address, wdata);
+    apb_judged = !error;
     if (!write && shadow_unknown.exists(int'(word))) begin
       if (int'(rdata) != shadow_of(word) && int'(rdata) != shadow_alternative[int'(word)])
         fail($sformatf("register %h reads %h after a cut write, expected %h or %h", word, rdata,
@@ -876,10 +922,25 @@ module pda_tb;
   endfunction
 
   function automatic void check_status(bit [31:0] value);
+    bit may_be_0;
+    bit may_be_1;
     if (value[2:0] != 3'(state))
       fail($sformatf("STATUS.STATE reads %0d, expected %0d", value[2:0], state));
-    if ((value & ~32'h01FF_0707) != 0)
+    if ((value & ~32'h01FF_0F07) != 0)
       fail($sformatf("STATUS has unlisted bits set: %h", value));
+`ifndef PDA_TB_NO_BIT11
+    // bit 11 at every read: exact unless the cycle that set it, or a clear, fell inside this transfer,
+    // where the read may have sampled the register before or after it
+    backpressure.allowed(apb_setup_time, may_be_0, may_be_1);
+    bit11_reads++;
+    if (value[11])
+      bit11_ones++;
+    if (may_be_0 && may_be_1)
+      bit11_racing++;
+    else if (value[11] ? !may_be_1 : !may_be_0)
+      fail($sformatf("STATUS bit 11 (back-pressure in analysis) reads %0d, expected %0d; state %0d, %0d stall cycles since the last clear",
+                     value[11], may_be_1, state, backpressure.stall_cycles));
+`endif
     if (state == DONE || (state == IDLE && runs == 0)) begin
       if (value[8] != last_malformed || value[9] != last_abort || value[10] != last_overflow)
         fail($sformatf("STATUS flags %b, expected malformed %0d abort %0d overflow %0d",
@@ -908,6 +969,8 @@ module pda_tb;
         fail($sformatf("APB read of %h did not complete", address));
       else if (apb_request.check)
         check_read(word, address, value, snapshot_low);
+      else if (!apb_request.write && word == STATUS && apb_completed && apb_judged)
+        check_status(value);
       apb_served++;
     end
   end
@@ -1089,6 +1152,8 @@ module pda_tb;
       fail($sformatf("%0d records arrived unexpected, first %s", received.size(), describe(received[0].data)));
     $display("FIGURE cycles %0d", cycle);
     $display("%0d records checked, %0d APB transfers", records_checked, apb_accesses);
+    $display("STATUS bit 11: %0d reads compared, %0d read 1, %0d raced the setting cycle and were let pass",
+             bit11_reads, bit11_ones, bit11_racing);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1172,6 +1237,161 @@ module pda_tb;
     defect_heavy_image(140, 10);
     run_image("backpressure 2", 2, 512, 512, 4096, 10, 20);
     test_stall_edges();
+    test_status_backpressure();
+  endtask
+
+  // bench sanity: the case drove the stream as intended
+  function automatic void expect_stalls(string name, int low, int high);
+    if (backpressure.stall_cycles < low || backpressure.stall_cycles > high)
+      fail($sformatf("bench: %s gave %0d stall cycles in analysis, intended %0d to %0d", name,
+                     backpressure.stall_cycles, low, high));
+  endfunction
+
+  task automatic wait_analysis();
+    while (state != ANALYSIS)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_record_offered();
+    int waited = 0;
+    while (m_axis_tvalid !== 1'b1 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (m_axis_tvalid !== 1'b1)
+      fail("bench: no record was offered");
+  endtask
+
+  // STATUS bit 11, result stream back-pressured in the analysis state (release 1.4). Every STATUS read
+  // of every run compares the bit; these cases make it go each way.
+  task automatic test_status_backpressure();
+    image.gradient(900, 1, 2, 3);
+    image.set_noisy(5, 7);
+    image.set_noisy(6, 8);
+    image.set_offset(20, 40, 300);
+    configure(1);
+
+    // the stream always ready: clear
+    ready_mode = READY_RANDOM;
+    ready_percent = 100;
+    arm();
+    push_frames(2);
+    wait_source();
+    wait_done();
+    check_after_run();
+    expect_stalls("an always ready run", 0, 0);
+
+    // back-pressure only in the analysis pass: set, read 1 during the pass and after it. ARM, ABORT
+    // and both together are ignored in analysis and leave it.
+    arm();
+    push_frames(2);
+    wait_analysis();
+    ready_percent = 0;
+    wait_record_offered();
+    wait_clocks(3);
+    expect_state(ANALYSIS);
+    apb_write(CONTROL, ARM);
+    expect_state(ANALYSIS);
+    apb_write(CONTROL, ABORT);
+    apb_write(CONTROL, ARM | ABORT);
+    expect_state(ANALYSIS);
+    ready_percent = 50;
+    wait_done();
+    ready_percent = 100;
+    check_after_run();
+    expect_stalls("back-pressure in the analysis pass", 4, 100000);
+
+    // in done, ARM with ABORT acts as ABORT and is ignored, as is ABORT alone: both leave it
+    apb_write(CONTROL, ARM | ABORT);
+    expect_state(DONE);
+    apb_write(CONTROL, ABORT);
+    expect_state(DONE);
+
+    // the ARM that moves the block to armed clears it; tready low in armed and capture with no record
+    // pending, then in analysis low in every cycle without a record but high on each record: clear
+    ready_percent = 0;
+    arm();
+    push_frames(2, 5);
+    wait_analysis();
+    ready_mode = READY_WITH_VALID;
+    analysis_ready_low_idle = 0;
+    wait_done();
+    check_after_run();
+    ready_mode = READY_RANDOM;
+    ready_percent = 0;
+    wait_clocks(20);
+    check_register(STATUS);
+    expect_stalls("back-pressure outside analysis", 0, 0);
+    if (analysis_ready_low_idle < 10)
+      fail($sformatf("bench: tready was low in only %0d analysis cycles without a record", analysis_ready_low_idle));
+    ready_percent = 100;
+
+    // a single stall cycle, on the summary record's beat: set
+    arm();
+    ready_mode = READY_ONE_STALL;
+    stall_summary = 1;
+    stall_pending = 1;
+    push_frames(2);
+    wait_source();
+    wait_done();
+    check_after_run();
+    expect_stalls("a stall on the summary record", 1, 1);
+    if (stall_pending)
+      fail("bench: the summary record was not stalled");
+
+    // read 1 before the ARM and 0 once it has moved the block to armed; then a single stall on the
+    // first record of the pass
+    check_register(STATUS);
+    arm();
+    stall_summary = 0;
+    stall_pending = 1;
+    push_frames(2);
+    wait_source();
+    wait_done();
+    check_after_run();
+    expect_stalls("a stall on the first record", 1, 1);
+    ready_mode = READY_RANDOM;
+
+    // an aborted run's summary record sent under back-pressure: set
+    arm();
+    ready_percent = 0;
+    apb_write(CONTROL, ABORT);
+    wait_record_offered();
+    wait_clocks(2);
+    expect_state(ANALYSIS);
+    ready_percent = 100;
+    wait_done(2000);
+    check_after_run();
+    expect_stalls("a stalled abort summary", 1, 100000);
+
+    // an aborted run's summary record taken at once: clear
+    arm();
+    ready_mode = READY_WITH_VALID;
+    push_frame(0, 0, 0, NO_FAULT);
+    while (state != CAPTURE || framer.beat < 100)
+      @(posedge clk);
+    apb_write(CONTROL, ABORT);
+    wait_source();
+    wait_done(4000);
+    check_after_run();
+    expect_stalls("an abort summary taken at once", 0, 0);
+    ready_mode = READY_RANDOM;
+
+    // a run aborted on a malformed frame, its summary held back for one cycle: set
+    arm();
+    ready_mode = READY_ONE_STALL;
+    stall_summary = 1;
+    stall_pending = 1;
+    push_frame(0);
+    push_frame(1, 0, 0, LAST_FLIP, 77);
+    wait_source();
+    wait_done(4000);
+    check_after_run();
+    expect_stalls("a stalled malformed-frame summary", 1, 1);
+    ready_mode = READY_RANDOM;
+    ready_percent = 100;
+    check_counters();
+    check_all_registers();
   endtask
 
   // Rows 29 and 30 full of defects keep the pass stalled past its last read. A defect-free beat at
@@ -1821,6 +2041,12 @@ module pda_tb;
     wait_clocks(60);
     if (state != ANALYSIS)
       fail("bench: the held run is not in analysis");
+    // STATUS bit 11 reads 1 here, and 0 after the reset
+    wait_record_offered();
+    wait_clocks(2);
+    check_register(STATUS);
+    if (!backpressure.flag)
+      fail("bench: the held run has no stall cycle before the reset");
     pulse_reset(1, 0);
     ready_percent = 100;
     apb_idle_max = 0;
