@@ -273,7 +273,7 @@ check-placed-case: cts
 CI_OUT := build/ci
 .PHONY: ci ci-function ci-early
 ci: ci-function check-placed check-placed-case check-floorplan check-floorplan-case equiv equiv-case ci-early \
-	release-1.3 release-1.3-case own-checks-cases
+	release-1.3 release-1.3-case mutants-status mutants-status-case own-checks-cases
 
 ci-function:
 	signoff run signoff/pda.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
@@ -580,8 +580,8 @@ check-patch-case: patch
 		grep -q 'wiring changed on 1 nets that the patch did not touch' $(OWN_CHECKS)/patch-case/compare.log
 
 # sign-off: every level from a clean checkout to GDS, the sign-off command, release 1.3 against its
-# recorded layout, the full-rate power and IR variant, timing with the fill's parasitics, then the own
-# checks. The own checks run even when the
+# recorded layout, the new paths of the change, the full-rate power and IR variant, timing with the
+# fill's parasitics, then the own checks. The own checks run even when the
 # sign-off command finds misses, and make fails if any of them did.
 # SIGNOFF_ARGS=--record also writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -589,6 +589,7 @@ SIGNOFF_ARGS ?=
 signoff: patch synth-rtl
 	signoff run signoff/pda.toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory release-1.3 || status=1; \
+	$(MAKE) --no-print-directory patch-paths || status=1; \
 	$(MAKE) --no-print-directory ir-fullrate || status=1; \
 	$(MAKE) --no-print-directory fill-timing || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
