@@ -2,6 +2,7 @@ PDA_ROOT := $(CURDIR)
 FLOW_WORK := $(PDA_ROOT)/build/flow
 THREADS := 8
 include tools/tools.mk
+include tools/sim.mk
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -18,10 +18,6 @@ POPPY ?= poppy
 # gate-level runs from X with the cells' specify blocks off, one fixed seed so that repeated runs
 # meet the same edges, and one thread each
 SIM_CMD = $(POPPY) sim -nospecify --seed 1 --threads 1 --build-threads 1
-# RTL runs of the bench for the mutants of STATUS bit 11, which share one compiled design in the
-# folder given after SIM_CACHE
-SIM_RTL_CMD = $(POPPY) sim --seed 1 --threads 1 --build-threads 1
-SIM_CACHE = --cache
 # SAIF of the nets under scope $(2) into $(1) from $(3) ns on, in the 1 ps ticks of the benches'
 # time scale
 sim_activity = --activity $(1) --activity-scope $(2) --activity-from $$(( $(3) * 1000 ))
