@@ -4,8 +4,9 @@
 usage: status_mutants.py [--out DIR] [--only NAME,...] [--define MACRO] [--include-equivalent] [-j N]
 
 Ends with MUTANTS STATUS PASSED when every run passes on the RTL as it is and every mutant is killed.
-The mutant listed as equivalent must survive instead; --include-equivalent counts it as an ordinary
-one, and --define PDA_TB_NO_BIT11 leaves the bench's compare of the bit out, so that the check fails.
+The one listed survivor, argued equivalent at the ports but not proved so, must survive instead;
+--include-equivalent counts it as an ordinary mutant, and --define PDA_TB_NO_BIT11 leaves the bench's
+compare of the bit out, so that the check fails.
 """
 
 import argparse
@@ -23,14 +24,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 
 SET = r"if \(analysing && result_valid && !result_ready\) begin"
 
-# A record is offered on the result stream only in the analysis state (the specification's Result
-# stream and Runs sections), so result_valid (m_axis_tvalid) high implies analysing and the term adds
-# nothing. No bench can kill this mutant while the design keeps that rule; the bench checks the rule
-# at every cycle of every run ("m_axis_tvalid high ... outside the analysis state"), and the check
-# passes only if the mutant survives: were it killed, the rule would be broken or the listing wrong.
-# --include-equivalent counts it as an ordinary mutant, which must then make the check fail.
+# A record is offered only in the analysis state, so without its analysis term the set condition
+# acts alike at the ports. No proof of that has ended; the bench checks the rule on every cycle.
 EQUIVALENT_ANALYSIS = ("m_axis_tvalid is high only in the analysis state, so the term is implied "
-                       "by result_valid")
+                       "by result_valid (argued, not proved)")
 # (name, file, what is changed, pattern, replacement); each pattern must match exactly once
 MUTANTS = [
     ("set_analysis_inverted", "rtl/pda_control.sv", "set term: analysis state inverted",
@@ -143,7 +140,7 @@ def main():
     parser.add_argument("-j", type=int, default=4, help="runs at a time (at most 4)")
     parser.add_argument("--timeout", type=int, default=300, help="seconds a run may take")
     parser.add_argument("--include-equivalent", action="store_true",
-                        help="count the mutants listed as equivalent as ordinary ones (the check must fail)")
+                        help="count the listed survivor as an ordinary mutant (the check must fail)")
     parser.add_argument("--simulator", default=os.environ.get("SIM_RTL_CMD"), help="simulator command (SIM_RTL_CMD)")
     parser.add_argument("--cache", default=os.environ.get("SIM_CACHE"), help="its option for a build folder (SIM_CACHE)")
     parser.add_argument("--pdk", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
@@ -191,8 +188,8 @@ def main():
             results = run_all(mutant["name"], work, design, args, pool)
             killers = [(runs, fail) for runs, (passed, fail, _) in results if not passed]
             if mutant["equivalent"]:
-                # listed as equivalent: it must survive, or the listing (or the design's rule) is wrong
-                verdict = "KILLED, listed as equivalent" if killers else "equivalent"
+                # the listed survivor must survive, or the listing (or the design's rule) is wrong
+                verdict = "KILLED, listed as a survivor" if killers else "survives, listed"
                 failed |= bool(killers)
             else:
                 verdict = "killed" if killers else "SURVIVED"
@@ -206,7 +203,7 @@ def main():
             table.write(f"{name}\t{place}\t{what}\t{verdict}\t{';'.join(k[0] for k in killers)}\n")
     killed = sum(1 for row in rows if row[3] == "killed")
     equivalent = [m for m in mutants if m["equivalent"]]
-    print(f"{killed} of {len(rows) - len(equivalent)} mutants killed, {len(equivalent)} listed as equivalent "
+    print(f"{killed} of {len(rows) - len(equivalent)} mutants killed, {len(equivalent)} listed as a survivor that the ports can't tell apart "
           f"({'; '.join(m['name'] + ': ' + m['equivalent'] for m in equivalent) or 'none'}), "
           f"in {time.time() - started:.0f} s")
     if failed:
@@ -214,7 +211,7 @@ def main():
         wrong = [row[0] for row in rows if row[3].startswith("KILLED")]
         print("MUTANTS STATUS FAILED: " + "; ".join(
             ([", ".join(survivors) + " survived"] if survivors else []) +
-            ([", ".join(wrong) + " killed though listed as equivalent"] if wrong else [])))
+            ([", ".join(wrong) + " killed though listed as a survivor"] if wrong else [])))
         return 1
     print("MUTANTS STATUS PASSED")
     return 0
