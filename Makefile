@@ -229,6 +229,8 @@ $(STAMPS)/patch-$(PATCH_KEY): | $(STAMPS)/fill-$(FILL_KEY)
 picture: patch
 	$(call picture_env,$(PATCH_RESULTS)/6_final.def,$(PDA_ROOT)/doc/layout.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
 	$(call picture_env,$(FLOW_WORK)/placed.def,$(PDA_ROOT)/doc/layout_place.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
+	$(call picture_env,$(PATCH_RESULTS)/6_final.def,$(PDA_ROOT)/doc/layout_patch.png,1600,0) \
+		PICTURE_NETS="status_* u_control.status_backpressure" PICTURE_AREA="250 300 1960 1077" $(PICTURE_CMD) scripts/picture.tcl
 	$(call picture_env,$(FILL_RESULTS)/6_final.def,$(PDA_ROOT)/doc/layout_fill.png,1000,0) PICTURE_LAYER=Metal2 \
 		PICTURE_AREA="3180 440 3330 520" $(PICTURE_CMD) scripts/picture.tcl
 

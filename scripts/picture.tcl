@@ -14,6 +14,14 @@ proc draw_picture {} {
         gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
     }
     set area {}
+    if {[info exists ::env(PICTURE_NETS)]} {
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Shape Types/Fills" visible false
+        foreach pattern $::env(PICTURE_NETS) {
+            select -type Net -name $pattern -highlight 0
+        }
+        set area [list -area $::env(PICTURE_AREA)]
+    }
     if {[info exists ::env(PICTURE_LAYER)]} {
         gui::set_display_controls "Layers/*" visible false
         gui::set_display_controls "Layers/$::env(PICTURE_LAYER)" visible true
