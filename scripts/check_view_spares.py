@@ -56,7 +56,11 @@ def main():
     tie_nets.discard("")
     used = 0
     for name, (master, pins) in sorted(spares.items()):
-        if master.startswith("sg13g2_tie") or name not in listed:
+        if name not in listed:
+            continue
+        if master.startswith("sg13g2_tie"):
+            if listed[name][1] != "free":
+                misses.append(f"{name} is a tie cell of the spares and is listed as {listed[name][1]}")
             continue
         wired = [pin for pin, net in pins.items() if (pin in INPUTS and net not in tie_nets) or (pin in OUTPUTS and net != "")]
         if listed[name][1] == "used":

@@ -9,8 +9,12 @@ read_def $::env(VIEW_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# a cell is used once an output drives a net or an input leaves the ties of the spares
+# a cell is used once an output drives a net or an input leaves the ties of the spares; the tie cells
+# serve the free cells and count as free
 proc spare_used {inst} {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        return 0
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
