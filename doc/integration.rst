@@ -7,11 +7,13 @@ its west side. It runs on one supply and two asynchronous clocks, and contains
 eight SRAM macros. Its ports and registers are specified in Interface, and its
 floorplan and clocking in Design.
 
-Every figure of the final layout in this chapter comes from run 27, the whole
-sign-off run on that layout, ``make signoff`` from a clean checkout of commit
-ca5afee with the RTL of commit abbd901, and names the part of that run that
-gave it. The layout of ca5afee equals that of commit e01a6cd, whose clean
-checkout gave the same figures. The parts are:
+Every figure of the final layout in this chapter comes from run 30, the whole
+sign-off run of release 1.4, ``make signoff`` from a clean checkout of commit
+d35333d, or from run 27, the same run of release 1.3 (commit ca5afee), where
+the change of release 1.4 left the figure as it was. Release 1.4 is release
+1.3's layout with ``STATUS`` bit 11 wired from spare cells on Metal1 to Metal4
+(see Release 1.4). Each figure names its run and the part of that run that
+gave it. The parts are:
 
 - sign-off: the sign-off command's report and its timing, power and IR drop
   tables, on its own extraction, which reads no fill,
@@ -30,10 +32,11 @@ checkout gave the same figures. The parts are:
 - final DEF: the final layout, read for pin, macro and cell places and for the
   clock of each flop.
 
-Run 28 ran the sign-off command for release on the same layout, and ``make
-views``, whose SPEF and timing models are on the extraction with fill. Run 26
-ran the kit's extra DRC rules and density rules on the final GDS, and run 24
-developed the fill and the decoupling cells. Run 13 built the layout of run 14
+Run 31 ran the sign-off command for release on the layout of release 1.4, and
+``make views``, whose SPEF and timing models are on the extraction with fill;
+run 28 did the same for release 1.3. Run 32 ran the kit's extra DRC rules and
+density rules on the final GDS (run 26 on release 1.3's), run 29 developed the
+change of release 1.4, and run 24 the fill and the decoupling cells. Run 13 built the layout of run 14
 in steps, and run 16 sized the clock cells on the nets that run on every edge,
 which gave the layout of release 1.1 (runs 17 and 18). Both give the power
 figures of each step. Release 1.2 added 40 groups of spare cells after global
@@ -91,15 +94,15 @@ fill shapes of each layer in the GDS's top cell against the fill of the DEF.
 ``check-view-layout-case`` runs it on a copy of the GDS without its Metal3
 fill, which the check must report.
 
-In run 28 ``make views`` built every view from this layout, with the SPEF of
-run 27's extraction with fill, and read each back: the LEF and GDS against the
-layout (723,458 fill shapes in the GDS's top cell, as many on each layer as the
-DEF holds), the LEF with both Liberty files in the timer, each Liberty file's
+In run 31 ``make views`` built every view from the layout of release 1.4, with
+the SPEF of run 30's extraction with fill, and read each back: the LEF and GDS
+against the layout (723,252 fill shapes in the GDS's top cell, as many on each
+layer as the DEF holds), the LEF with both Liberty files in the timer, each Liberty file's
 port timing against the block's own timing, the netlist with SPEF and SDC
 against the layout's slacks in both modes, the ten bench runs and the scan
-shift on the netlist, and the spare-cell listing against the netlist.
-``check-view-layout-case``, ``check-view-timing-case`` and
-``check-view-spares-case`` then failed as they must.
+shift on the netlist, and the spare-cell listing, which marks the 16 cells
+used, against the netlist. ``check-view-layout-case``, ``check-view-timing-case``
+and ``check-view-spares-case`` then failed as they must.
 
 Outline
 -------
@@ -386,8 +389,8 @@ every such pair in which one line is wider than 5 um.
 
    * - Rail
      - Block's share of the static IR drop
-     - Whole workload, 43.2 mW (run 27)
-     - Full-rate capture, 86.7 mW (run 27)
+     - Whole workload, 43.2 mW (run 30)
+     - Full-rate capture, 86.7 mW (run 30)
    * - VDD
      - 3%, 36 mV at 1.2 V
      - 0.380 mV (0.032%) at ``clkbuf_leaf_2__00627_``, (2,307.43, 298.18)
@@ -439,55 +442,57 @@ standard-cell power only. SRAM power is not part of the ratios.
      - Limit
    * - idle, clock running, no frames
      - slow
-     - 0.511 mW
+     - 0.514 mW
      - 0.015 mW
-     - 0.526 mW, 0.49 mA
+     - 0.529 mW, 0.49 mA
      - 6.0%
      - at most 15%
    * -
      - typ
-     - 0.628 mW
+     - 0.632 mW
      - 0.003 mW
-     - 0.631 mW, 0.53 mA
+     - 0.635 mW, 0.53 mA
      - 6.1%
      -
    * - half-rate capture, a beat every other cycle
      - slow
-     - 5.042 mW
+     - 5.046 mW
      - 30.462 mW
-     - 35.50 mW, 32.9 mA
+     - 35.51 mW, 32.9 mA
      - 59.1%, met
      - at most 60%
    * -
      - typ
-     - 6.079 mW
+     - 6.084 mW
      - 37.158 mW
      - 43.24 mW, 36.0 mA
      - 59.1%
      -
    * - full-rate capture
      - slow
-     - 8.526 mW
+     - 8.530 mW
      - 60.812 mW
      - 69.34 mW, 64.2 mA
      - 100%
      -
    * -
      - typ
-     - 10.288 mW
+     - 10.292 mW
      - 74.190 mW
      - 84.48 mW, 70.4 mA
      - 100%
      -
 
-Source: check-power, run 27. Slow is slow_1p08V_125C at 1.08 V, typ is
+Source: check-power, run 30. Slow is slow_1p08V_125C at 1.08 V, typ is
 typ_1p20V_25C at 1.2 V. The half-rate limit is 2H - F <= 0.2 F, with F and H
 the standard-cell power at full and half rate: at the slow corner 2H - F =
-1.558 mW against 0.2 F = 1.705 mW, at the typical corner 1.870 mW against 2.058
+1.562 mW against 0.2 F = 1.706 mW, at the typical corner 1.876 mW against 2.058
 mW. Leakage is 0.071 to 0.073 mW in each phase at the slow corner and 0.102 mW
 at the typical one. Release 1.2, without decoupling cells and fill, kept a
 margin of 0.163 mW at the slow corner (run 21), and the decoupling cells'
-leakage and the fill's capacitance narrowed it to 0.147 mW. Run 14 measured
+leakage and the fill's capacitance narrowed it to 0.147 mW (release 1.3, run
+27). The change of release 1.4 adds about 4 uW to each phase, which leaves
+0.144 mW. Run 14 measured
 60.3% at the typical corner and missed the limit. Run 16, the fourth attempt at
 this figure, sized the clock cells on the nets that run on every edge
 (``flow/clock_power.tcl``) and measured 58.7%.
@@ -495,8 +500,8 @@ this figure, sized the clock cells on the nets that run on every edge
 Over the whole workload run, sign-off gives 43.2 mW at typ_1p20V_25C: 2.18 mW
 in the clock network, 35.2 mW in the SRAMs and 0.104 mW of leakage, without the
 fill's capacitance. Its activity comes from a run without cell delays, so
-glitch power is left out. check-gating finds 9,644 of 9,746 flops behind a
-clock gate, 99.0% against at least 85%. The 80 spare flops, whose clock is
+glitch power is left out. check-gating finds 9,645 of 9,746 flops behind a
+clock gate, 99.0% against at least 85%. The 79 unused spare flops, whose clock is
 tied, count as flops not behind a gate.
 
 The SRAM figures follow from the Liberty's energy per access. The SRAMs'
@@ -524,9 +529,12 @@ Scan
    * - Chains
      - Clock
      - Flops in each
-   * - 0 to 2
+   * - 0 and 2
      - ``clk``
      - 1,365
+   * - 1
+     - ``clk``
+     - 1,366, with the flop of ``STATUS`` bit 11
    * - 3 to 6
      - ``clk``
      - 1,364
@@ -534,20 +542,21 @@ Scan
      - ``pclk``
      - 115
 
-Source: check-scan and the flow's chain report. All 9,666 flops of the design
-are on the eight chains, from ``scan_in[i]`` to ``scan_out[i]``, and no chain
-crosses between clocks. The 80 spare flops, whose clock is tied, are on none
-(see Spare cells). Each scan port has a buffer beside its pin. In shift,
-``test_mode`` and ``scan_en`` are high, both resets are held high and both
-clocks run at 25 MHz (40 ns). ``scan_en`` opens every clock gate. One load
-takes 1,365 shifts, 54.60 us. Capture cycles run at the shift clock. In use
+Source: check-scan (run 30) and the flow's chain report. All 9,666 flops of
+release 1.3's design and the spare flop that release 1.4 uses are on the eight
+chains, from ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses between
+clocks. The 79 unused spare flops, whose clock is tied, are on none (see Spare
+cells). Each scan port has a buffer beside its pin. In shift, ``test_mode`` and
+``scan_en`` are high, both resets are held high and both clocks run at 25 MHz
+(40 ns). ``scan_en`` opens every clock gate. One load takes 1,366 shifts, 54.64
+us. Capture cycles run at the shift clock. In use
 both test inputs are tied low. The chain order is in the listing that ``make
 views`` writes beside the netlist.
 
-check-scan shifted a pattern through all eight chains in 1,621 shifts with no
+check-scan shifted a pattern through all eight chains in 1,622 shifts with no
 unknown value. Sign-off timed the ``shift`` mode at +3.058 ns of setup slack at
-slow_1p08V_125C and +0.058 ns of hold slack at fast_1p32V_m40C, without the
-fill. With the fill they are +2.899 ns and +0.072 ns (fill-timing).
+slow_1p08V_125C and +0.060 ns of hold slack at fast_1p32V_m40C, without the
+fill. With the fill they are +2.899 ns and +0.072 ns (fill-timing, run 30).
 
 Fill and decoupling cells
 -------------------------
@@ -719,9 +728,16 @@ in all with 80 flops, 10,814 um\ :sup:`2`. Every group has the same 17 cells:
      - (1,783, 968), (1,809, 983), (1,896, 1,047)
 
 Source: ``pda_spare_cells.txt``, the hand-off view that ``make views`` writes
-with each cell's instance, cell, place, orientation, region and group (run 28).
-An instance is named ``spare_<region>_<group>_<cell>``. A group is two rows,
-about 42 x 7.6 um, with one site between cells.
+with each cell's instance, cell, place, orientation, region, group and state,
+free or used (run 31). An instance is named ``spare_<region>_<group>_<cell>``.
+A group is two rows, about 42 x 7.6 um, with one site between cells.
+
+Release 1.4 uses 16 of the cells (see Release 1.4), which the listing marks
+as used: ``spare_result_port_2`` inv_0, nor2_0 and buf, the buf of
+``spare_result_port_0``, ``spare_reduction_5``, ``spare_analysis_3`` and
+``spare_reduction_2``, ``spare_reduction_0`` inv_0, inv_1, nor2_0, nand2_0,
+ao21, buf and flop_0, and ``spare_control_1`` ao21 and buf. The other 664
+cells, 79 of them flops, are as follows.
 
 Every input is tied low by a ``sg13g2_tielo`` of its group, and every output is
 open. The cells are placed as FIXED, and the logic cells, tie cells and tie
@@ -737,20 +753,86 @@ wire or fill shape of the final layout takes (``scripts/spare_room.py``, run
 group is ``analysis_9``, at the east end of the labeler, with 9% of Metal2, 11%
 of Metal3 and 46% of Metal4 tracks free. These equal the figures of release
 1.2 (run 22), because the fill keeps 5 um clear round every group on Metal2 to
-Metal4 and the routing over the groups is unchanged.
+Metal4. The change of release 1.4 took some of the room over the seven groups
+it used, most over ``reduction_0``, whose free tracks fell from 56%, 54% and
+77% to 40%, 32% and 75% on Metal2, Metal3 and Metal4 (``make patch-paths``,
+run 30); the other groups are unchanged.
+
+Release 1.4
+-----------
+
+Release 1.4 adds STATUS bit 11 by a change in metal alone on the layout of
+release 1.3 (runs 29 and 30). For the host's software the bit reads 1 when
+the result stream was held back (``m_axis_tvalid`` high, ``m_axis_tready``
+low) in any cycle of the analysis state of the current or last run, an
+aborted run's summary included. It is cleared by the ``ARM`` that moves the
+block to armed and by the compute reset. Read after the summary record, a 0
+says that the run's analysis pass met the 640-cycle bound's condition of a
+ready stream, so ``ANALYSIS_CYCLES`` can be judged against that bound; a 1
+says that the DMA engine stretched the pass, and ``ANALYSIS_CYCLES`` then
+includes the cycles it held the stream. Software that masks STATUS with the
+bits of release 1.3 sees no change, since bit 11 read 0 before.
+
+For the chip, the change takes the masks Metal1, Via1, Metal2, Via2, Metal3,
+Via3 and Metal4. Every base layer, Via4, Metal5, TopVia1, TopMetal1 and the
+empty TopMetal2 are the same as in release 1.3, and so are the outline, the
+pins, the LEF's obstructions and every cell and its place. A layer-by-layer
+XOR of the two GDS files (``make check-patch``, run 30) finds differences on
+those seven layers only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - XOR area, wiring and vias (um\ :sup:`2`)
+     - XOR area, fill (um\ :sup:`2`)
+   * - Metal1
+     - 5.5
+     - none
+   * - Via1
+     - 2.7
+     - none
+   * - Metal2
+     - 192.5
+     - 1,141.3
+   * - Via2
+     - 8.9
+     - none
+   * - Metal3
+     - 757.7
+     - 1,146.2
+   * - Via3
+     - 1.1
+     - none
+   * - Metal4
+     - 285.8
+     - 1,541.8
+
+The new logic uses 16 spare cells of seven groups (see Spare cells): the scan
+flop and five gates of group ``reduction_0``, which hold the bit, two gates of
+``result_port_2`` beside the result port register, the AND-OR of
+``control_1`` ahead of the STATUS read's response register, and seven
+buffers, five of them repeaters on the 1,370 um from the north edge. The flop
+is clocked from a leaf of ``control_clk`` and is on scan chain 1, between
+``u_reduce.chain[5][8]`` and ``u_regs.arm``, so chain 1 holds 1,366 flops and
+a load takes 1,366 shifts (``pda_scan_chains.txt``). The change adds no port.
+Of the ports' paths only that from ``m_axis_tready`` gains a branch, whose
+setup slack at slow_1p08V_125C is +1.660 ns against +1.683 ns on the port's
+worst path before (run 29), so the timing models' setup arc of that input
+grows by 0.023 ns.
 
 Known limits
 ------------
 
 No limit of the specification is missed on this layout: the sign-off command
-passed, and so did the project's own checks on the layout (run 27). What was
+passed, and so did the project's own checks on the layout (run 30). What was
 not checked, and the smallest margins, are these:
 
 - TopMetal2 is left empty for the chip, so the kit's global TopMetal2 density
   rule (TM2.c) fails on the block alone and stays open for the chip to meet.
   Every other density rule and every part of the kit's extra DRC rules,
   latch-up (LU.a, LU.c, LU.c1, LU.d, LU.d1) included, found no marker on the
-  final GDS (run 26). The SRAMs are black boxes in DRC and LVS.
+  final GDS (run 32). The SRAMs are black boxes in DRC and LVS.
 - The sign-off command's extraction reads no fill, so its own timing, power
   and IR drop leave the fill out. The project's extraction with fill (``make
   fill-rc``) stands in for it. Without the fill it equals the sign-off
@@ -759,16 +841,19 @@ not checked, and the smallest margins, are these:
   signal nets (fill-rc). check-power, check-clocks, fill-timing and the views
   read it. The chip's straps and fill on TopMetal2 over the block add coupling
   that neither extraction sees.
-- In the comparison of the layout with the RTL, 254 of 31,607 compare points
-  rest on 20,000 random cycles rather than proof (run 27, sign-off). Both
+- In the comparison of the layout with the RTL, 255 of 31,610 compare points
+  rest on 20,000 random cycles rather than proof (run 30, sign-off). Both
   equivalence checks compare with ``scan_en`` and ``test_mode`` low and leave
   out ``scan_out``, whose path check-scan covers by simulation.
 - The crossing check does not search the ``shift`` mode.
 - No clock-path slew limit is set, so none was checked.
-- The spare cells are not tested: their logic is not simulated with toggling
-  inputs, and a spare flop put to use is on no scan chain until a change adds
-  it to one. Over the most crowded group, ``analysis_9``, 9% of the Metal2
-  tracks are free (see Spare cells).
+- The 664 unused spare cells are not tested: their logic is not simulated
+  with toggling inputs, and a spare flop put to use is on no scan chain until
+  a change adds it to one, as release 1.4 did. Over the most crowded group,
+  ``analysis_9``, 9% of the Metal2 tracks are free (see Spare cells).
+- One mutant of ``STATUS`` bit 11's logic, the set condition without its
+  analysis term, survives every bench run, since a record is offered only in
+  analysis; the proofs of that ended without an answer (run 29).
 - At the fast corner the kit characterizes the SRAM at -55 C and the cells at
   -40 C, and the block is timed with both views as shipped.
 - The port A clock pins of the SRAMs arrive 0.13 to 0.25 ns after the earliest
@@ -778,14 +863,16 @@ not checked, and the smallest margins, are these:
   keeps +0.662 ns of setup slack at slow_1p08V_125C (sign-off), and +0.661 ns
   with the fill (fill-timing).
 - The smallest margins inside the block are hold at fast_1p32V_m40C and setup
-  at slow_1p08V_125C. Without the fill (sign-off), hold is +0.058 ns from a
-  pixel port register to the scan input of a reductions flop and +0.060 ns at
-  an SRAM address pin, and setup is +0.662 ns on an SRAM read path. With the
-  fill (fill-timing), hold is +0.072 ns from a lane 3 address register to the
-  scan input of a labeler flop, and setup +0.661 ns on the same read path. At
-  the ports, setup on ``m_axis_tready`` is +1.683 ns at slow_1p08V_125C and
-  hold on ``apb_pwdata`` +0.091 ns at fast_1p32V_m40C (sign-off), and +0.094
-  ns with the fill (fill-timing).
+  at slow_1p08V_125C. Without the fill (sign-off, run 30), hold is +0.060 ns
+  at an SRAM address pin and on the scan path from a pixel port register to a
+  reductions flop, and setup is +0.662 ns on an SRAM read path. That scan path
+  had +0.058 ns in release 1.3; the pixel port's clock gate now drives 0.8 fF
+  more, from a wire of the change that runs beside its output net, which
+  delays the launching clock by 2.5 ps. With the fill (fill-timing), hold is
+  +0.072 ns and setup +0.661 ns. At the ports, setup on ``m_axis_tready`` is
+  +1.660 ns at slow_1p08V_125C, on the change's new path to the bit's flop
+  (+1.683 ns in release 1.3), and hold on ``apb_pwdata`` +0.091 ns at
+  fast_1p32V_m40C (sign-off, run 27).
 
 Not provided
 ------------

@@ -24,7 +24,11 @@ gives the figures of its steps. Release 1.2 (runs 21 and 22) added 40 groups of
 spare cells after global placement, with placement, clock tree and routing done
 anew (run 20). The final layout, release 1.3, keeps the logic, placement and
 clock tree of 1.2 and adds decoupling cells in the row gaps, metal fill, and an
-extraction with the fill for timing and power (runs 24 to 26). Limits are the
+extraction with the fill for timing and power (runs 24 to 26). Release 1.4
+adds STATUS bit 11 by a change in metal alone on that layout (run 29), signed
+off from a clean checkout in run 30 with its release run in run 31 and the
+kit's whole DRC deck in run 32. A figure named for run 27 or 28 is one of
+release 1.3's layout that the change left as it was. Limits are the
 specification's and are not changed by what a run measured.
 
 Data flow
@@ -346,6 +350,12 @@ The testbench's workload run uses the first pattern and reports the pass as
 capture_stall_cycles``, the cycles in which a beat of a frame met
 ``s_axis_tready`` low, which must be 0 and is 0 in run 27.
 
+The bound holds only with the result stream ready. ``STATUS`` bit 11 records
+whether it was: a register in ``pda_control`` is set by any analysis cycle
+with ``m_axis_tvalid`` high and ``m_axis_tready`` low and cleared when ``ARM``
+is accepted, so the host can tell a long ``ANALYSIS_CYCLES`` caused by the DMA
+engine from one of the block's own.
+
 Runs
 ----
 
@@ -384,8 +394,8 @@ Special cases behave as follows.
 - Frames that arrive during analysis are accepted and counted as dropped.
   Capture does not write the SRAMs in this state, because the pass uses port B
   for reads.
-- Back-pressure on the result stream delays only the pass, through the stall.
-  Capture does not depend on the result stream.
+- Back-pressure on the result stream delays only the pass, through the stall,
+  and sets ``STATUS`` bit 11. Capture does not depend on the result stream.
 - With 64 or more defects the records are complete and correct, but the pass
   may exceed 640 cycles, since the stall then pauses the reads while the stream
   carries the extra records.
@@ -586,9 +596,10 @@ lane and analysis root gates and the four flops of the two reset synchronizers,
 and on ``pclk`` seven flops of the bridge (its state, request, completion,
 answer and the sample of ``apb_psel``), its acknowledge synchronizer and the
 four flops of the domain's two reset synchronizers. The ``pclk`` domain holds
-115 flops. The 80 spare flops have their clock tied low and count as not
-gated. In all, 9,644 of 9,746 flops, 99.0%, are gated against the 85%
-required, and 9,644 of the design's 9,666 flops, 99.8%.
+115 flops. The 79 unused spare flops have their clock tied low and count as
+not gated, and the one that release 1.4 uses is behind the control clock's
+root gate. In all, 9,645 of 9,746 flops, 99.0%, are gated against the 85%
+required (run 30), and 9,645 of the design's 9,667 flops, 99.8%.
 
 Half-rate capture is the tightest power ratio. Let a be the share of full-rate
 standard-cell power that runs at the clock rate whatever the traffic (the
@@ -622,12 +633,12 @@ than their loads, such as drive-16 buffers before a single gate pin. Sizing
 those cells to their load, as described above, brought the trunk to 0.195 mW,
 the control root tree to 0.109 mW and the lanes' root trees to 0.093 mW, and
 half rate to 58.7% of full rate with the parasitics that the power check
-extracts itself (run 16). On the final layout the power check of run 27, with
+extracts itself (run 16). On the final layout the power check of run 30, with
 the parasitics of each corner extracted with the fill (``make fill-rc``) and
 with the leakage of the decoupling cells, measures idle at 6.0% and half rate
-at 59.1% of full rate at slow_1p08V_125C (F = 8.526 mW, H = 5.042 mW, 2H - F =
-1.558 mW against 0.2 F = 1.705 mW), and 6.1% and 59.1% at typ_1p20V_25C (F =
-10.288 mW, H = 6.079 mW), which meets the limit at both corners. On the layout
+at 59.1% of full rate at slow_1p08V_125C (F = 8.530 mW, H = 5.046 mW, 2H - F =
+1.562 mW against 0.2 F = 1.706 mW), and 6.1% and 59.1% at typ_1p20V_25C (F =
+10.292 mW, H = 6.084 mW), which meets the limit at both corners. On the layout
 of release 1.2, without either, run 21 measured 59.0% at the slow corner (2H -
 F = 1.517 mW against 1.680 mW).
 
@@ -640,8 +651,9 @@ All flops are muxed-D scan flops, 9,607 ``sg13g2_sdfrbpq_1`` and 59
 ``scan_out[i]``. Chains 0 to 6 hold the 9,551 ``clk`` flops, 1,365 in each of
 chains 0 to 2 and 1,364 in each of chains 3 to 6, and chain 7 holds the 115
 ``pclk`` flops (run 27, the flow's chain report). The spare flops are on no
-chain. No chain crosses between clocks, and no lock-up latches are needed. One
-load takes 1,365 x 40 ns = 54.60 us.
+chain, but for the one that release 1.4 puts on chain 1, which then holds
+1,366 (run 30, check-scan). No chain crosses between clocks, and no lock-up
+latches are needed. One load takes 1,366 x 40 ns = 54.64 us.
 
 The chains are stitched by location in the clock-tree hook
 (``flow/clock_gates_hold.tcl`` runs ``flow/scan_stitch.tcl``), after the clock
@@ -659,8 +671,8 @@ input, not the wire to a pin, which would slow its settling.
 scan enable is tied low, and the test enable of every clock gate through a
 buffer tree, and all gates are open during shift.
 ``scan_en`` and ``test_mode`` are static in both timed modes. Capture cycles of
-scan test run at the shift clock. In run 27 the shift mode has +3.058 ns of
-setup slack at the slow corner and +0.058 ns of hold slack at the fast corner
+scan test run at the shift clock. In run 30 the shift mode has +3.058 ns of
+setup slack at the slow corner and +0.060 ns of hold slack at the fast corner
 in sign-off's timing, which does not see the fill, and +2.899 ns and +0.072 ns
 with the fill's parasitics (``make fill-timing``).
 
@@ -709,10 +721,10 @@ write data and enables of the 16 ports). The final layout of run 27 holds 1,424
 cells added by hold repair (1,221 after the clock tree and 203 after global
 routing, the flow's logs and the final DEF), and sign-off measures the least
 hold slack at an SRAM pin at +0.060 ns, at ``u_lane_0``'s sum-of-squares
-``A_ADDR[7]`` at the fast corner. The least hold slack of the block, +0.058 ns,
-is on the longest hop of scan chain 0, from the pixel port register
+``A_ADDR[7]`` at the fast corner. The least hold slack of release 1.3, +0.058
+ns, was on the longest hop of scan chain 0, from the pixel port register
 ``u_capture.beat_pixels[2]`` to the scan input of a reductions flop at the fast
-corner, in both modes. Sign-off extracts at minimum RC for hold, where the
+corner, in both modes; release 1.4 has +0.060 ns on both paths (run 30). Sign-off extracts at minimum RC for hold, where the
 flow's repair uses nominal extraction, which explains the smaller margin (run
 9). With the fill's parasitics no hold slack at the fast corner is below +0.072
 ns in either mode (run 27, ``make fill-timing``), since the fill adds more
@@ -942,8 +954,8 @@ The decoupling cells hold 3.876 nF between VDD and VSS at slow_1p08V_125C and
 decap-cost``, run 24). Leakage L runs in every phase, so 2H - F grows by L
 and 0.2 F by 0.2 L, and the half-rate margin 0.2 F - (2H - F) narrows by 0.8
 L, 0.018 mW at the slow corner. The margin there was 0.163 mW on the layout of
-release 1.2 (run 21) and is 0.147 mW with the decoupling cells and the fill
-(run 27, check-power).
+release 1.2 (run 21), 0.147 mW with the decoupling cells and the fill (run 27,
+check-power), and 0.144 mW with the change of release 1.4 (run 30).
 
 Metal fill is a stage of its own after the ECO stage (``make fill``).
 ``flow/fill.py`` reads the repaired layout, with cells and SRAMs as their LEF
@@ -1090,8 +1102,9 @@ domain's synchronized reset and, where it must be scanned, adds it to a chain.
 
 The spares count as follows. Equivalence compares outputs and registers of the
 RTL, and the spares reach neither. Every bench run on the netlist simulates
-them with constant inputs. The gated-flop share counts the 80 spare flops as
-flops not behind a gate (99.0%). The scan check and the floorplan check set
+them with constant inputs. The gated-flop share counts the 79 spare flops
+still unused as flops not behind a gate (99.0%); the one that release 1.4 uses
+is behind the control clock's root gate. The scan check and the floorplan check set
 flops with a tied clock apart and require all their inputs tied. Power counts
 their leakage, since their inputs never toggle. Sign-off's cell count and area
 include them.
@@ -1103,6 +1116,49 @@ groups. The least is over ``analysis_9`` at the east end of the labeler, 9% of
 Metal2 and 11% of Metal3 tracks with 46% of Metal4 (run 28,
 ``scripts/spare_room.py`` in ``make views``). These equal the shares of release
 1.2, because the fill keeps clear of the groups on these layers.
+
+Changes in metal
+----------------
+
+Release 1.4 adds ``STATUS`` bit 11 to release 1.3's filled layout without
+touching the base layers, Via4 or any layer above it. The RTL change is the
+least that spare cells can hold: one register with its set and clear terms and
+one bit of the STATUS read. The current RTL is synthesized alone (``make
+synth-rtl``) as the reference, and its new register's cone, ``Q and not
+arm_accept, or valid and not ready in analysis``, is rebuilt from spare cells
+on nets that the layout already has (``flow/patch_edits.tcl``):
+
+- ``result_port_2``, beside the port register and the ``m_axis_tready`` input
+  buffer at the north edge, forms valid and not ready,
+- five buffers of the groups on the way (``result_port_0``, ``reduction_5``,
+  ``analysis_3``, ``reduction_2``) carry it 1,370 um south to the control
+  logic, at most 514 um a stage,
+- ``reduction_0`` decodes the analysis state from the existing ``state[0]``
+  and ``state[1]`` term and ``state[2]``, adds the set and the clear (the
+  existing net for not ``arm_accept``) and holds the bit in its scan flop,
+- ``control_1`` joins the bit to the response register's read tree for bit
+  11 with its AND-OR, since the existing tree already includes the write
+  strobe and the other registers' bit 11.
+
+The flop is clocked from a leaf of ``control_clk``, whose root gate opens from
+the compute reset synchronizer alone, so it runs in analysis and at ``ARM``,
+where the bit changes, and stops in reset. The gated clocks of the control
+region run either at ``ARM`` or in analysis, never in both. Its reset is the
+compute reset, and it joins scan chain 1 next to ``u_regs.arm``, a flop on the
+same leaf, which keeps its scan paths' hold margin: stitched beside an
+analysis-clock flop it had been the block's worst hold (run 29).
+
+``make patch`` applies the edits to the filled database, destroys the wiring
+of the touched nets and routes them on Metal1 to Metal4 in a scratch copy in
+which every other net is held as special wiring, because the router moves
+neighbours' wires and clock trunks to make way otherwise. The new routes are
+then spliced into the database, whose other nets keep their wiring unchanged,
+and the fill is laid again only within 2 um of the touched nets' old and new
+wires, with the fill stage's keep-outs, since a whole refill would change
+every metal mask. ``make check-patch`` compares the two layouts and XORs their
+GDS layer by layer, and the sign-off command's ``[frozen]`` section holds the
+cells, places, pins, outline, clock tree (but for the new sink) and Via4 to
+TopMetal2. The change took Metal1 to Metal4 and Via1 to Via3 (run 29).
 
 Timing budgets
 --------------
@@ -1178,25 +1234,25 @@ power is not part of the ratios.
    * - Figure
      - Limit
      - Plan's estimate
-     - Run 27, slow_1p08V_125C
-     - Run 27, typ_1p20V_25C
+     - Run 30, slow_1p08V_125C
+     - Run 30, typ_1p20V_25C
    * - idle, clock running, no frames
      - at most 15% of full-rate capture
      - near 15%
-     - 6.0% (0.511 of 8.526 mW)
-     - 6.1% (0.628 of 10.288 mW)
+     - 6.0% (0.514 of 8.530 mW)
+     - 6.1% (0.632 of 10.292 mW)
    * - half-rate capture, a beat every other cycle
      - at most 60% of full-rate capture
      - 59%
-     - 59.1% (5.042 of 8.526 mW)
-     - 59.1% (6.079 of 10.288 mW)
+     - 59.1% (5.046 of 8.530 mW)
+     - 59.1% (6.084 of 10.292 mW)
    * - flops behind a clock gate
      - at least 85% of all flops
      - 96%
-     - 99.0% (9,644 of 9,746, the 80 spare flops counted as not gated)
+     - 99.0% (9,645 of 9,746, the 79 unused spare flops counted as not gated)
      -
 
-At the slow corner 2H - F = 1.558 mW against 0.2 F = 1.705 mW. The cells draw
+At the slow corner 2H - F = 1.562 mW against 0.2 F = 1.706 mW. The cells draw
 less dynamic power at 1.08 V. Leakage, with the decoupling cells, is 0.071 to
 0.073 mW at the slow corner and 0.102 mW at the typical corner, at most 1% of
 F. The two corners give the same half-rate ratio, and idle differs by 0.1

@@ -64,25 +64,25 @@ m_axis_tready))`` on the control clock, and bit 11 of the read joins the respons
 existing AND-OR tree. ``flow/patch_edits.tcl`` builds the same function from spare cells along the
 data flow, on nets that the layout of release 1.3 already has:
 
-==========================  ============================================  =========================
-Group                       Cells used                                    Function
-==========================  ============================================  =========================
-result_port_2 (1896, 1047)  inv, nor2, buf                                valid and not ready, next
-                                                                          to the port register and
-                                                                          the tready input buffer
-result_port_0, reduction_5, buf (repeaters)                               1,370 um from the north
-analysis_3, reduction_2                                                   edge to the control logic
-reduction_0 (1003, 348)     inv, nor2, nand2, inv, a21o, sdfrbp_1, buf    analysis decode
-                                                                          (``_01791_`` = state[0]
-                                                                          and state[1], with
-                                                                          state[2]), set, hold and
-                                                                          clear (``_01945_`` =
-                                                                          not arm_accept), the
-                                                                          register
-control_1 (847, 397)        a21o, buf                                     bit 11 into the response
-                                                                          register's D tree ahead
-                                                                          of ``_24869_``
-==========================  ============================================  =========================
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells used
+     - Function
+   * - result_port_2 (1896, 1047)
+     - inv, nor2, buf
+     - valid and not ready, next to the port register and the tready input buffer
+   * - result_port_0, reduction_5, analysis_3, reduction_2
+     - buf each
+     - repeaters over the 1,370 um from the north edge to the control logic
+   * - reduction_0 (1003, 348)
+     - inv, nor2, nand2, inv, a21o, sdfrbp_1, buf
+     - analysis decode (``_01791_`` = state[0] and state[1], with state[2]), set, hold and clear
+       (``_01945_`` = not arm_accept), the register, and a buffer towards the read
+   * - control_1 (847, 397)
+     - a21o, buf
+     - bit 11 into the response register's D tree ahead of ``_24869_``
 
 Sixteen cells of seven groups, seven of them buffers. The spare flop's clock comes from
 ``clknet_leaf_16__00516_``, a leaf of ``control_clk``. That clock is gated only by the compute reset

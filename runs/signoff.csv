@@ -14,11 +14,11 @@ pda,core_area_um2,3.84922e+06
 pda,die_area_um2,4.06185e+06
 pda,excepted_endpoints,740
 pda,exceptions,10
-pda,hold_slack_ns,0.05768
+pda,hold_slack_ns,0.060151
 pda,max_delays_ns,8.51
 pda,period_ns,8.51
-pda,power_mw,43.1862
-pda,setup_slack_ns,0.661713
-pda,synth_cells,28558
-pda,timed_endpoints,49452
-pda,wire_length_um,2.67203e+06
+pda,power_mw,43.1932
+pda,setup_slack_ns,0.661714
+pda,synth_cells,28496
+pda,timed_endpoints,49457
+pda,wire_length_um,2.67486e+06

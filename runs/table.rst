@@ -39,6 +39,10 @@ Run  Record                 Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 26   26_drc_extra.rst       DRC         n/a       n/a       n/a        n/a       1    2,119,662
 27   27_signoff.rst         sign-off    +0.662    0         +0.157     1         0    2,119,662
 28   28_release.rst         release     +0.662    0         +0.157     1         0    2,119,662
+29   29_patch.rst           patch       +0.662    0         +0.150     0         0    2,119,662
+30   30_signoff.rst         sign-off    +0.662    0         +0.150     0         0    2,119,662
+31   31_release.rst         release     +0.662    0         +0.150     0         0    2,119,662
+32   32_drc_extra.rst       DRC         n/a       n/a       n/a        n/a       1    2,119,662
 ===  =====================  ==========  ========  ========  =========  ========  ===  ==========
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The hold figures before the
@@ -53,4 +57,8 @@ the release run and the views, and run 23 the density markers of the kit's whole
 28 add decoupling cells and fill to that layout. Their slack is sign-off's, whose extraction reads
 no fill (with fill, run 27: setup +0.661 ns, hold +0.180 ns at the slow corner). Run 25 counts the
 61 filler spacing markers and TM2.c of the first fill, and run 26 TM2.c alone, on the corrected
-fill of commit ca5afee, which runs 27 and 28 share.
+fill of commit ca5afee, which runs 27 and 28 share. Runs 29 to 32 share the layout of release 1.4
+(commit d35333d), release 1.3's with STATUS bit 11 wired from spare cells: run 29 gives the change
+in the working build, with its own global route of the 40 touched nets (no overflow), run 30 the
+whole sign-off from a clean checkout, run 31 the release run and the views, and run 32 TM2.c alone
+in the kit's whole deck.
