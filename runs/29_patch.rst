@@ -172,21 +172,89 @@ clock skew clk, slow (own check)   0.374 ns                   0.377 ns
 latest clk sink, slow              2.160 ns                   2.163 ns (the spare flop)
 =================================  =========================  =========================
 
-``make patch-paths`` times the worst path through each new net in sign-off's extraction (func):
+``make patch-paths`` times the worst path through each new net in sign-off's extraction (func),
+at both corners, with the largest slew on the net's pins (ns):
 
-===============================  ==================  ===================  =============
-Net                              Setup, slow (ns)    Hold, fast (ns)      Slew, slow (ns)
-===============================  ==================  ===================  =============
-status_valid_n                   +5.067              +0.867               0.111
-status_stall to status_stall_5   +1.660              +0.719               0.090 to 0.278
-status_state_n, status_analysis  +5.912              +0.371 to +0.461     0.125, 0.127
-status_set_n, status_set         +1.660              +0.371               0.089, 0.045
-status_next (flop D)             +1.660              +0.257               0.060
-u_control.status_backpressure    +5.890              +0.195 (scan)        0.130
-status_read                      +5.890              +0.583               0.131
-status_rdata, status_rdata_1     +3.597              +0.583               0.071, 0.281
-clknet_leaf_16__00516_           clock               clock                0.159
-===============================  ==================  ===================  =============
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Setup, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+     - Slew, slow
+     - Slew, fast
+   * - status_valid_n
+     - +5.067
+     - +6.982
+     - +2.168
+     - +0.867
+     - 0.111
+     - 0.040
+   * - status_stall to status_stall_5
+     - +1.660
+     - +3.352
+     - +1.828
+     - +0.719
+     - 0.090 to 0.278
+     - 0.033 to 0.097
+   * - status_state_n
+     - +5.912
+     - +7.383
+     - +1.241
+     - +0.461
+     - 0.127
+     - 0.045
+   * - status_analysis
+     - +5.912
+     - +7.383
+     - +1.006
+     - +0.371
+     - 0.125
+     - 0.049
+   * - status_set_n, status_set
+     - +1.660
+     - +3.352
+     - +1.006
+     - +0.371
+     - 0.089, 0.045
+     - 0.035, 0.018
+   * - status_next (flop D)
+     - +1.660
+     - +3.352
+     - +0.706
+     - +0.257
+     - 0.060
+     - 0.025
+   * - u_control.status_backpressure
+     - +5.890
+     - +7.396
+     - +0.557 (scan)
+     - +0.195 (scan)
+     - 0.130
+     - 0.051
+   * - status_read
+     - +5.890
+     - +7.396
+     - +1.657
+     - +0.583
+     - 0.131
+     - 0.048
+   * - status_rdata, status_rdata_1
+     - +3.597
+     - +6.706
+     - +1.657
+     - +0.583
+     - 0.071, 0.281
+     - 0.029, 0.097
+   * - clknet_leaf_16__00516_
+     - clock
+     - clock
+     - clock
+     - clock
+     - 0.159
+     - 0.065
 
 The worst setup, +1.660 ns, runs from ``m_axis_tready`` with its 3.8 ns input budget through the
 five repeaters to the flop. Every new net's slew is below 0.29 ns.
