@@ -307,9 +307,10 @@ Open
 
 - The mutant that drops the analysis term survives every run. Proofs that it changes no output
   ended without an answer: the equivalence checker on its synthesized netlist against the RTL found
-  no relation between the registers, in mode replace and in mode reset with both resets held for 4
-  cycles (its 900 s budget used up), and property-directed reachability on the whole design was
-  stopped after 22 minutes. The argument that a record is offered only in analysis rests on the
+  no relation between the registers in mode replace, in mode reset with both resets held for 4
+  cycles, and in mode reset with the unset registers chosen after reset (each within its 900 s
+  budget, exit 2), and property-directed reachability on the whole design was stopped after 22
+  minutes. The argument that a record is offered only in analysis rests on the
   bench's check of every cycle of the ten runs, not on a proof.
 - The decoupling cells' effect on the drop analysis was not corrected in a resolved network, and
   the dynamic drop was not analysed.
