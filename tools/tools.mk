@@ -11,7 +11,7 @@ CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $$(C
 
 ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PDA_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) 'CTS_ARGS=$(CTS_ARGS)'
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) 'CTS_ARGS=$(CTS_ARGS)' $(GRADE_FLOW_VARS)
 
 POPPY ?= poppy
 
