@@ -1,6 +1,28 @@
 PDA_ROOT := $(CURDIR)
-FLOW_WORK := $(PDA_ROOT)/build/flow
 THREADS := 8
+
+# Two speed grades share the tree. pda is release 1.4 at 117.5 MHz, the layout of release 1.3
+# changed in metal. pda133 runs at 133.3 MHz and is laid out from the current RTL. GRADE selects
+# one, with its own constraints, design description, sign-off configuration and build folders.
+GRADE ?= pda
+ifeq ($(GRADE),pda)
+GRADE_BUILD := build
+DESIGN_JSON := design.json
+else ifeq ($(GRADE),pda133)
+GRADE_BUILD := build/pda133
+DESIGN_JSON := designs/pda133.json
+else
+$(error GRADE is pda or pda133, not '$(GRADE)')
+endif
+SDC_FUNC := constraints/$(GRADE)_func.sdc
+SDC_SHIFT := constraints/$(GRADE)_shift.sdc
+GRADE_SDC := constraints/pda_common.sdc $(SDC_FUNC) $(SDC_SHIFT)
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
+FLOW_WORK := $(PDA_ROOT)/$(GRADE_BUILD)/flow
+
+# any target of the 133 MHz grade: make pda133-signoff, make pda133-views
+pda133-%:
+	$(MAKE) --no-print-directory GRADE=pda133 $*
 include tools/tools.mk
 include tools/sim.mk
 
@@ -11,21 +33,34 @@ RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pda/base
 STAMPS := $(FLOW_WORK)/stamps
 
 # sources come from design.json unless SOURCES is given
-SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 COLUMNS ?=
 PARAMETERS := $(if $(COLUMNS),COLUMNS=$(COLUMNS))
 
-# Release 1.4 changes the function in metal alone. The layout is still built from the RTL of
+# Release 1.4 changes the function in metal alone. Its layout is still built from the RTL of
 # release 1.3, whose files that have changed since are kept in release-1.3/rtl, and the patch
-# stage then brings it to the current RTL.
+# stage then brings it to the current RTL. pda133 is built from the current RTL.
 RELEASE13_RTL := $(wildcard release-1.3/rtl/*.sv)
+ifeq ($(GRADE),pda)
 LAYOUT_SOURCES ?= $(foreach file,$(SOURCES),$(or $(filter %/$(notdir $(file)),$(RELEASE13_RTL)),$(file)))
+else
+LAYOUT_SOURCES ?= $(SOURCES)
+endif
+
+# pda133's own settings of the flow stand in flow/pda133.mk, which flow/config.mk reads for that grade
+ifeq ($(GRADE),pda133)
+GRADE_FLOW_VARS := PDA_GRADE=pda133
+GRADE_FLOW_FILES := flow/pda133.mk
+else
+GRADE_FLOW_VARS :=
+GRADE_FLOW_FILES :=
+endif
 
 # a stage runs again only when the content of its inputs changes: its scripts, the settings that it
 # reads and the key of the stage before it. Every script under flow/ must belong to a stage.
 content_key = $(firstword $(shell (echo '$(1)'; cat $(2)) | sha256sum))
-SYNTH_FILES := $(LAYOUT_SOURCES) tools/synth.tcl tools/tools.mk constraints/*.sdc
-FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/layers.tcl flow/scan_twins.tcl \
+SYNTH_FILES := $(LAYOUT_SOURCES) tools/synth.tcl tools/tools.mk $(GRADE_SDC)
+FLOORPLAN_FILES := flow/config.mk $(GRADE_FLOW_FILES) flow/floorplan.tcl flow/tracks.tcl flow/layers.tcl flow/scan_twins.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/write_floorplan.tcl
 PLACE_FILES := flow/pins.tcl flow/port_registers.tcl flow/spares.tcl flow/report_place.tcl
 CTS_FILES := flow/clock_power.tcl flow/clock_gates.tcl flow/clock_gates_hold.tcl flow/scan_stitch.tcl flow/scan_report.tcl flow/post_cts.tcl flow/report_cts.tcl \
@@ -35,10 +70,10 @@ ROUTE_FILES := flow/config.mk flow/decaps.tcl
 ECO_FILES := flow/eco.tcl
 FILL_FILES := flow/fill.py flow/fill.tcl flow/fill_gds.py
 PATCH_FILES := flow/patch.tcl flow/patch_edits.tcl flow/patch_splice.py flow/patch_fill.tcl
-unkeyed := $(filter-out $(FLOORPLAN_FILES) $(PLACE_FILES) $(CTS_FILES) $(GRT_FILES) $(ROUTE_FILES) $(ECO_FILES) $(FILL_FILES) $(PATCH_FILES),\
+unkeyed := $(filter-out $(FLOORPLAN_FILES) flow/pda133.mk $(PLACE_FILES) $(CTS_FILES) $(GRT_FILES) $(ROUTE_FILES) $(ECO_FILES) $(FILL_FILES) $(PATCH_FILES),\
 	$(wildcard flow/*))
 $(if $(unkeyed),$(error $(unkeyed) belong to no stage of the flow))
-SYNTH_KEY := $(call content_key,$(PARAMETERS),$(SYNTH_FILES))
+SYNTH_KEY := $(call content_key,$(PARAMETERS) $(GRADE_FLOW_VARS),$(SYNTH_FILES))
 FLOORPLAN_KEY := $(call content_key,$(SYNTH_KEY),$(FLOORPLAN_FILES))
 PLACE_KEY := $(call content_key,$(FLOORPLAN_KEY),$(PLACE_FILES))
 CTS_KEY := $(call content_key,$(PLACE_KEY),$(CTS_FILES))
@@ -58,7 +93,7 @@ SYNTH_DIR := $(FLOW_WORK)/synth
 synth_env = NUM_CORES=$(THREADS) DESIGN_NAME=pda \
 	SYNTH_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib" \
 	SYNTH_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef" \
-	SYNTH_SOURCES="$(2)" SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_SDC=constraints/pda_func.sdc \
+	SYNTH_SOURCES="$(2)" SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_SDC=$(SDC_FUNC) \
 	SYNTH_NETLIST=$(1)/pda.v SYNTH_REPORTS=$(1)
 
 $(STAMPS)/synth-$(SYNTH_KEY):
@@ -67,7 +102,7 @@ $(STAMPS)/synth-$(SYNTH_KEY):
 	mkdir -p $(SYNTH_DIR) $(RESULTS) $(STAMPS)
 	$(call synth_env,$(SYNTH_DIR),$(LAYOUT_SOURCES)) $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cp $(SYNTH_DIR)/pda.v $(RESULTS)/1_2_yosys.v
-	cp constraints/pda_func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS_CMD) do-1_synth
 	touch $@
 
@@ -78,10 +113,17 @@ synth-trial:
 
 # the current RTL synthesized alone, with the same script and settings: the netlist that the patched
 # layout must equal, and the source of the patch
-RTL_SYNTH_DIR := $(FLOW_WORK)/synth-rtl
-RTL_SYNTH_KEY := $(call content_key,$(PARAMETERS),$(SOURCES) tools/synth.tcl tools/tools.mk constraints/*.sdc)
+# pda133 is laid out from the current RTL, so its own synthesis is that netlist.
 .PHONY: synth-rtl
-synth-rtl: $(STAMPS)/synth-rtl-$(RTL_SYNTH_KEY)
+ifeq ($(GRADE),pda)
+RTL_SYNTH_DIR := $(FLOW_WORK)/synth-rtl
+RTL_SYNTH_KEY := $(call content_key,$(PARAMETERS),$(SOURCES) tools/synth.tcl tools/tools.mk $(GRADE_SDC))
+RTL_SYNTH_STAMP := $(STAMPS)/synth-rtl-$(RTL_SYNTH_KEY)
+else
+RTL_SYNTH_DIR := $(SYNTH_DIR)
+RTL_SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_KEY)
+endif
+synth-rtl: $(RTL_SYNTH_STAMP)
 
 $(STAMPS)/synth-rtl-$(RTL_SYNTH_KEY):
 	@test -n "$(SOURCES)" || { echo "no RTL: design.json is missing or lists no files"; exit 1; }
@@ -132,7 +174,7 @@ $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/grt-$(GRT_KEY)
 # GDS merge, as the variant eco
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pda/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/pda/eco
-eco_env = PDA_ROOT=$(PDA_ROOT) PDA_SDC=constraints/pda_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) PDA_SRAM_MASTER=$(SRAM) \
+eco_env = PDA_ROOT=$(PDA_ROOT) PDA_SDC=$(SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) PDA_SRAM_MASTER=$(SRAM) \
 	SLOW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib" \
 	FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib" \
 	ROUTED_DB=$(RESULTS)/6_final.odb ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
@@ -226,6 +268,20 @@ $(STAMPS)/patch-$(PATCH_KEY): | $(STAMPS)/fill-$(FILL_KEY)
 	mv $(PATCH_RESULTS)/6_final_flat.gds $(PATCH_RESULTS)/6_final.gds
 	touch $@
 
+# the final layout of each grade: release 1.4 is the patched one, pda133 the filled one
+ifeq ($(GRADE),pda)
+FINAL_STAMP := $(STAMPS)/patch-$(PATCH_KEY)
+FINAL_RESULTS := $(PATCH_RESULTS)
+FINAL_FILL_SHAPES := $(PATCH_REPORTS)/fill_shapes.txt
+else
+FINAL_STAMP := $(STAMPS)/fill-$(FILL_KEY)
+FINAL_RESULTS := $(FILL_RESULTS)
+FINAL_FILL_SHAPES := $(FILL_REPORTS)/fill_shapes.txt
+endif
+.PHONY: final
+final: $(FINAL_STAMP)
+
+ifeq ($(GRADE),pda)
 picture: patch
 	$(call picture_env,$(PATCH_RESULTS)/6_final.def,$(PDA_ROOT)/doc/layout.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
 	$(call picture_env,$(FLOW_WORK)/placed.def,$(PDA_ROOT)/doc/layout_place.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
@@ -233,6 +289,11 @@ picture: patch
 		PICTURE_NETS="status_* u_control.status_backpressure" PICTURE_AREA="250 300 1960 1077" $(PICTURE_CMD) scripts/picture.tcl
 	$(call picture_env,$(FILL_RESULTS)/6_final.def,$(PDA_ROOT)/doc/layout_fill.png,1000,0) PICTURE_LAYER=Metal2 \
 		PICTURE_AREA="3180 440 3330 520" $(PICTURE_CMD) scripts/picture.tcl
+else
+picture: fill
+	$(call picture_env,$(FILL_RESULTS)/6_final.def,$(PDA_ROOT)/doc/layout_$(GRADE).png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
+	$(call picture_env,$(FLOW_WORK)/placed.def,$(PDA_ROOT)/doc/layout_$(GRADE)_place.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
+endif
 
 CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
 check_env = FLOW_CONFIG=flow/config.mk CHECK_LEFS="$(CHECK_LEFS)" FLOORPLAN_DEF=$(1) PLACED_DEF=$(2)
@@ -258,31 +319,31 @@ placed_check = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_LIBS)" PLACED_DEF=
 
 .PHONY: check-placed check-placed-case
 check-placed: cts
-	mkdir -p build/checks
-	@$(call placed_check,$(FLOW_WORK)/cts.def,constraints/pda_func.sdc,build/checks/placed.log)
-	@$(call placed_check,$(FLOW_WORK)/cts.def,constraints/pda_shift.sdc,build/checks/placed_shift.log)
+	mkdir -p $(OWN_CHECKS)
+	@$(call placed_check,$(FLOW_WORK)/cts.def,$(SDC_FUNC),$(OWN_CHECKS)/placed.log)
+	@$(call placed_check,$(FLOW_WORK)/cts.def,$(SDC_SHIFT),$(OWN_CHECKS)/placed_shift.log)
 
 # one SRAM moved onto its neighbour, and constraints that leave the result stream unconstrained
 check-placed-case: cts
-	mkdir -p build/checks/case
-	awk '/- u_lane_1.u_sram_sum.u_macro RM_/{sub(/\( [0-9]+ [0-9]+ \)/, "( 100000 100000 )")} {print}' $(FLOW_WORK)/cts.def > build/checks/case/placed_bad.def
-	@! ( $(call placed_check,build/checks/case/placed_bad.def,tests/cases/placed_unconstrained.sdc,build/checks/case/placed.log) )
-	grep -q "PLACED CHECK FAILED" build/checks/case/placed.log
-	grep -q "unconstrained endpoints" build/checks/case/placed.log
-	grep -q "u_lane_1.u_sram_sum" build/checks/case/placed.log
+	mkdir -p $(OWN_CHECKS)/case
+	awk '/- u_lane_1.u_sram_sum.u_macro RM_/{sub(/\( [0-9]+ [0-9]+ \)/, "( 100000 100000 )")} {print}' $(FLOW_WORK)/cts.def > $(OWN_CHECKS)/case/placed_bad.def
+	@! ( $(call placed_check,$(OWN_CHECKS)/case/placed_bad.def,tests/cases/placed_unconstrained.sdc,$(OWN_CHECKS)/case/placed.log) )
+	grep -q "PLACED CHECK FAILED" $(OWN_CHECKS)/case/placed.log
+	grep -q "unconstrained endpoints" $(OWN_CHECKS)/case/placed.log
+	grep -q "u_lane_1.u_sram_sum" $(OWN_CHECKS)/case/placed.log
 
 # continuous integration: function, flow through the change in metal, equivalence, early sign-off, plan
 # checks, release 1.3 against its recorded layout
-CI_OUT := build/ci
+CI_OUT := $(GRADE_BUILD)/ci
 .PHONY: ci ci-function ci-early
 ci: ci-function check-placed check-placed-case check-floorplan check-floorplan-case equiv equiv-case ci-early \
 	release-1.3 release-1.3-case mutants-status mutants-status-case own-checks-cases
 
 ci-function:
-	signoff run signoff/pda.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 ci-early: cts
-	signoff run signoff/pda.toml --early $(FLOW_WORK)/cts.def --out $(CI_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/cts.def --out $(CI_OUT)/early
 
 # STATUS bit 11 (release 1.4): each hand-made mutant of its set term, clear, reset and read, made in a
 # scratch copy under build/mutants-status, must make some bench run fail (about a minute)
@@ -300,21 +361,21 @@ mutants-status-case:
 
 # final netlist against the RTL, with scan held off and the scan outputs left out. The chains are
 # stitched in the clock-tree stage, so the netlist of the final layout is the one compared.
-EQUIV_WORK := build/equiv
+EQUIV_WORK := $(GRADE_BUILD)/equiv
 include tools/equiv.mk
 
-$(EQUIV_WORK)/in/ref.v: $(STAMPS)/synth-rtl-$(RTL_SYNTH_KEY)
+$(EQUIV_WORK)/in/ref.v: $(RTL_SYNTH_STAMP)
 	mkdir -p $(@D)
 	$(call equiv_reference,$@) > $(EQUIV_WORK)/reference.log 2>&1 || { cat $(EQUIV_WORK)/reference.log; exit 1; }
 
-$(EQUIV_WORK)/in/hints: $(STAMPS)/synth-rtl-$(RTL_SYNTH_KEY)
+$(EQUIV_WORK)/in/hints: $(RTL_SYNTH_STAMP)
 	rm -rf $@
 	mkdir -p $(@D)
 	cp -r $(EQUIV_HINTS) $@
 
-$(EQUIV_WORK)/in/final.v: $(STAMPS)/patch-$(PATCH_KEY) scripts/layout_netlist.tcl
+$(EQUIV_WORK)/in/final.v: $(FINAL_STAMP) scripts/layout_netlist.tcl
 	mkdir -p $(@D)
-	NETLIST_LEFS="$(CHECK_LEFS)" LAYOUT_DEF=$(PATCH_RESULTS)/6_final.def NETLIST=$(EQUIV_WORK)/final.v \
+	NETLIST_LEFS="$(CHECK_LEFS)" LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def NETLIST=$(EQUIV_WORK)/final.v \
 		NETLIST_CUT=$@ NETLIST_CUT_PORTS="scan_out*" $(LAYOUT_CMD) scripts/layout_netlist.tcl \
 		> $(EQUIV_WORK)/netlist.log 2>&1 || { tail -20 $(EQUIV_WORK)/netlist.log; exit 1; }
 
@@ -332,15 +393,15 @@ equiv-case: $(EQUIV_INPUTS) $(EQUIV_WORK)/in/final_fault.v
 	@$(call equiv_refute,fault,final_fault.v,m_axis_tdata[5])
 
 # own checks of the final layout, after the sign-off command
-OWN_CHECKS := build/checks
-final_file = $(shell python3 -c 'import tomllib; c = tomllib.load(open("signoff/pda.toml", "rb")); \
+OWN_CHECKS := $(GRADE_BUILD)/checks
+final_file = $(shell python3 -c 'import tomllib; c = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
 	print(c["files"]["$(1)"].replace("$$layout", c["vars"]["layout"]))' 2>/dev/null)
 CHECK_DEF ?= $(call final_file,def)
 CHECK_GDS ?= $(call final_file,gds)
 CHECK_NETLIST ?= $(OWN_CHECKS)/netlist/pda.v
 # placement for a layout that is not routed yet, whose power and clock figures are then estimates
 CHECK_PARASITICS ?= extracted
-SIGNOFF_SPEF := build/signoff/pda/parasitics
+SIGNOFF_SPEF := build/signoff/$(GRADE)/parasitics
 CHECK_MODES := func shift
 CLOCK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -352,8 +413,8 @@ LIBS_typ_1p20V_25C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRA
 CELL_MODELS := +define+FUNCTIONAL $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/$(SRAM).v
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
-BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
 
 # a check passes on exit 0 with its own PASSED line, and its log is shown without the tools' chatter
 show_check = status=$$?; grep -v -e '^\[INFO' -e '^read ' -e 'generated-by' -e '^wrote ' -e '^Annotated' $(1); \
@@ -363,7 +424,7 @@ show_case = status=$$?; grep -v -e '^\[INFO' -e '^read ' -e 'generated-by' -e '^
 	test $$status -ne 0 && grep -q '$(2)' $(1)
 netlist_env = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(LIBS_typ_1p20V_25C)" CHECK_NETLIST=$(1)
 
-OWN_CHECK_NAMES := power gating clocks scan xprop tm2 fill patch
+OWN_CHECK_NAMES := power gating clocks scan xprop tm2 fill $(if $(filter pda,$(GRADE)),patch)
 OWN_CHECK_TARGETS := own-checks own-checks-cases $(foreach name,$(OWN_CHECK_NAMES),check-$(name) check-$(name)-case)
 .PHONY: $(OWN_CHECK_TARGETS)
 $(OWN_CHECK_TARGETS): THREADS = 4
@@ -420,7 +481,7 @@ $(POWER_WORK)/%.saif: $(POWER_WORK)/workload.log scripts/power_window.sv
 check-power: $(POWER_WORK)/full.saif $(POWER_WORK)/half.saif $(POWER_WORK)/idle.saif $(if $(filter extracted,$(CHECK_PARASITICS)),fill-rc)
 	@status=0; for corner in $(POWER_CORNERS); do mkdir -p $(POWER_WORK)/$$corner; done; \
 	$(foreach corner,$(POWER_CORNERS),\
-		$(call power_env,$(CHECK_DEF),constraints/pda_func.sdc,$(FILL_RC)/$(corner).spef,$(CHECK_PARASITICS),$(POWER_WORK),$(POWER_WORK)/$(corner),$(corner)) \
+		$(call power_env,$(CHECK_DEF),$(SDC_FUNC),$(FILL_RC)/$(corner).spef,$(CHECK_PARASITICS),$(POWER_WORK),$(POWER_WORK)/$(corner),$(corner)) \
 		$(LAYOUT_CMD) scripts/check_power.tcl > $(POWER_WORK)/$(corner)/check.log 2>&1; \
 		( $(call show_check,$(POWER_WORK)/$(corner)/check.log,POWER CHECK) ) || status=1;) \
 	test $$status -eq 0 && echo "POWER CHECK PASSED at $(POWER_CORNERS)" || { echo "POWER CHECK FAILED"; exit 1; }
@@ -475,7 +536,7 @@ check-clocks: $(if $(filter extracted,$(CHECK_PARASITICS)),fill-rc)
 	@test -f "$(CHECK_DEF)" || { echo "CLOCK CHECK FAILED: '$(CHECK_DEF)' is missing"; exit 1; }
 	@mkdir -p $(OWN_CHECKS)/clocks
 	@status=0; $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
-		$(call clock_run,$(CHECK_DEF),constraints/pda_$(mode).sdc,$(mode),$(corner),$(CHECK_PARASITICS),$(call first_run,$(mode),$(corner)),$(OWN_CHECKS)/clocks/$(mode)_$(corner).log))) \
+		$(call clock_run,$(CHECK_DEF),constraints/$(GRADE)_$(mode).sdc,$(mode),$(corner),$(CHECK_PARASITICS),$(call first_run,$(mode),$(corner)),$(OWN_CHECKS)/clocks/$(mode)_$(corner).log))) \
 	test $$status -eq 0 && echo "CLOCK CHECK PASSED: figures read in $(CHECK_MODES) at $(CLOCK_CORNERS)" || \
 		{ echo "CLOCK CHECK FAILED"; exit 1; }
 
@@ -528,8 +589,8 @@ check-tm2-case:
 # spacing and width of the fill shapes against the kit's filler rules
 check-fill:
 	@mkdir -p $(OWN_CHECKS)/fill
-	@test -s $(PATCH_REPORTS)/fill_shapes.txt || { echo "FILL CHECK FAILED: no fill shapes; run make patch"; exit 1; }
-	@$(PYTHON_EXE) flow/fill.py --check $(PATCH_REPORTS)/fill_shapes.txt > $(OWN_CHECKS)/fill/check.log 2>&1; \
+	@test -s $(FINAL_FILL_SHAPES) || { echo "FILL CHECK FAILED: no fill shapes; run make final"; exit 1; }
+	@$(PYTHON_EXE) flow/fill.py --check $(FINAL_FILL_SHAPES) > $(OWN_CHECKS)/fill/check.log 2>&1; \
 		$(call show_check,$(OWN_CHECKS)/fill/check.log,FILL CHECK)
 
 # two Metal2 fill shapes 0.3 um apart
@@ -582,17 +643,17 @@ check-patch-case: patch
 		> $(OWN_CHECKS)/patch-case/compare.log 2>&1; $(call show_case,$(OWN_CHECKS)/patch-case/compare.log,cells moved) && \
 		grep -q 'wiring changed on 1 nets that the patch did not touch' $(OWN_CHECKS)/patch-case/compare.log
 
-# sign-off: every level from a clean checkout to GDS, the sign-off command, release 1.3 against its
-# recorded layout, the new paths of the change, the full-rate power and IR variant, timing with the
-# fill's parasitics, then the own checks. The own checks run even when the
-# sign-off command finds misses, and make fails if any of them did.
-# SIGNOFF_ARGS=--record also writes the run's figures to runs/signoff.csv.
+# sign-off of the grade: every level from a clean checkout to GDS, the sign-off command, for release
+# 1.4 release 1.3 against its recorded layout and the new paths of the change, the full-rate power and
+# IR variant, timing with the fill's parasitics, then the own checks. The own checks run even when
+# the sign-off command finds misses, and make fails if any of them did.
+# SIGNOFF_ARGS=--record also writes the run's figures to runs/signoff.csv, under the grade's name.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: patch synth-rtl
-	signoff run signoff/pda.toml $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory release-1.3 || status=1; \
-	$(MAKE) --no-print-directory patch-paths || status=1; \
+signoff: final synth-rtl
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
+	$(if $(filter pda,$(GRADE)),$(MAKE) --no-print-directory release-1.3 || status=1; \
+	$(MAKE) --no-print-directory patch-paths || status=1;) \
 	$(MAKE) --no-print-directory ir-fullrate || status=1; \
 	$(MAKE) --no-print-directory fill-timing || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -602,13 +663,13 @@ signoff: patch synth-rtl
 # power and static IR drop over the full-rate capture window of the workload run, measured by the
 # sign-off command in the variant signoff/pda-fullrate.toml (about 6 minutes)
 .PHONY: ir-fullrate
-ir-fullrate: patch synth-rtl
-	signoff run signoff/pda-fullrate.toml --only power,ir --out build/signoff-fullrate
+ir-fullrate: final synth-rtl
+	signoff run signoff/$(GRADE)-fullrate.toml --only power,ir --out $(GRADE_BUILD)/signoff-fullrate
 
 # parasitics with the fill. The sign-off run's extraction reads no fill shapes, so the same extraction
 # runs again here with each fill shape tied to VSS as supply wiring, which it does read. Its result
 # without the fill must equal the sign-off run's, and each corner takes the sign-off run's scale.
-FILL_RC := build/fill-rc
+FILL_RC := $(GRADE_BUILD)/fill-rc
 FILL_RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 FILL_RC_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 EXTRACT_CMD := openroad -no_splash -no_init -threads 1 -exit
@@ -644,7 +705,7 @@ $(FILL_RC)/slow_1p08V_125C.spef: $(CHECK_DEF) $(foreach corner,$(FILL_RC_CORNERS
 # sign-off run's timer
 TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 timing_run = TIMING_LIBS="$(LIBS_$(2))" TIMING_LEFS="$(CHECK_LEFS)" TIMING_DEF=$(CHECK_DEF) TIMING_SPEF=$(3) \
-	TIMING_SDC=constraints/pda_$(1).sdc TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_REPORT=$(FILL_RC)/timing/$(1)_$(2)_$(4).rpt \
+	TIMING_SDC=constraints/$(GRADE)_$(1).sdc TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_REPORT=$(FILL_RC)/timing/$(1)_$(2)_$(4).rpt \
 	$(EXTRACT_CMD) scripts/fill_timing.tcl > $(FILL_RC)/timing/$(1)_$(2)_$(4).log 2>&1; \
 	grep '^TIMING' $(FILL_RC)/timing/$(1)_$(2)_$(4).log | sed 's/$$/ $(4)/' >> $(FILL_RC)/timing.txt || \
 	{ tail -5 $(FILL_RC)/timing/$(1)_$(2)_$(4).log; echo "FILL TIMING FAILED: no figures for $(1) at $(2)"; status=1; };
@@ -660,11 +721,27 @@ fill-timing: fill-rc
 	awk '$$NF == "fill" && ($$5 < 0 || $$7 < 0) { bad = 1 } END { exit bad }' $(FILL_RC)/timing.txt && \
 		echo "FILL TIMING PASSED" || { echo "FILL TIMING FAILED: a slack with the fill is negative"; exit 1; }
 
+# endpoints within 0.2 ns of failing setup and 0.1 ns of failing hold, by class of start and end
+# register, in each mode at both corners; by default on the grade's final layout with the fill
+CLASS_DEF ?= $(CHECK_DEF)
+CLASS_SPEF_DIR ?= $(FILL_RC)
+CLASS_WORK := $(GRADE_BUILD)/path-classes
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(CLASS_WORK)
+	@status=0; $(foreach mode,$(CHECK_MODES),$(foreach corner,$(TIMING_CORNERS),\
+		TIMING_LIBS="$(LIBS_$(corner))" TIMING_LEFS="$(CHECK_LEFS)" TIMING_DEF=$(CLASS_DEF) \
+		TIMING_SPEF=$(CLASS_SPEF_DIR)/$(corner).spef TIMING_SDC=constraints/$(GRADE)_$(mode).sdc SETUP_MARGIN=0.2 HOLD_MARGIN=0.1 \
+		CLASS_REPORT=$(CLASS_WORK)/$(mode)_$(corner).txt $(EXTRACT_CMD) scripts/path_classes.tcl \
+		> $(CLASS_WORK)/$(mode)_$(corner).log 2>&1 && grep -q 'PATH CLASSES WRITTEN' $(CLASS_WORK)/$(mode)_$(corner).log || \
+		{ tail -5 $(CLASS_WORK)/$(mode)_$(corner).log; status=1; }; \
+		echo "== $(mode) $(corner)"; cat $(CLASS_WORK)/$(mode)_$(corner).txt;)) test $$status -eq 0
+
 # the kit's whole DRC deck on the final GDS: extra rules and density, which the main configuration and
 # a release of this size leave out (about an hour and a half)
 .PHONY: drc-extra
-drc-extra: patch synth-rtl
-	signoff run signoff/pda-extra.toml --only drc --out build/signoff-extra
+drc-extra: final synth-rtl
+	signoff run signoff/$(GRADE)-extra.toml --only drc --out $(GRADE_BUILD)/signoff-extra
 
 # hand-off views of the final layout
 include views.mk

@@ -62,9 +62,9 @@ set_output_delay {*}$pclk_edge -min 0.0 [get_ports {scan_out[7]}]
 # clock domain crossings
 # clk and pclk are asynchronous. Every crossing ends in a two-flop synchronizer or reads a bus that the
 # handshake holds stable, so only the wire is bounded and hold is not checked.
-set_max_delay -ignore_clock_latency 8.51 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks pclk]
 # the same bound in the other direction
-set_max_delay -ignore_clock_latency 8.51 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks pclk] -to [get_clocks clk]
 # no hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # no hold relation exists between asynchronous clocks
@@ -73,6 +73,6 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # asynchronous resets
 # rst_n and presetn are asserted without a clock and released through reset synchronizers, so their
 # wires are bounded like a crossing and hold is not checked
-set_max_delay -ignore_clock_latency 8.51 -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n presetn}]
 # asynchronous assertion has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -1,5 +1,6 @@
 set clk_period 40.0
 set pclk_period 40.0
+set crossing_bound 8.51
 set test_level 1
 source constraints/pda_common.sdc
 

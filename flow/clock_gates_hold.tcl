@@ -66,3 +66,16 @@ set_clock_latency $::env(PDA_CONTROL_CLOCK_EARLY) [get_pins $control_pins]
 set_clock_latency $::env(PDA_PORT_CLOCK_EARLY) [get_pins $port_pins]
 puts "lane registers built [expr {-$::env(PDA_LANE_CLOCK_EARLY)}] ns early: [llength $lane_pins]"
 puts "registers built early: [llength $control_pins] by [expr {-$::env(PDA_CONTROL_CLOCK_EARLY)}] ns, [llength $port_pins] pixel port registers by [expr {-$::env(PDA_PORT_CLOCK_EARLY)}] ns"
+
+# SRAM clock pins built early (pda133). The read access is the longest path, and the paths into the
+# SRAM have time to spare, since its setup time is negative.
+if {[info exists ::env(PDA_SRAM_CLOCK_EARLY)]} {
+    set sram_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::env(PDA_SRAM_MASTER)} {
+            lappend sram_pins "[$inst getName]/A_CLK" "[$inst getName]/B_CLK"
+        }
+    }
+    set_clock_latency $::env(PDA_SRAM_CLOCK_EARLY) [get_pins $sram_pins]
+    puts "SRAM clock pins built [expr {-$::env(PDA_SRAM_CLOCK_EARLY)}] ns early: [llength $sram_pins]"
+}

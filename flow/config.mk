@@ -78,3 +78,8 @@ export POST_GLOBAL_ROUTE_TCL = $(PDA_ROOT)/flow/report_grt.tcl
 export PDA_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export PRE_DETAIL_ROUTE_TCL = $(PDA_ROOT)/flow/decaps.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# the 133 MHz grade
+ifeq ($(PDA_GRADE),pda133)
+include $(PDA_ROOT)/flow/pda133.mk
+endif
