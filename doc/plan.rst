@@ -1361,3 +1361,134 @@ earlier RTL, and were not measured for the final RTL.
    * - total
      - 9,666
      -
+
+The 133 MHz grade
+-----------------
+
+``pda133`` is a second speed grade of the block, with the compute clock at
+7.50 ns (133.3 MHz). Function, ports, SRAMs, outline, modes and power targets
+are those of release 1.4, and the limits are the specification's for the
+grade (``signoff/pda133.limits.toml``). The port budgets stay in ns, because
+they are the neighbours' and the wires' delays, and the frame time and the
+640-cycle bound stay in cycles, so a capture and an analysis pass end sooner.
+The grade has a layout of its own, built from the current RTL and synthesized
+at 7.50 ns, with the constraints ``constraints/pda133_func.sdc`` and
+``constraints/pda133_shift.sdc`` and the flow settings of ``flow/pda133.mk``.
+``make pda133-TARGET`` runs any target for this grade, in ``build/pda133``.
+
+As a first estimate, release 1.4's layout was timed at 7.50 ns on its
+extraction with the fill, in both modes at both corners (run 33). Setup fails
+by 0.349 ns in ``func`` at the slow corner. Hold is the same as at 8.51 ns,
++0.072 ns at the fast corner, and ``shift`` keeps +1.889 ns of setup, on the
+crossing bound of 7.50 ns. The path classes that fail or come within 0.2 ns
+are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Path class (run 33, ``func``, slow corner)
+     - Endpoints
+     - Worst slack
+     - Fix
+   * - sum SRAM read data to ``sum_rdata``
+     - 80
+     - -0.349 ns
+     - SRAM clocks built early (below)
+   * - sum-of-squares SRAM read data to ``sumsq_rdata``
+     - 128
+     - -0.344 ns
+     - the same
+   * - sum SRAM read data to ``previous_sum_rdata``
+     - 76
+     - -0.178 ns
+     - the same
+   * - labeler ``insert_first`` to ``store_rank``
+     - 36
+     - -0.005 ns
+     - synthesis and repair at 7.50 ns
+   * - labeler ``insert_first`` to the store's clock gate enables
+     - 6
+     - +0.103 ns
+     - the same
+   * - labeler ``next_rank`` to ``output_left``
+     - 1
+     - +0.127 ns
+     - the same
+
+Every other class keeps more than 0.2 ns at 7.50 ns. The port paths lose the
+1.01 ns of the period: from run 30's figures the pixel inputs keep about
++1.14 ns, the north outputs +2.28 ns and ``m_axis_tready`` +0.67 ns. The
+crossings and reset ports keep +1.333 ns against the bound of 7.50 ns.
+
+Read path
+~~~~~~~~~
+
+The SRAM read is the longest path of the block. Its budget at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - clock period
+     - 7.50
+   * - setup uncertainty
+     - -0.25
+   * - access, ``A_CLK`` to ``A_DOUT``, at 0.09 ns clock slew and 9 fF (6.56
+       to 6.86 ns over the Liberty's table of slew and load)
+     - -6.59
+   * - 5% late derate on the access
+     - -0.33
+   * - setup of the read-data flop (``sg13g2_sdfrbpq_1``, scan mux included)
+     - -0.32
+   * - wire from the SRAM pin to the flop beside it
+     - under 0.01
+   * - left with the SRAM clock and the flop clock arriving together
+     - +0.01
+
+The clock paths below their common point take 5% more on the SRAM's side and
+5% less on the flop's, less the credit for the common path. In release 1.4
+the lane registers are built 0.3 ns early and the SRAM clock pins are not, so
+``A_CLK`` of ``u_lane_3``'s sum SRAM arrives 0.448 ns after its read-data
+flops (2.218 against 1.770 ns), and with 0.111 ns of reconvergence credit the
+path fails by 0.349 ns at 7.50 ns (run 33).
+
+The grade therefore builds the SRAM clock pins (``A_CLK`` and ``B_CLK``) 0.8
+ns early against the tree's latency, 0.5 ns ahead of the lane registers, as a
+latency that the tree builder turns into skew (``PDA_SRAM_CLOCK_EARLY``). The
+read path should then keep about +0.35 ns. The time comes from the paths into
+the SRAMs, whose setup time is negative (about -0.5 ns at the slow corner). At
+7.50 ns on release 1.4's layout their setup slack is at least +2.75 ns on
+``A_ADDR``, +3.17 ns on ``B_ADDR``, +3.99 ns on ``B_WEN`` and +6.22 ns on
+``B_DIN`` (run 33), so at least 1.9 ns remains. Their hold at the fast corner
+is +0.08 ns on ``A_ADDR``, +0.09 ns on ``B_ADDR``, +0.11 ns on ``B_DIN`` and
++0.15 ns on ``B_WEN``, held by delay cells of hold repair. An earlier SRAM
+clock moves those checks earlier by its lead at the fast corner, so hold
+repair needs fewer cells there. The clock gates of the SRAM ports are clocked
+earlier with the SRAMs, and their enables lose the same time, which the tree's
+report must show as met.
+
+The read-data flops keep the lanes' latency, so the paths after them do not
+move. The worst of them at 7.50 ns is ``sumsq_rdata`` to ``write_sumsq`` at
++0.290 ns, with +1.236 ns from ``sum_rdata`` and +1.128 ns from
+``previous_sum_rdata`` (run 33). Moving the flops later instead of the SRAM
+earlier would take the read path's margin from the first of these.
+
+Power at 7.50 ns
+~~~~~~~~~~~~~~~~
+
+Each phase of the workload has the same activity per cycle at either clock,
+so dynamic power grows with the clock by 8.51 / 7.50 = 1.135 in every phase,
+and leakage does not. On release 1.4's layout, with 0.071 mW of leakage at the
+slow corner, full rate would rise from 8.530 to 9.669 mW and half rate from
+5.046 to 5.716 mW, a share of 59.1% as before, with 2H - F at 1.763 mW against
+0.2 F = 1.934 mW. The half-rate share is thus set by the layout, by how much
+of the switched capacitance runs on every edge, and not by the clock. What
+could raise it at 7.50 ns is a clock tree and repair that add more to the
+nets that run on every edge: the trunk, the root and leaf gates of lanes and
+control, and their enables. The grade keeps release 1.4's gating structure,
+the clock cells on those nets sized down to 0.15 ns of slew, and the gates
+beside their roots, and its power is read with the placement's parasitics
+after the clock tree before it is routed.

@@ -43,6 +43,7 @@ Run  Record                 Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 30   30_signoff.rst         sign-off    +0.662    0         +0.150     0         0    2,119,662
 31   31_release.rst         release     +0.662    0         +0.150     0         0    2,119,662
 32   32_drc_extra.rst       DRC         n/a       n/a       n/a        n/a       1    2,119,662
+33   33_estimate_133.rst    estimate    -0.349    -65.2     +0.173     0         0    2,119,662
 ===  =====================  ==========  ========  ========  =========  ========  ===  ==========
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The hold figures before the
@@ -61,4 +62,5 @@ fill of commit ca5afee, which runs 27 and 28 share. Runs 29 to 32 share the layo
 (commit d35333d), release 1.3's with STATUS bit 11 wired from spare cells: run 29 gives the change
 in the working build, with its own global route of the 40 touched nets (no overflow), run 30 the
 whole sign-off from a clean checkout, run 31 the release run and the views, and run 32 TM2.c alone
-in the kit's whole deck.
+in the kit's whole deck. Run 33 times release 1.4's layout at the 133 MHz grade's 7.50 ns, on the
+parasitics with the fill.
