@@ -48,11 +48,14 @@ set_output_delay {*}$pclk_edge -max 9.0 $apb_out
 set_output_delay {*}$pclk_edge -min 0.0 $apb_out
 
 # scan, west edge
+# Scan ports on clk are timed at 40% of the clock, but at least at the pixel port's 3.4 ns, which
+# 40% of the 133 MHz grade's period falls below.
+set clk_scan_delay [expr {max(0.4 * $clk_period, 3.4)}]
 set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$clk_edge -max [expr {0.4 * $clk_period}] $clk_scan_in
+set_input_delay {*}$clk_edge -max $clk_scan_delay $clk_scan_in
 set_input_delay {*}$clk_edge -min 0.0 $clk_scan_in
-set_output_delay {*}$clk_edge -max [expr {0.4 * $clk_period}] $clk_scan_out
+set_output_delay {*}$clk_edge -max $clk_scan_delay $clk_scan_out
 set_output_delay {*}$clk_edge -min 0.0 $clk_scan_out
 set_input_delay {*}$pclk_edge -max [expr {0.4 * $pclk_period}] [get_ports {scan_in[7]}]
 set_input_delay {*}$pclk_edge -min 0.0 [get_ports {scan_in[7]}]

@@ -17,8 +17,8 @@ gds = "build/flow/results/ihp-sg13g2/pda/$layout/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# test and reset ports: scan ports are timed at 40% of their clock in func, the others are static or
-# bounded by set_max_delay
+# test and reset ports: scan ports are timed at 40% of their clock in func, and at least 3.4 ns on
+# clk, the others are static or bounded by set_max_delay
 [[timing.port]]
 name = "*"
 modes = ["func"]
