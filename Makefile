@@ -333,14 +333,22 @@ check-placed-case: cts
 	grep -q "u_lane_1.u_sram_sum" $(OWN_CHECKS)/case/placed.log
 
 # continuous integration: function, flow through the change in metal, equivalence, early sign-off, plan
-# checks, release 1.3 against its recorded layout
+# checks, release 1.3 against its recorded layout, and then the 133 MHz grade
 CI_OUT := $(GRADE_BUILD)/ci
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early ci-grade ci-bench
 ci: ci-function check-placed check-placed-case check-floorplan check-floorplan-case equiv equiv-case ci-early \
-	release-1.3 release-1.3-case mutants-status mutants-status-case own-checks-cases
+	release-1.3 release-1.3-case mutants-status mutants-status-case own-checks-cases pda133-ci-grade
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+# The 133 MHz grade shares the RTL and the bench with release 1.4, whose coverage and mutants run
+# above, so it runs its bench at its own period, its flow to the filled layout with the plan checks,
+# early sign-off and the equivalence of its final netlist.
+ci-grade: ci-bench check-placed check-floorplan equiv ci-early
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_OUT)/function
 
 ci-early: cts
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/cts.def --out $(CI_OUT)/early
