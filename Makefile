@@ -50,7 +50,7 @@ endif
 # pda133's own settings of the flow stand in flow/pda133.mk, which flow/config.mk reads for that grade
 ifeq ($(GRADE),pda133)
 GRADE_FLOW_VARS := PDA_GRADE=pda133
-GRADE_FLOW_FILES := flow/pda133.mk
+GRADE_FLOW_FILES := flow/pda133.mk flow/pin_places.tcl
 else
 GRADE_FLOW_VARS :=
 GRADE_FLOW_FILES :=
@@ -70,7 +70,7 @@ ROUTE_FILES := flow/config.mk flow/decaps.tcl
 ECO_FILES := flow/eco.tcl
 FILL_FILES := flow/fill.py flow/fill.tcl flow/fill_gds.py
 PATCH_FILES := flow/patch.tcl flow/patch_edits.tcl flow/patch_splice.py flow/patch_fill.tcl
-unkeyed := $(filter-out $(FLOORPLAN_FILES) flow/pda133.mk $(PLACE_FILES) $(CTS_FILES) $(GRT_FILES) $(ROUTE_FILES) $(ECO_FILES) $(FILL_FILES) $(PATCH_FILES),\
+unkeyed := $(filter-out $(FLOORPLAN_FILES) flow/pda133.mk flow/pin_places.tcl $(PLACE_FILES) $(CTS_FILES) $(GRT_FILES) $(ROUTE_FILES) $(ECO_FILES) $(FILL_FILES) $(PATCH_FILES),\
 	$(wildcard flow/*))
 $(if $(unkeyed),$(error $(unkeyed) belong to no stage of the flow))
 SYNTH_KEY := $(call content_key,$(PARAMETERS) $(GRADE_FLOW_VARS),$(SYNTH_FILES))
@@ -432,7 +432,7 @@ show_case = status=$$?; grep -v -e '^\[INFO' -e '^read ' -e 'generated-by' -e '^
 	test $$status -ne 0 && grep -q '$(2)' $(1)
 netlist_env = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(LIBS_typ_1p20V_25C)" CHECK_NETLIST=$(1)
 
-OWN_CHECK_NAMES := power gating clocks scan xprop tm2 fill $(if $(filter pda,$(GRADE)),patch)
+OWN_CHECK_NAMES := power gating clocks scan xprop tm2 fill pins $(if $(filter pda,$(GRADE)),patch)
 OWN_CHECK_TARGETS := own-checks own-checks-cases $(foreach name,$(OWN_CHECK_NAMES),check-$(name) check-$(name)-case)
 .PHONY: $(OWN_CHECK_TARGETS)
 $(OWN_CHECK_TARGETS): THREADS = 4
@@ -606,6 +606,29 @@ check-fill-case:
 	@mkdir -p $(OWN_CHECKS)/fill-case
 	@$(PYTHON_EXE) flow/fill.py --check tests/cases/fill_close.txt > $(OWN_CHECKS)/fill-case/check.log 2>&1; \
 		$(call show_case,$(OWN_CHECKS)/fill-case/check.log,Metal2 .* 1 closer than 0.42)
+
+# Both grades have the same pins. make pin-places writes flow/pin_places.tcl from release 1.4's final
+# layout, and pda133's floorplan places its pins by it. check-pins holds a final layout's signal
+# pins to that file.
+PIN_PLACES := flow/pin_places.tcl
+.PHONY: pin-places
+pin-places: final
+	@test "$(GRADE)" = pda || { echo "PIN PLACES FAILED: release 1.4 (GRADE=pda) sets the pins"; exit 1; }
+	python3 scripts/write_pin_places.py $(FINAL_RESULTS)/6_final.def $(PIN_PLACES)
+
+check-pins:
+	@mkdir -p $(OWN_CHECKS)/pins
+	@python3 scripts/write_pin_places.py --check $(CHECK_DEF) $(PIN_PLACES) > $(OWN_CHECKS)/pins/check.log 2>&1; \
+		$(call show_check,$(OWN_CHECKS)/pins/check.log,PINS CHECK)
+
+# the final layout with its clock pin moved by one track
+check-pins-case:
+	@mkdir -p $(OWN_CHECKS)/pins-case
+	@test -f "$(CHECK_DEF)" || { echo "PINS CHECK FAILED: '$(CHECK_DEF)' is missing"; exit 1; }
+	@awk '/^PINS/ { pins = 1 } pins && /^ *- clk / { clock = 1 } clock && /\+ PLACED \( / { $$4 = $$4 + 480; clock = 0 } \
+		{ print }' $(CHECK_DEF) > $(OWN_CHECKS)/pins-case/6_final.def
+	@python3 scripts/write_pin_places.py --check $(OWN_CHECKS)/pins-case/6_final.def $(PIN_PLACES) \
+		> $(OWN_CHECKS)/pins-case/check.log 2>&1; $(call show_case,$(OWN_CHECKS)/pins-case/check.log,PINS CHECK FAILED: 1 of 238)
 
 # the patched layout against release 1.3: the same cells, places, pins and supply wiring, new wiring
 # only on the nets that the patch touched and on Metal1 to Metal4, and the masks that change, from a
