@@ -768,6 +768,17 @@ path-classes:
 		{ tail -5 $(CLASS_WORK)/$(mode)_$(corner).log; status=1; }; \
 		echo "== $(mode) $(corner)"; cat $(CLASS_WORK)/$(mode)_$(corner).txt;)) test $$status -eq 0
 
+# worst setup and hold at each group of ports in func, at both corners, on the sign-off extraction
+PORT_SPEF_DIR ?= $(SIGNOFF_SPEF)
+.PHONY: port-slacks
+port-slacks:
+	@mkdir -p $(OWN_CHECKS)/ports
+	@status=0; $(foreach corner,$(TIMING_CORNERS),TIMING_LIBS="$(LIBS_$(corner))" TIMING_LEFS="$(CHECK_LEFS)" \
+		TIMING_DEF=$(CHECK_DEF) TIMING_SPEF=$(PORT_SPEF_DIR)/$(corner).spef TIMING_SDC=$(SDC_FUNC) \
+		$(EXTRACT_CMD) scripts/port_slacks.tcl > $(OWN_CHECKS)/ports/$(corner).log 2>&1 || status=1; \
+		echo "== $(corner): ports, setup, hold"; grep '^PORTS' $(OWN_CHECKS)/ports/$(corner).log || status=1;) \
+	test $$status -eq 0
+
 # the kit's whole DRC deck on the final GDS: extra rules and density, which the main configuration and
 # a release of this size leave out (about an hour and a half)
 .PHONY: drc-extra
