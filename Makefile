@@ -625,7 +625,7 @@ check-pins:
 check-pins-case:
 	@mkdir -p $(OWN_CHECKS)/pins-case
 	@test -f "$(CHECK_DEF)" || { echo "PINS CHECK FAILED: '$(CHECK_DEF)' is missing"; exit 1; }
-	@awk '/^PINS/ { pins = 1 } pins && /^ *- clk / { clock = 1 } clock && /\+ PLACED \( / { $$4 = $$4 + 480; clock = 0 } \
+	@awk '/^PINS/ { pins = 1 } pins && /^ *- clk / { clock = 1 } clock && /\+ (PLACED|FIXED) \( / { $$4 = $$4 + 480; clock = 0 } \
 		{ print }' $(CHECK_DEF) > $(OWN_CHECKS)/pins-case/6_final.def
 	@python3 scripts/write_pin_places.py --check $(OWN_CHECKS)/pins-case/6_final.def $(PIN_PLACES) \
 		> $(OWN_CHECKS)/pins-case/check.log 2>&1; $(call show_case,$(OWN_CHECKS)/pins-case/check.log,PINS CHECK FAILED: 1 of 238)
