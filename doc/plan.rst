@@ -1492,3 +1492,31 @@ control, and their enables. The grade keeps release 1.4's gating structure,
 the clock cells on those nets sized down to 0.15 ns of slew, and the gates
 beside their roots, and its power is read with the placement's parasitics
 after the clock tree before it is routed.
+
+Outcome
+~~~~~~~
+
+The first attempt met 7.50 ns, with no RTL change and none of the other two
+attempts that the grade allowed (run 34). The SRAM clock pins came out 0.50 to
+0.80 ns ahead of their earliest read-data flop, the read path kept +0.41 ns in
+the flow against the +0.35 ns planned, and the labeler's ``insert_first``
+paths, sized by synthesis and repair at 7.50 ns, were no longer among the
+worst. The second layout, with the pins where release 1.4 has them, is the
+grade's signed-off layout (run 35): setup +0.382 ns at slow_1p08V_125C in
+sign-off's extraction and +0.349 ns with the fill, still on an SRAM read
+(``u_lane_2``'s sum-of-squares SRAM), and hold +0.031 ns at fast_1p32V_m40C
+(+0.051 ns with the fill), at an SRAM write-data pin. That hold margin is
+below the 0.1 ns that hold repair aimed at before routing; the ECO stage
+repairs only violations and found none.
+
+The half-rate share came out at 59.6%, not the 59.1% that scaling release
+1.4's layout predicted: full rate 9.459 mW and half rate 5.636 mW at the slow
+corner with the fill, a margin of 0.079 mW on 2H - F (run 35, check-power).
+Both phases came out below release 1.4's figures scaled to 7.50 ns (9.669 and
+5.716 mW), full rate more so, which raises the share. The grade's first layout
+had 557 hold cells against release 1.4's 920 and the signed-off layout has 993
+(810 placed after the tree and 183 at global route, the flow's log), so hold
+cells do not explain it alone; the layouts were not compared part by part, and
+the cause is not traced. Of the plan's
+measures for power, the gating structure and the sizing of the clock cells on
+the nets that run on every edge were kept as in release 1.4.
