@@ -44,7 +44,10 @@ Run  Record                 Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 31   31_release.rst         release     +0.662    0         +0.150     0         0    2,119,662
 32   32_drc_extra.rst       DRC         n/a       n/a       n/a        n/a       1    2,119,662
 33   33_estimate_133.rst    estimate    -0.349    -65.2     +0.173     0         0    2,119,662
-34   34_layout_133.rst      timing      +0.427    0         +0.048     42        0    2,114,203
+34   34_layout_133.rst      timing      +0.427    0         +0.218     42        0    2,114,203
+35   35_signoff_133.rst     sign-off    +0.382    0         +0.132     21        0    2,114,381
+36   36_release_133.rst     release     +0.382    0         +0.132     21        0    2,114,381
+37   37_drc_extra_133.rst   DRC         n/a       n/a       n/a        n/a       1    2,114,381
 ===  =====================  ==========  ========  ========  =========  ========  ===  ==========
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The hold figures before the
@@ -64,5 +67,7 @@ fill of commit ca5afee, which runs 27 and 28 share. Runs 29 to 32 share the layo
 in the working build, with its own global route of the 40 touched nets (no overflow), run 30 the
 whole sign-off from a clean checkout, run 31 the release run and the views, and run 32 TM2.c alone
 in the kit's whole deck. Run 33 times release 1.4's layout at the 133 MHz grade's 7.50 ns, on the
-parasitics with the fill. Runs from 34 on are of the grade ``pda133`` at 7.50 ns; run 34's slack is
-sign-off's timing group, whose hold is at the fast corner, and its area that of the global route.
+parasitics with the fill. Runs 34 to 37 are of the grade ``pda133`` at 7.50 ns: run 34 its first layout,
+timed by sign-off's timing group, with the area of its global route, run 35 the sign-off of its
+second layout, with the pins of release 1.4, from a clean checkout, run 36 its release run and
+views, and run 37 TM2.c alone in the kit's whole deck.
