@@ -1,6 +1,13 @@
 PDA_ROOT := $(CURDIR)
 THREADS := 8
 
+# Magic, which the sign-off command runs for the LVS extraction, crashes at its start when HOME is
+# unset (run 39), so a run from an empty environment gets an empty folder of its own as HOME.
+ifeq ($(origin HOME),undefined)
+export HOME := $(PDA_ROOT)/build/home
+$(shell mkdir -p $(HOME))
+endif
+
 # Two speed grades share the tree. pda is release 1.4 at 117.5 MHz, the layout of release 1.3
 # changed in metal. pda133 runs at 133.3 MHz and is laid out from the current RTL. GRADE selects
 # one, with its own constraints, design description, sign-off configuration and build folders.
