@@ -48,6 +48,9 @@ Run  Record                 Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 35   35_signoff_133.rst     sign-off    +0.382    0         +0.132     21        0    2,114,381
 36   36_release_133.rst     release     +0.382    0         +0.132     21        0    2,114,381
 37   37_drc_extra_133.rst   DRC         n/a       n/a       n/a        n/a       1    2,114,381
+38   38_signoff_14.rst      sign-off    +0.662    0         +0.150     0         0    2,119,662
+39   39_repeat_133.rst      sign-off    +0.382    0         +0.132     21        0    2,114,381
+40   40_drc_extra_133.rst   DRC         n/a       n/a       n/a        n/a       1    2,114,381
 ===  =====================  ==========  ========  ========  =========  ========  ===  ==========
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The hold figures before the
@@ -70,4 +73,6 @@ in the kit's whole deck. Run 33 times release 1.4's layout at the 133 MHz grade'
 parasitics with the fill. Runs 34 to 37 are of the grade ``pda133`` at 7.50 ns: run 34 its first layout,
 timed by sign-off's timing group, with the area of its global route, run 35 the sign-off of its
 second layout, with the pins of release 1.4, from a clean checkout, run 36 its release run and
-views, and run 37 TM2.c alone in the kit's whole deck.
+views, and run 37 TM2.c alone in the kit's whole deck. Run 38 is release 1.4's sign-off from the tree
+that holds both grades. Runs 39 and 41 repeat ``make pda133-signoff`` from clean checkouts of later
+commits on the same layout as run 35, and run 40 the kit's whole deck with TM2.c listed as pending.
