@@ -22,3 +22,26 @@ pda,setup_slack_ns,0.661714
 pda,synth_cells,28496
 pda,timed_endpoints,49457
 pda,wire_length_um,2.67486e+06
+pda133,bench_analysis_cycles,614
+pda133,bench_analysis_cycles_pairs,628
+pda133,bench_capture_stall_cycles,0
+pda133,bench_cycles,17675
+pda133,bench_full_end_ns,32085
+pda133,bench_full_start_ns,5213
+pda133,bench_half_end_ns,93518
+pda133,bench_half_start_ns,32093
+pda133,bench_idle_end_ns,132188
+pda133,bench_idle_start_ns,102188
+pda133,cell_area_um2,909180
+pda133,core_area_um2,3.84922e+06
+pda133,die_area_um2,4.06185e+06
+pda133,excepted_endpoints,740
+pda133,exceptions,10
+pda133,hold_slack_ns,0.030582
+pda133,max_delays_ns,7.5
+pda133,period_ns,7.5
+pda133,power_mw,48.6484
+pda133,setup_slack_ns,0.38195
+pda133,synth_cells,28486
+pda133,timed_endpoints,49457
+pda133,wire_length_um,2.69298e+06

@@ -51,6 +51,7 @@ Run  Record                 Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 38   38_signoff_14.rst      sign-off    +0.662    0         +0.150     0         0    2,119,662
 39   39_repeat_133.rst      sign-off    +0.382    0         +0.132     21        0    2,114,381
 40   40_drc_extra_133.rst   DRC         n/a       n/a       n/a        n/a       1    2,114,381
+41   41_signoff_133.rst     sign-off    +0.382    0         +0.132     21        0    2,114,381
 ===  =====================  ==========  ========  ========  =========  ========  ===  ==========
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The hold figures before the
