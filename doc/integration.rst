@@ -44,7 +44,8 @@ placement, with placement, clock tree and routing done anew (run 20). The final
 layout keeps its logic, placement and clock tree, and adds decoupling cells in
 the rows and metal fill (run 24). A figure of an earlier layout names its run.
 
-A figure that none of these gives is marked as not measured. Coordinates are in
+The figures of the 133 MHz grade are in Release 1.5, each with its run. A
+figure that none of these gives is marked as not measured. Coordinates are in
 um from the lower-left corner of the die.
 
 Views
@@ -820,6 +821,126 @@ Of the ports' paths only that from ``m_axis_tready`` gains a branch, whose
 setup slack at slow_1p08V_125C is +1.660 ns against +1.683 ns on the port's
 worst path before (run 29), so the timing models' setup arc of that input
 grows by 0.023 ns.
+
+Release 1.5: the 133 MHz grade
+------------------------------
+
+Release 1.5 adds a second speed grade, ``pda133``, with the compute clock at
+7.50 ns (133.3 MHz), beside release 1.4 at 8.51 ns. The figures of this
+section come from run 35, ``make pda133-signoff`` from a clean checkout of
+commit 2b05464, with the same parts as above (sign-off, fill-timing,
+check-clocks, check-power and the flow's reports of that layout), and from
+runs 36 (views) and 37 (the kit's extra rules). Runs 39 and 41 built the
+same layout again from clean checkouts of commits 7f29a7e and 45c3a3e, with
+the same figures, and run 40 ran the kit's extra rules on it again.
+
+What stays the same for the chip:
+
+- the function and the registers of Interface, release 1.4's ``STATUS`` bit
+  11 included, from the same RTL; the frame time and the 640-cycle bound of
+  the analysis pass count in cycles, so at 7.50 ns a capture and an analysis
+  pass end sooner,
+- the outline, the supply pins and the LEF's obstructions, and the 238 signal
+  pins on the same places and layers (the grade's floorplan places them from
+  release 1.4's final layout, and ``check-pins`` compares the two),
+- the cell name ``pda`` in the LEF, the Liberty files and the netlist, so the
+  chip picks a grade by its files,
+- ``pclk`` at 50 MHz, the ``shift`` mode at 25 MHz, the resets, the scan ports
+  and eight chains on ``clk`` plus one on ``pclk``, and the port budgets in ns
+  (pixel input 3.4 ns, result output 3.8 ns, APB 9 ns), which are the
+  neighbours' and the wires' delays,
+- the power targets' shares, the supply and the decoupling cells, fill and
+  spare groups by region.
+
+What differs:
+
+- The files: ``pda133.gds``, ``pda133.lef``,
+  ``pda133_slow_1p08V_125C.lib``, ``pda133_fast_1p32V_m40C.lib``,
+  ``pda133.v``, ``pda133_scan_chains.txt``, ``pda133_spare_cells.txt``,
+  ``pda133_slow.spef``, ``pda133_fast.spef``, ``pda133_func.sdc`` and
+  ``pda133_shift.sdc``, from ``make pda133-views`` in
+  ``build/pda133/views``. The layout is the grade's own, synthesized from the
+  current RTL at 7.50 ns, so the netlist, the chain order and the spare cells'
+  instances differ from release 1.4's. The chains hold 1,365 flops (four
+  chains) and 1,364 (three) on ``clk`` and 115 on ``pclk``, so a load takes
+  1,365 shifts; none of the 680 spare cells is used.
+- The clock: ``clk`` at 7.50 ns in ``func``, with the same 0.25 ns of setup
+  and 0.05 ns of hold uncertainty and 5% OCV. The scan ports on ``clk`` keep
+  their 3.4 ns, the larger of that and 40% of the period.
+- Insertion delay and skew on ``clk``: 1.624 to 2.616 ns at slow_1p08V_125C
+  and 0.648 to 1.059 ns at fast_1p32V_m40C over the flops and SRAM clock pins
+  (check-clocks, with fill), mean 2.401 ns at slow_1p08V_125C (sign-off), and
+  a port skew of 0.388 ns against the limit of 0.5 ns. ``pclk``: 0.604 to
+  0.638 ns at slow_1p08V_125C and 0.231 to 0.262 ns at fast_1p32V_m40C. The
+  chip balances its clock to the mean, as for release 1.4, and the Liberty
+  files carry the insertion delay in their arcs.
+- The SRAMs' clocks: the flow builds each SRAM clock pin 0.8 ns earlier than
+  the tree's latency, so that the read path gains the time. After the tree,
+  port A clock pins arrive 0.47 to 0.54 ns and port B pins 0.75 to 0.83 ns
+  before the earliest read-data flop of their SRAM (the flow's report after
+  the tree, ``cts_sram_clock.txt``), where release 1.4's arrived 0.13 to 0.25
+  ns after them. The spread of insertion delay above includes that lead. The
+  paths into the SRAMs pay for it; their setup time is negative, and their
+  hold at fast_1p32V_m40C is the block's smallest margin (below).
+- Port timing, worst slack by group of ports in ``func`` (``make
+  pda133-port-slacks`` on run 35's layout, sign-off's extraction):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 15 15 15 15
+
+     * - Ports
+       - Setup, slow
+       - Hold, slow
+       - Setup, fast
+       - Hold, fast
+     * - pixel inputs (``s_axis_tdata``, ``tvalid``, ``tuser``, ``tlast``)
+       - +1.301 ns
+       - +0.310 ns
+       - +2.876 ns
+       - +0.126 ns
+     * - ``s_axis_tready``
+       - +2.708 ns
+       - +0.901 ns
+       - +3.513 ns
+       - +0.228 ns
+     * - result outputs (``m_axis_tdata``, ``tvalid``, ``tlast``)
+       - +2.228 ns
+       - +0.542 ns
+       - +2.995 ns
+       - +0.193 ns
+     * - ``m_axis_tready``
+       - +0.687 ns
+       - +0.903 ns
+       - +2.307 ns
+       - +0.375 ns
+     * - APB inputs
+       - +9.814 ns
+       - +0.312 ns
+       - +10.372 ns
+       - +0.097 ns
+     * - APB outputs
+       - +9.792 ns
+       - +0.456 ns
+       - +10.393 ns
+       - +0.154 ns
+
+  The 1.01 ns shorter period comes off the setup slack of every ``clk`` port.
+  ``m_axis_tready``, which reaches clock-gate enables and the end of the pass
+  within the cycle, keeps +0.687 ns at slow_1p08V_125C, so the DMA engine must
+  meet the 3.8 ns budget with no more slack than that.
+- Power at the new clock, with fill at slow_1p08V_125C (check-power): full-rate
+  capture 9.459 mW, half rate 5.636 mW (59.6%), idle 0.619 mW (6.5%), against
+  8.530, 5.046 and 0.514 mW for release 1.4. At typ_1p20V_25C the sign-off
+  command measured 48.6 mW over the whole workload and 98.1 mW over the
+  full-rate capture window (43.2 and 86.7 mW for release 1.4), with a static
+  drop of 0.034% and 0.051% of the supply (without the fill's capacitance).
+  Dynamic power scales with the clock, so the chip's supply must deliver about
+  13% more to the block at full rate.
+- Timing margins: setup +0.382 ns at slow_1p08V_125C (+0.349 ns with fill) on
+  an SRAM read, hold +0.031 ns at fast_1p32V_m40C (+0.051 ns with fill) at an
+  SRAM write-data pin. That hold margin is the grade's smallest, below release
+  1.4's +0.060 ns.
 
 Known limits
 ------------
