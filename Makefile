@@ -8,9 +8,11 @@ export HOME := $(PDA_ROOT)/build/home
 $(shell mkdir -p $(HOME))
 endif
 
-# Two speed grades share the tree. pda is release 1.4 at 117.5 MHz, the layout of release 1.3
-# changed in metal. pda133 runs at 133.3 MHz and is laid out from the current RTL. GRADE selects
-# one, with its own constraints, design description, sign-off configuration and build folders.
+# Three levels share the tree. pda is release 1.4 at 117.5 MHz, the layout of release 1.3 changed
+# in metal. pda133 runs at 133.3 MHz and is laid out from the current RTL. pdac, the compact
+# derivative, runs at 117.5 MHz on an outline 15% smaller and is laid out from the current RTL.
+# GRADE selects one, with its own constraints, design description, sign-off configuration and build
+# folders.
 GRADE ?= pda
 ifeq ($(GRADE),pda)
 GRADE_BUILD := build
@@ -18,8 +20,11 @@ DESIGN_JSON := design.json
 else ifeq ($(GRADE),pda133)
 GRADE_BUILD := build/pda133
 DESIGN_JSON := designs/pda133.json
+else ifeq ($(GRADE),pdac)
+GRADE_BUILD := build/pdac
+DESIGN_JSON := designs/pdac.json
 else
-$(error GRADE is pda or pda133, not '$(GRADE)')
+$(error GRADE is pda, pda133 or pdac, not '$(GRADE)')
 endif
 SDC_FUNC := constraints/$(GRADE)_func.sdc
 SDC_SHIFT := constraints/$(GRADE)_shift.sdc
@@ -30,6 +35,10 @@ FLOW_WORK := $(PDA_ROOT)/$(GRADE_BUILD)/flow
 # any target of the 133 MHz grade: make pda133-signoff, make pda133-views
 pda133-%:
 	$(MAKE) --no-print-directory GRADE=pda133 $*
+
+# any target of the compact derivative: make pdac-signoff, make pdac-views
+pdac-%:
+	$(MAKE) --no-print-directory GRADE=pdac $*
 include tools/tools.mk
 include tools/sim.mk
 
@@ -54,13 +63,31 @@ else
 LAYOUT_SOURCES ?= $(SOURCES)
 endif
 
-# pda133's own settings of the flow stand in flow/pda133.mk, which flow/config.mk reads for that grade
+# pda133's own settings of the flow stand in flow/pda133.mk, which flow/config.mk reads for that grade.
+# pdac's stand in flow/pdac.mk, which reads flow/config.mk and is the flow's design configuration for
+# that level, so that no file of the other levels' layouts changes for it; its hooks belong to the
+# stages that run them.
+PDAC_FILES := flow/pdac.mk flow/pdac_pin_places.tcl
+PDAC_ALL_FILES := $(wildcard flow/pdac*)
+GRADE_PLACE_FILES :=
+GRADE_GRT_FILES :=
+ECO_SCRIPT := flow/eco.tcl
+FLOOR_TARGET_DIE := 3770.40 1077.30
 ifeq ($(GRADE),pda133)
 GRADE_FLOW_VARS := PDA_GRADE=pda133
 GRADE_FLOW_FILES := flow/pda133.mk flow/pin_places.tcl
+FLOW_CONFIG := flow/config.mk
+else ifeq ($(GRADE),pdac)
+GRADE_FLOW_VARS := PDA_GRADE=pdac DESIGN_CONFIG=$(PDA_ROOT)/flow/pdac.mk
+GRADE_FLOW_FILES := $(PDAC_FILES)
+GRADE_PLACE_FILES := flow/pdac_place.tcl
+ECO_SCRIPT := flow/pdac_eco.tcl
+FLOW_CONFIG := flow/config.mk flow/pdac.mk
+FLOOR_TARGET_DIE := 3466.08 990.36
 else
 GRADE_FLOW_VARS :=
 GRADE_FLOW_FILES :=
+FLOW_CONFIG := flow/config.mk
 endif
 
 # a stage runs again only when the content of its inputs changes: its scripts, the settings that it
@@ -69,15 +96,15 @@ content_key = $(firstword $(shell (echo '$(1)'; cat $(2)) | sha256sum))
 SYNTH_FILES := $(LAYOUT_SOURCES) tools/synth.tcl tools/tools.mk $(GRADE_SDC)
 FLOORPLAN_FILES := flow/config.mk $(GRADE_FLOW_FILES) flow/floorplan.tcl flow/tracks.tcl flow/layers.tcl flow/scan_twins.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/write_floorplan.tcl
-PLACE_FILES := flow/pins.tcl flow/port_registers.tcl flow/spares.tcl flow/report_place.tcl
+PLACE_FILES := flow/pins.tcl flow/port_registers.tcl flow/spares.tcl flow/report_place.tcl $(GRADE_PLACE_FILES)
 CTS_FILES := flow/clock_power.tcl flow/clock_gates.tcl flow/clock_gates_hold.tcl flow/scan_stitch.tcl flow/scan_report.tcl flow/post_cts.tcl flow/report_cts.tcl \
 	flow/report_sram_clock.tcl
-GRT_FILES := flow/report_grt.tcl
-ROUTE_FILES := flow/config.mk flow/decaps.tcl
-ECO_FILES := flow/eco.tcl
+GRT_FILES := flow/report_grt.tcl $(GRADE_GRT_FILES)
+ROUTE_FILES := $(FLOW_CONFIG) flow/decaps.tcl
+ECO_FILES := $(ECO_SCRIPT)
 FILL_FILES := flow/fill.py flow/fill.tcl flow/fill_gds.py
 PATCH_FILES := flow/patch.tcl flow/patch_edits.tcl flow/patch_splice.py flow/patch_fill.tcl
-unkeyed := $(filter-out $(FLOORPLAN_FILES) flow/pda133.mk flow/pin_places.tcl $(PLACE_FILES) $(CTS_FILES) $(GRT_FILES) $(ROUTE_FILES) $(ECO_FILES) $(FILL_FILES) $(PATCH_FILES),\
+unkeyed := $(filter-out $(FLOORPLAN_FILES) flow/pda133.mk flow/pin_places.tcl flow/eco.tcl $(PDAC_ALL_FILES) $(PLACE_FILES) $(CTS_FILES) $(GRT_FILES) $(ROUTE_FILES) $(ECO_FILES) $(FILL_FILES) $(PATCH_FILES),\
 	$(wildcard flow/*))
 $(if $(unkeyed),$(error $(unkeyed) belong to no stage of the flow))
 SYNTH_KEY := $(call content_key,$(PARAMETERS) $(GRADE_FLOW_VARS),$(SYNTH_FILES))
@@ -195,7 +222,7 @@ $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
 	rm -f $(STAMPS)/eco-*
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	$(eco_env) $(LAYOUT_CMD) flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
+	$(eco_env) $(LAYOUT_CMD) $(ECO_SCRIPT) > $(ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
 	$(ORFS_CMD) FLOW_VARIANT=eco do-6_report
 	$(ORFS_CMD) FLOW_VARIANT=eco do-gds
 	touch $@
@@ -303,7 +330,7 @@ picture: fill
 endif
 
 CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
-check_env = FLOW_CONFIG=flow/config.mk CHECK_LEFS="$(CHECK_LEFS)" FLOORPLAN_DEF=$(1) PLACED_DEF=$(2)
+check_env = FLOW_CONFIG="$(FLOW_CONFIG)" FLOOR_TARGET_DIE="$(FLOOR_TARGET_DIE)" CHECK_LEFS="$(CHECK_LEFS)" FLOORPLAN_DEF=$(1) PLACED_DEF=$(2)
 
 # the floorplan, and the placement after the clock tree, whose scan chains the check traces
 check-floorplan: cts
@@ -340,19 +367,26 @@ check-placed-case: cts
 	grep -q "u_lane_1.u_sram_sum" $(OWN_CHECKS)/case/placed.log
 
 # continuous integration: function, flow through the change in metal, equivalence, early sign-off, plan
-# checks, release 1.3 against its recorded layout, and then the 133 MHz grade
+# checks, release 1.3 against its recorded layout, and then the 133 MHz grade and the compact derivative
 CI_OUT := $(GRADE_BUILD)/ci
 .PHONY: ci ci-function ci-early ci-grade ci-bench
 ci: ci-function check-placed check-placed-case check-floorplan check-floorplan-case equiv equiv-case ci-early \
-	release-1.3 release-1.3-case mutants-status mutants-status-case own-checks-cases pda133-ci-grade
+	release-1.3 release-1.3-case mutants-status mutants-status-case own-checks-cases pda133-ci-grade pdac-ci-grade \
+	pdac-ci-derivative
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
-# The 133 MHz grade shares the RTL and the bench with release 1.4, whose coverage and mutants run
-# above, so it runs its bench at its own period, its flow to the filled layout with the plan checks,
+# The 133 MHz grade and the compact derivative share the RTL and the bench with release 1.4, whose
+# coverage and mutants run above, so each runs its bench at its own period, its flow to the filled layout with the plan checks,
 # early sign-off and the equivalence of its final netlist.
 ci-grade: ci-bench check-placed check-floorplan equiv ci-early
+
+# the compact derivative's own checks of its pins and spare room, each beside its failing case
+.PHONY: ci-derivative
+ci-derivative: final
+	$(MAKE) --no-print-directory check-pins check-pin-order check-pin-order-case check-spares check-spares-case \
+		pin-places-pdac-case
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_OUT)/function
@@ -439,7 +473,7 @@ show_case = status=$$?; grep -v -e '^\[INFO' -e '^read ' -e 'generated-by' -e '^
 	test $$status -ne 0 && grep -q '$(2)' $(1)
 netlist_env = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(LIBS_typ_1p20V_25C)" CHECK_NETLIST=$(1)
 
-OWN_CHECK_NAMES := power gating clocks scan xprop tm2 fill pins $(if $(filter pda,$(GRADE)),patch)
+OWN_CHECK_NAMES := power gating clocks scan xprop tm2 fill pins $(if $(filter pda,$(GRADE)),patch) $(if $(filter pdac,$(GRADE)),pin-order spares)
 OWN_CHECK_TARGETS := own-checks own-checks-cases $(foreach name,$(OWN_CHECK_NAMES),check-$(name) check-$(name)-case)
 .PHONY: $(OWN_CHECK_TARGETS)
 $(OWN_CHECK_TARGETS): THREADS = 4
@@ -618,14 +652,28 @@ check-fill-case:
 # layout, and pda133's floorplan places its pins by it. check-pins holds a final layout's signal
 # pins to that file.
 PIN_PLACES := flow/pin_places.tcl
+GRADE_PIN_PLACES := $(if $(filter pdac,$(GRADE)),flow/pdac_pin_places.tcl,$(PIN_PLACES))
 .PHONY: pin-places
 pin-places: final
 	@test "$(GRADE)" = pda || { echo "PIN PLACES FAILED: release 1.4 (GRADE=pda) sets the pins"; exit 1; }
 	python3 scripts/write_pin_places.py $(FINAL_RESULTS)/6_final.def $(PIN_PLACES)
 
+# pdac's pins, from release 1.4's places on its own outline (scripts/pdac_pin_places.py)
+.PHONY: pin-places-pdac
+pin-places-pdac: $(PIN_PLACES) scripts/pdac_pin_places.py
+	python3 scripts/pdac_pin_places.py $(PIN_PLACES) flow/pdac_pin_places.tcl 3770.40 1077.30 3466.08 990.36
+
+# the generator must refuse an outline whose shift leaves the pins off their tracks
+.PHONY: pin-places-pdac-case
+pin-places-pdac-case:
+	@mkdir -p $(GRADE_BUILD)/checks/pin-places-case
+	@python3 scripts/pdac_pin_places.py $(PIN_PLACES) $(GRADE_BUILD)/checks/pin-places-case/places.tcl 3770.40 1077.30 3466.00 990.36 \
+		> $(GRADE_BUILD)/checks/pin-places-case/check.log 2>&1; status=$$?; cat $(GRADE_BUILD)/checks/pin-places-case/check.log; \
+		test $$status -ne 0 && grep -q 'PIN PLACES FAILED: the horizontal shift' $(GRADE_BUILD)/checks/pin-places-case/check.log
+
 check-pins:
 	@mkdir -p $(OWN_CHECKS)/pins
-	@python3 scripts/write_pin_places.py --check $(CHECK_DEF) $(PIN_PLACES) > $(OWN_CHECKS)/pins/check.log 2>&1; \
+	@python3 scripts/write_pin_places.py --check $(CHECK_DEF) $(GRADE_PIN_PLACES) > $(OWN_CHECKS)/pins/check.log 2>&1; \
 		$(call show_check,$(OWN_CHECKS)/pins/check.log,PINS CHECK)
 
 # the final layout with its clock pin moved by one track
@@ -634,8 +682,39 @@ check-pins-case:
 	@test -f "$(CHECK_DEF)" || { echo "PINS CHECK FAILED: '$(CHECK_DEF)' is missing"; exit 1; }
 	@awk '/^PINS/ { pins = 1 } pins && /^ *- clk / { clock = 1 } clock && /\+ (PLACED|FIXED) \( / { $$4 = $$4 + 480; clock = 0 } \
 		{ print }' $(CHECK_DEF) > $(OWN_CHECKS)/pins-case/6_final.def
-	@python3 scripts/write_pin_places.py --check $(OWN_CHECKS)/pins-case/6_final.def $(PIN_PLACES) \
+	@python3 scripts/write_pin_places.py --check $(OWN_CHECKS)/pins-case/6_final.def $(GRADE_PIN_PLACES) \
 		> $(OWN_CHECKS)/pins-case/check.log 2>&1; $(call show_case,$(OWN_CHECKS)/pins-case/check.log,PINS CHECK FAILED: 1 of 238)
+
+# the compact derivative's pins against release 1.4's: edges, order along each edge, and the offsets of
+# the south and north pins from the vertical centre line
+PIN_ORDER_CASE := $(OWN_CHECKS)/pin-order-case
+check-pin-order:
+	@mkdir -p $(OWN_CHECKS)/pin-order
+	@python3 scripts/check_pin_order.py $(CHECK_DEF) $(PIN_PLACES) 3770.40 1077.30 > $(OWN_CHECKS)/pin-order/check.log 2>&1; \
+		$(call show_check,$(OWN_CHECKS)/pin-order/check.log,PIN ORDER CHECK)
+
+# the final layout with the places of s_axis_tdata[0] and s_axis_tdata[1] swapped
+check-pin-order-case:
+	@mkdir -p $(PIN_ORDER_CASE)
+	@test -f "$(CHECK_DEF)" || { echo "PIN ORDER CHECK FAILED: '$(CHECK_DEF)' is missing"; exit 1; }
+	@python3 tests/cases/swap_pins.py $(CHECK_DEF) $(PIN_ORDER_CASE)/6_final.def 's_axis_tdata[0]' 's_axis_tdata[1]'
+	@python3 scripts/check_pin_order.py $(PIN_ORDER_CASE)/6_final.def $(PIN_PLACES) 3770.40 1077.30 > $(PIN_ORDER_CASE)/check.log 2>&1; \
+		$(call show_case,$(PIN_ORDER_CASE)/check.log,PIN ORDER CHECK FAILED)
+
+# routing room over the spare groups: at least release 1.4's least shares of free tracks over any group
+# (9% of Metal2's, 11% of Metal3's), with the fill
+SPARE_LEAST := Metal2=9,Metal3=11
+check-spares:
+	@mkdir -p $(OWN_CHECKS)/spares
+	@python3 scripts/spare_room.py --least $(SPARE_LEAST) $(CHECK_DEF) $(CHECK_LEFS) > $(OWN_CHECKS)/spares/check.log 2>&1; \
+		$(call show_check,$(OWN_CHECKS)/spares/check.log,SPARE ROOM)
+
+# a spare group with a signal wire on every Metal3 track over it
+check-spares-case:
+	@mkdir -p $(OWN_CHECKS)/spares-case
+	@python3 tests/cases/spare_room_crowded.py $(OWN_CHECKS)/spares-case/crowded.def
+	@python3 scripts/spare_room.py --least $(SPARE_LEAST) $(OWN_CHECKS)/spares-case/crowded.def $(CHECK_LEFS) \
+		> $(OWN_CHECKS)/spares-case/check.log 2>&1; $(call show_case,$(OWN_CHECKS)/spares-case/check.log,SPARE ROOM FAILED: 1 group)
 
 # the patched layout against release 1.3: the same cells, places, pins and supply wiring, new wiring
 # only on the nets that the patch touched and on Metal1 to Metal4, and the masks that change, from a

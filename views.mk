@@ -79,7 +79,7 @@ views:
 		$(MAKE) --no-print-directory check-$$check || failed="$$failed check-$$check"; done; \
 	test -z "$$failed" || { echo "VIEWS FAILED: the read-backs$$failed did not pass"; exit 1; }
 
-	@{ printf '%s\n' "Hand-off views of $(GRADE)" "=====================$(if $(filter pda133,$(GRADE)),===)" "" \
+	@{ printf '%s\n' "Hand-off views of $(GRADE)" "=====================$(if $(filter pda133,$(GRADE)),===)$(if $(filter pdac,$(GRADE)),=)" "" \
 		"These files are built by make views from the final layout and are not kept in the repository." ""; \
 	$(foreach file,$(VIEW_FILES),printf '%s\n' "$(file) ($$(stat -c %s $(VIEWS)/$(file)) bytes)" "   $(source.$(file))" "";) \
 	printf '%s\n' "The timing models are written in the functional mode from $(GRADE)_func.sdc without its" \

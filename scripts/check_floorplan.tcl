@@ -1,4 +1,8 @@
+# the outline of the level: release 1.4's unless the Makefile gives another
 set target_die {3770.40 1077.30}
+if {[info exists ::env(FLOOR_TARGET_DIE)] && $::env(FLOOR_TARGET_DIE) ne ""} {
+    set target_die $::env(FLOOR_TARGET_DIE)
+}
 set target_utilization 52.0
 set target_aspect 3.5
 set aspect_tolerance 0.01
@@ -21,13 +25,17 @@ proc expect {condition text} {
 
 # flow settings
 set settings {}
-set file [open $::env(FLOW_CONFIG)]
-foreach line [split [read $file] \n] {
-    if {[regexp {^export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+# FLOW_CONFIG lists the flow's settings files in the order that the flow reads them, later settings
+# replacing earlier ones
+foreach path $::env(FLOW_CONFIG) {
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $file
 }
-close $file
 proc setting {name} {
     if {![dict exists $::settings $name]} {
         return ""
@@ -43,7 +51,7 @@ set gap [setting PDA_CENTRE_GAP]
 expect {$gap >= [lindex $centre_gap 0] && $gap <= [lindex $centre_gap 1]} "centre gap setting $gap um"
 expect {[setting MIN_ROUTING_LAYER] eq [lindex $signal_layers 0] && [setting MAX_ROUTING_LAYER] eq [lindex $signal_layers 1]} \
     "routing layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
-set file [open [string map [list {$(PDA_ROOT)} [file dirname [file dirname [file normalize $::env(FLOW_CONFIG)]]]] [setting FASTROUTE_TCL]]]
+set file [open [string map [list {$(PDA_ROOT)} [file dirname [file dirname [file normalize [lindex $::env(FLOW_CONFIG) 0]]]]] [setting FASTROUTE_TCL]]]
 set text [read $file]
 close $file
 expect {[regexp -- "-signal [join $signal_layers -]" $text]} "global router signal layers [join $signal_layers -]"
@@ -89,7 +97,7 @@ close $file
 set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
 # the die is fixed, so utilization follows the cell area: it is reported, beside the 52% at which
 # the outline was sized for the frozen RTL
-puts [format "note  utilization at the floorplan %.2f%% (the outline was sized at %.0f%%)" $utilization $target_utilization]
+puts [format "note  utilization at the floorplan %.2f%% (release 1.4's outline was sized at %.0f%%)" $utilization $target_utilization]
 
 # SRAM rows
 set srams {}

@@ -4,7 +4,8 @@ Metal4 run north-south and Metal3 east-west, on the 0.48 um x and 0.42 um y trac
 Reads the DEF's spare instances (spare_<region>_<group>_<cell>), its signal wires and its fill, which
 takes every track that it covers.
 
-usage: spare_room.py DEF LEF... ; prints one line per group and fails if the DEF has no spares
+usage: spare_room.py [--least LAYER=PERCENT,...] DEF LEF... ; prints one line per group and fails if
+the DEF has no spares, or with --least if any group has less than the given share free on a layer
 """
 import math
 import re
@@ -29,7 +30,17 @@ def cell_sizes(lefs):
 
 
 def main():
-    def_path, lefs = sys.argv[1], sys.argv[2:]
+    args = sys.argv[1:]
+    floors = {}
+    if args[:1] == ["--least"]:
+        for item in args[1].split(","):
+            layer, percent = item.split("=")
+            if layer not in PITCH:
+                print(f"SPARE ROOM FAILED: no layer {layer} in the report")
+                return 1
+            floors[layer] = float(percent)
+        args = args[2:]
+    def_path, lefs = args[0], args[1:]
     sizes = cell_sizes(lefs)
     text = open(def_path).read()
     dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -78,6 +89,7 @@ def main():
             used[(group, layer)].update(range(math.ceil(low / pitch), math.floor(high / pitch) + 1))
     print(f"{'group':24s} {'box (um)':36s} " + " ".join(f"{layer:>8s}" for layer in PITCH))
     least = 1.0
+    misses = []
     for group in sorted(boxes, key=lambda name: (re.sub(r"_\d+$", "", name), int(name.rsplit("_", 1)[1]))):
         gx0, gy0, gx1, gy1 = boxes[group]
         shares = []
@@ -86,9 +98,19 @@ def main():
             tracks = int(span / pitch) + 1
             free = 1.0 - len(used[(group, layer)]) / tracks
             least = min(least, free)
+            if layer in floors and 100 * free < floors[layer]:
+                misses.append(f"MISS  {group}: {100 * free:.1f}% of {layer}'s tracks free, under {floors[layer]:g}%")
             shares.append(f"{100 * free:7.0f}%")
         print(f"{group:24s} ({gx0:8.2f},{gy0:7.2f})-({gx1:8.2f},{gy1:7.2f})  " + " ".join(shares))
     print(f"free tracks over the spare groups: least {100 * least:.0f}% of a layer's tracks over one group")
+    if floors:
+        for line in misses:
+            print(line)
+        wanted = ", ".join(f"{layer} {percent:g}%" for layer, percent in floors.items())
+        if misses:
+            print(f"SPARE ROOM FAILED: {len(misses)} group layers under the least free share ({wanted})")
+            return 1
+        print(f"SPARE ROOM PASSED: {len(boxes)} groups, each with at least {wanted} of the tracks free")
     return 0
 
 

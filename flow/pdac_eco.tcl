@@ -1,0 +1,139 @@
+# The compact derivative's ECO on the routed database: release 1.4's ECO (flow/eco.tcl), which
+# repairs only what fails, with one difference: hold counts as a violation, and is repaired, wherever
+# its worst slack in this stage's extraction lies under the plan's target for it. The target, 0.15
+# ns, is the plan's sign-off margin of 0.1 ns and what this extraction read above sign-off's on the
+# 133 MHz grade. flow/eco.tcl stays as it was, so that the other levels' layouts keep their inputs.
+set ::eco_hold_target 0.15
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(ROUTED_DB)
+set ::clock_tree_built 1
+read_sdc $::env(PDA_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set reports $::env(ECO_REPORTS)
+set results $::env(ECO_RESULTS)
+define_process_corner -ext_model_index 0 X
+
+proc ::violations {} {
+    dict create \
+        setup [expr {[sta::worst_slack_cmd max] < 0}] \
+        hold [expr {[sta::worst_slack_cmd min] < $::eco_hold_target}] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count] \
+        antenna [check_antennas -report_file $::env(ECO_REPORTS)/antenna.txt]
+}
+
+# timing sees the extracted wires only once they are read back as SPEF
+proc ::extract {stage} {
+    set spef $::env(ECO_REPORTS)/eco_$stage.spef
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+proc ::report_figures {stage} {
+    set file $::env(ECO_REPORTS)/eco_$stage.txt
+    report_tns -digits 3 > $file
+    report_tns -min -digits 3 >> $file
+    report_worst_slack -max -digits 3 >> $file
+    report_worst_slack -min -digits 3 >> $file
+    foreach corner {slow fast} {
+        report_check_types -max_delay -min_delay -corner $corner -digits 3 >> $file
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_design_area >> $file
+    report_checks -path_delay max -corner slow -group_path_count 10 -format end -digits 3 > $::env(ECO_REPORTS)/eco_${stage}_setup.txt
+    report_checks -path_delay min -corner fast -group_path_count 10 -format end -digits 3 > $::env(ECO_REPORTS)/eco_${stage}_hold.txt
+    set ::sram_clock_report $::env(ECO_REPORTS)/eco_${stage}_sram_clock.txt
+    source $::env(PDA_ROOT)/flow/report_sram_clock.tcl
+}
+
+# pins of every net, so that the nets whose pins changed or moved can be found after the edits
+proc ::net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+extract before
+report_figures before
+set found [violations]
+puts "eco: violations before $found"
+
+set fixes 0
+dict for {kind count} $found {
+    incr fixes $count
+}
+
+# the routed database goes on unchanged, because extraction drops the router's patches from it
+if {$fixes == 0} {
+    file copy -force $::env(ROUTED_DB) $results/6_1_fill.odb
+    write_sdc -no_timestamp $results/6_1_fill.sdc
+    puts "eco: nothing to repair"
+    exit
+}
+
+set before [net_pins $block]
+remove_fillers
+global_route -start_incremental
+
+if {[dict get $found slew] || [dict get $found capacitance] || [dict get $found fanout]} {
+    repair_design
+}
+if {[dict get $found setup]} {
+    repair_timing -setup -setup_margin 0
+}
+if {[dict get $found hold]} {
+    repair_timing -hold -hold_margin $::eco_hold_target
+}
+detailed_placement
+
+set after [net_pins $block]
+set touched 0
+dict for {name terms} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr touched
+}
+puts "eco: $touched nets rerouted"
+
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+
+# rerouted long nets can break antenna rules again
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $results/6_1_fill.odb
+write_sdc -no_timestamp $results/6_1_fill.sdc
+
+extract after
+report_figures after
+puts "eco: violations after [violations]"

@@ -1,0 +1,97 @@
+# A variant of pdac.toml that make pdac-drc-extra runs with --only drc on the final GDS. Its
+# latch-up part has run for over four hours on one core, so the time-outs are stretched.
+include = "signoff/pdac.limits.toml"
+design = "designs/pdac.json"
+patience = 20
+
+[vars]
+layout = "fill"
+
+[files]
+synth = "build/pdac/flow/synth/pda.v"
+def = "build/pdac/flow/results/ihp-sg13g2/pda/$layout/6_final.def"
+gds = "build/pdac/flow/results/ihp-sg13g2/pda/$layout/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# test and reset ports: scan ports are timed at 40% of their clock in func, and at least 3.4 ns on
+# clk, the others are static or bounded by set_max_delay
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# shift mode keeps the functional port delays, loads and drivers at its slower clock
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_2"
+load_ff = 40
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]", "s_axis_tdata[44]", "s_axis_tdata[45]", "s_axis_tdata[46]", "s_axis_tdata[47]", "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
+reason = "the specification ignores bits 15 to 12 of each pixel slot and the two low address bits, no register is wider than 24 bits, and a transfer starts on psel, so penable carries nothing the bridge needs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_regs.acknowledge"]
+reason = "toggle request and acknowledge of the APB handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through reset synchronizers in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_address", "u_apb_bridge.request_write", "u_apb_bridge.request_wdata"]
+reason = "held stable by the bridge while a request is pending and taken on clk only after the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_rdata", "u_regs.response_error"]
+reason = "held stable by the registers from the acknowledge toggle until the next request and taken on pclk only after the synchronized acknowledge toggles"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pdac_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pdac_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; in use scan_en and test_mode are held low"
+
+# the kit's whole deck: the extra rules (on one core) and the density rules, which the main
+# configuration and a release of over 10,000 cells leave out
+[decks]
+extra_rules = true
+density = true
