@@ -553,6 +553,18 @@ power-table:
 		--half $(POWER_WORK)/$(POWER_TABLE_CORNER)/half.instances.rpt --idle $(POWER_WORK)/$(POWER_TABLE_CORNER)/idle.instances.rpt \
 		--rows 30 > $(POWER_WORK)/$(POWER_TABLE_CORNER)/table.txt && cat $(POWER_WORK)/$(POWER_TABLE_CORNER)/table.txt
 
+# every part of the table, from the power check's per-instance figures (make power-table first)
+.PHONY: power-parts power-compare
+power-parts:
+	@python3 scripts/power_table.py $(CHECK_DEF) $(CHECK_LEFS) --full $(POWER_WORK)/$(POWER_TABLE_CORNER)/full.instances.rpt \
+		--half $(POWER_WORK)/$(POWER_TABLE_CORNER)/half.instances.rpt --idle $(POWER_WORK)/$(POWER_TABLE_CORNER)/idle.instances.rpt \
+		--rows 1000 > $(POWER_WORK)/$(POWER_TABLE_CORNER)/parts.txt || { cat $(POWER_WORK)/$(POWER_TABLE_CORNER)/parts.txt; exit 1; }
+
+# release 1.4, the 133 MHz grade and the compact derivative, part by part (make power-parts of each)
+power-compare:
+	@python3 scripts/power_compare.py pda=build/checks/power/$(POWER_TABLE_CORNER)/parts.txt \
+		pda133=build/pda133/checks/power/$(POWER_TABLE_CORNER)/parts.txt pdac=build/pdac/checks/power/$(POWER_TABLE_CORNER)/parts.txt
+
 # the clock of small_block.def runs in every phase and nothing is gated
 check-power-case:
 	@mkdir -p $(OWN_CHECKS)/power-case

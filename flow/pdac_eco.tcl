@@ -2,8 +2,13 @@
 # repairs only what fails, with one difference: hold counts as a violation, and is repaired, wherever
 # its worst slack in this stage's extraction lies under the plan's target for it. The target, 0.15
 # ns, is the plan's sign-off margin of 0.1 ns and what this extraction read above sign-off's on the
-# 133 MHz grade. flow/eco.tcl stays as it was, so that the other levels' layouts keep their inputs.
+# 133 MHz grade. Where it repairs, it places the decoupling cells again before its detailed routing,
+# since removing the fill takes them out too; flow/eco.tcl, whose layouts of the other levels did not
+# repair, leaves that out. flow/eco.tcl stays as it was, so that the other levels' layouts keep their
+# inputs.
 set ::eco_hold_target 0.15
+# the flow's decoupling cells (PDA_DECAP_CELLS of flow/config.mk)
+set ::eco_decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -117,6 +122,18 @@ dict for {name terms} $after {
     incr touched
 }
 puts "eco: $touched nets rerouted"
+
+# remove_fillers took the decoupling cells out with the fill, so they take the rows' gaps again before
+# the router runs, the widest first and plain fill where none fits, as in the flow (flow/decaps.tcl)
+filler_placement [concat $::eco_decap_cells $::env(FILL_CELLS)]
+global_connect
+set decaps 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $::eco_decap_cells [[$inst getMaster] getName]] >= 0} {
+        incr decaps
+    }
+}
+puts "eco: $decaps decoupling cells placed again"
 
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
