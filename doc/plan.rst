@@ -1520,3 +1520,293 @@ cells do not explain it alone; the layouts were not compared part by part, and
 the cause is not traced. Of the plan's
 measures for power, the gating structure and the sizing of the clock cells on
 the nets that run on every edge were kept as in release 1.4.
+
+The compact derivative
+----------------------
+
+``pdac`` is the 117.5 MHz block on an outline 15% smaller, for a chip that
+places it between the same neighbours and wants the area back. Function,
+ports, SRAMs, modes and targets are release 1.4's, and the limits are
+release 1.4's with the die at most 3,450,000 um\ :sup:`2`
+(``signoff/pdac.limits.toml``). It is laid out from the current RTL,
+synthesized at 8.51 ns, with the constraints ``constraints/pdac_func.sdc`` and
+``constraints/pdac_shift.sdc`` (release 1.4's, copied) and the flow settings
+of ``flow/pdac.mk``, which reads release 1.4's ``flow/config.mk`` and replaces
+what differs, so that no input of the other levels' layouts changes. ``make
+pdac-TARGET`` runs any target for it, in ``build/pdac``. The cell keeps the
+name ``pda``.
+
+Floorplan at the area limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 3.5:1 the limit allows about 3,475 x 993 um. The core sits on the row and
+site grid 22.68 um (six rows) and 20.16 um (42 sites) inside the die, as in
+release 1.4, so the die is set from a whole number of rows and sites: 250 rows
+(945.00 um) and 7,137 sites (3,425.76 um) give a die of 3,466.08 x 990.36 um,
+3,432,667 um\ :sup:`2` at an aspect of 3.4998, 15.5% less than release 1.4's
+4,061,852 um\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.4
+     - ``pdac``
+   * - die (um)
+     - 3,770.40 x 1,077.30
+     - 3,466.08 x 990.36
+   * - core (um)
+     - 3,730.08 x 1,031.94
+     - 3,425.76 x 945.00
+   * - core area (um\ :sup:`2`)
+     - 3,849,219
+     - 3,237,343
+   * - SRAM row with its gaps (4 x 685.49 + 2 x 60 + 250, on the site grid)
+     - 3,113.88
+     - 3,113.88
+   * - core left at each end of a row (um)
+     - 308.1
+     - 155.9
+   * - band between the rows, halos included (um)
+     - 592.4
+     - 505.5
+   * - utilization at the floorplan (cells at their scan twins' area and SRAMs,
+       floorplan check)
+     - 52.48%
+     - 62.41%
+
+The SRAM rows keep release 1.4's spacing (60 um), centre gap (250 um) and halo
+(20 um), so that the stream pins keep their gap and every channel its width;
+the whole loss of width falls on the ends of the rows, which hold the APB
+bridge and registers at the west and the labeler's tail at the east. The
+band loses 87 um of depth. The power grid keeps its pitch (TopMetal1 straps of
+4 um every 75.6 um, Metal5 stripes every 20 um over the SRAMs, the Metal5 and
+TopMetal1 ring), so it has 4 straps fewer over the width and the same
+resistance from any cell to its nearest strap.
+
+The pins stay on release 1.4's edges in its order (``make pin-places-pdac``,
+``scripts/pdac_pin_places.py``, from release 1.4's places). The south and
+north pins move west by half the loss of width, 152.16 um or 317 tracks, so
+each keeps its offset from the vertical centre line and the two streams stay
+in the centre gap where the neighbours' routes reach them. The north pins move
+down with the north edge, and a west pin keeps its distance to the nearer SRAM
+row: the upper group (scan inputs, ``apb_paddr[1:0]``, ``apb_penable`` and the
+upper ``apb_pwdata`` bits) moves down 86.94 um (207 tracks) with the north row,
+the rest stays. ``make pdac-check-pin-order`` holds the layout's pins to
+release 1.4's edges, order and centre-line offsets.
+
+The units are not fenced; the placer puts them along the data flow as in
+release 1.4. From the final layout (``scripts/unit_routing.py``, 5th to 95th
+percentile of each unit's named cells, x in um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Release 1.4 (run 30's layout, rebuilt)
+     - ``pdac`` (run 42)
+   * - APB bridge, west edge
+     - 37 to 165
+     - 36 to 95
+   * - window (line buffers, statistics)
+     - 367 to 1,686
+     - 108 to 1,593
+   * - lane 0 / lane 1, beside their SRAM columns
+     - 413 to 808 / 1,116 to 1,572
+     - 255 to 677 / 996 to 1,424
+   * - control and registers
+     - 151 to 1,534
+     - 83 to 1,556
+   * - reductions / result port, centre
+     - 985 to 1,762 / 1,188 to 1,806
+     - 870 to 1,744 / 932 to 1,664
+   * - lane 2 / lane 3
+     - 1,995 to 2,538 / 2,782 to 3,269
+     - 1,825 to 2,295 / 1,950 to 3,079
+   * - labeler, east half
+     - 1,941 to 3,288
+     - 1,832 to 3,349
+
+Routing demand
+~~~~~~~~~~~~~~
+
+Release 1.4's global route left 1 track of overflow and ``pda133``'s first
+layout 42 in the labeler at x 2,740 to 2,860 um, on the same outline. The
+placement leaves the ends of the rows and parts of the band empty, so the
+units keep the density they had and the smaller outline removes mostly empty
+room: at the floorplan the movable cells fill 44.7% of the area that is free
+for them (the global placer's figure). The routed wires over each unit's tiles of 50 um, as a share of the tracks over
+them (``scripts/unit_routing.py``, mean and 95th percentile):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Metal2, 1.4
+     - Metal2, pdac
+     - Metal3, 1.4
+     - Metal3, pdac
+   * - labeler
+     - 19% / 28%
+     - 19% / 30%
+     - 26% / 43%
+     - 26% / 46%
+   * - window
+     - 14% / 19%
+     - 14% / 19%
+     - 16% / 29%
+     - 17% / 29%
+   * - result
+     - 17% / 23%
+     - 17% / 22%
+     - 22% / 34%
+     - 25% / 43%
+   * - lanes (worst lane)
+     - 16% / 25%
+     - 17% / 25%
+     - 16% / 37%
+     - 19% / 36%
+   * - control
+     - 19% / 27%
+     - 18% / 24%
+     - 28% / 43%
+     - 30% / 48%
+
+The demand over the units is thus within a few points of release 1.4's, and
+the global router's capacity on Metal2 and Metal3 is kept at 35% and 50% of
+the tracks for the sake of detailed routing's time (release 1.4's layer
+adjustments). So the derivative keeps release 1.4's placement density of 0.60,
+its routability-driven placement and its layer adjustments, with no padding or
+blockage for congestion. One trial at a density of 0.55 (run 42, attempt 2)
+spread the cells, raised the global router's demand by 3.6% and its overflow
+from 2 to 4 tracks, and was dropped.
+
+Timing
+~~~~~~
+
+The paths of release 1.4 that bind are the SRAM reads (+0.662 ns at sign-off):
+the access time and the read-data flop's setup are fixed, and the lanes'
+registers sit beside their SRAM columns as before, so the read paths keep
+their length. The paths into the SRAMs (address, write enable, write data) and
+the lanes' paths beside the rows shorten with the band, and the line-buffer
+taps of the window, the clock-gate enables and the frame-start controls that
+cross the block shorten by up to 300 um with the width. The expected worst
+setup at 8.51 ns is therefore release 1.4's, about +0.6 ns on an SRAM read,
+with the SRAM clocks not moved early (the derivative needs no
+``PDA_SRAM_CLOCK_EARLY``).
+
+Hold is held to a margin of 0.1 ns at the fast corner in sign-off's
+extraction, on top of the constraints' 0.05 ns of uncertainty. The flow's hold
+repair before routing aims at 0.1 ns in its own estimate, which read about
+0.05 to 0.07 ns above sign-off on the 133 MHz grade (+0.100 against +0.031
+ns), so the derivative's ECO stage (``flow/pdac_eco.tcl``, release 1.4's ECO
+with this one difference) repairs every endpoint under 0.15 ns in its own
+extraction of the routed layout, not only the violations.
+
+Power
+~~~~~
+
+The 133 MHz grade came out at 59.6% at half rate where scaling release 1.4's
+layout predicted 59.1%. Release 1.4's and ``pda133``'s power checks were
+compared part by part (``make power-table`` and ``make power-parts`` at the
+slow corner with the fill, on the layouts rebuilt equal to runs 30 and 35,
+then ``make power-compare``; run 43). ``pda133`` runs 1.135 times as fast, so
+its dynamic power is compared with release 1.4's scaled by that ratio
+(leakage, about 0.07 mW, is not scaled):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Part (mW, slow corner, with fill)
+     - F, 1.4 scaled / pda133
+     - H, 1.4 scaled / pda133
+     - 2H - F, 1.4 scaled / pda133
+   * - clock trunk
+     - 0.179 / 0.193
+     - 0.179 / 0.193
+     - 0.179 / 0.193
+   * - root gates and their trees
+     - 0.191 / 0.194
+     - 0.191 / 0.194
+     - 0.191 / 0.194
+   * - lanes' leaf gates and their trees
+     - 2.673 / 2.605
+     - 1.437 / 1.401
+     - 0.201 / 0.197
+   * - lanes' flops
+     - 4.163 / 4.175
+     - 2.260 / 2.269
+     - 0.356 / 0.363
+   * - lanes' hold cells (the SRAM inputs' delay cells among them)
+     - 0.527 / 0.272
+     - 0.287 / 0.152
+     - 0.048 / 0.032
+   * - hold cells of the capture (pixel inputs)
+     - none / 0.020
+     - none / 0.043
+     - none / 0.066
+   * - lanes' repair buffers
+     - 0.320 / 0.383
+     - 0.227 / 0.247
+     - 0.134 / 0.111
+   * - lanes' logic
+     - 0.764 / 0.775
+     - 0.444 / 0.460
+     - 0.124 / 0.145
+   * - all standard cells
+     - 9.669 / 9.459
+     - 5.716 / 5.636
+     - 1.763 / 1.813
+
+Two parts moved the share. The lanes' hold cells drew 0.255 mW less at full
+rate: with the SRAM clocks built 0.8 ns early, the hold checks on the SRAMs'
+address and data inputs moved earlier and needed fewer delay cells (523
+against 1,003). Their power follows the data, so it counts in F and nearly
+not at all in 2H - F, and taking it out raises the share; this is the most
+of the 0.210 mW by which F fell. And 53 hold cells on the pixel inputs into
+the capture registers, which release 1.4's layout does not have, add 0.066
+mW to 2H - F: in the workload they draw twice as much at half rate as at
+full rate (0.043 against 0.020 mW), so their power adds to the excess
+rather than to F. The first takes about 0.051 mW from 0.2 F - (2H - F)
+through F, the second 0.066 mW through the excess, against a net fall of
+0.092 mW (from 0.171 mW, release 1.4 scaled, to 0.079 mW); the other parts
+moved by less and partly cancel (in 2H - F the lanes' repair buffers and
+the flops outside the lanes lower, the clock trunk and the lanes' logic
+higher). The SRAMs' input nets count with the cells that
+drive them (the lanes' logic, repair and hold cells), which the table holds.
+
+The derivative keeps the SRAM clocks where release 1.4 has them, so its
+lanes' hold cells stay, and its ECO adds hold cells wherever sign-off would
+read less than 0.1 ns; both add power that follows the data and lower the
+share. Its pixel inputs are repaired for hold as ``pda133``'s were, so the
+capture's hold cells are the part to watch. The plan expects the half-rate
+share at about release 1.4's 59.1%, under 60% by 0.15 mW or so, and idle at
+about 6%, far under 15%; ``make pdac-power-table`` reads it part by part
+before detailed routing is accepted.
+
+IR drop
+~~~~~~~
+
+The same current flows through a grid of the same pitch over 15% less area.
+The drop from a cell to its nearest TopMetal1 strap does not change, since the
+straps stand 75.6 um apart as before; the ring and the straps carry the same
+current over shorter lengths. Release 1.4's static drop was 0.032% of VDD over
+the workload and 0.065% at full rate (run 30), so even a drop that rose with
+the current density, by 1 / 0.845, stays under 0.1% against the limit of 3%.
+
+Spare room
+~~~~~~~~~~
+
+``pda133`` left 7% of Metal3's tracks free over two spare groups, against 11%
+at least in release 1.4. The derivative blocks a band of four Metal3 tracks
+across each spare group and 2 um beyond its ends, centred on the boundary of
+its two rows (``flow/pdac_place.tcl``, after the groups are placed in global
+placement). Metal3 carries no pin of the spare cells and none of their tie
+nets, so the cells stay reachable; a change that uses a group removes its
+blockage first. With the blockage, at least the four tracks of the band stay
+free, of the 28 over a group and its 2 um margin (14%). ``make pdac-check-spares`` holds
+every group to at least 9% of Metal2's and 11% of Metal3's tracks free.
