@@ -850,17 +850,23 @@ fill-timing: fill-rc
 	awk '$$NF == "fill" && ($$5 < 0 || $$7 < 0) { bad = 1 } END { exit bad }' $(FILL_RC)/timing.txt && \
 		echo "FILL TIMING PASSED" || { echo "FILL TIMING FAILED: a slack with the fill is negative"; exit 1; }
 
-# endpoints within 0.2 ns of failing setup and 0.1 ns of failing hold, by class of start and end
-# register, in each mode at both corners; by default on the grade's final layout with the fill
+# endpoints within 0.2 ns of failing setup and 0.1 ns of failing hold (CLASS_SETUP_MARGIN,
+# CLASS_HOLD_MARGIN), by class of start and end register, in each mode at both corners (CLASS_MODES,
+# CLASS_CORNERS); by default on the grade's final layout with the fill
 CLASS_DEF ?= $(CHECK_DEF)
 CLASS_SPEF_DIR ?= $(FILL_RC)
-CLASS_WORK := $(GRADE_BUILD)/path-classes
+CLASS_WORK ?= $(GRADE_BUILD)/path-classes
+CLASS_SETUP_MARGIN ?= 0.2
+CLASS_HOLD_MARGIN ?= 0.1
+CLASS_MODES ?= $(CHECK_MODES)
+CLASS_CORNERS ?= $(TIMING_CORNERS)
 .PHONY: path-classes
 path-classes:
 	@mkdir -p $(CLASS_WORK)
-	@status=0; $(foreach mode,$(CHECK_MODES),$(foreach corner,$(TIMING_CORNERS),\
+	@status=0; $(foreach mode,$(CLASS_MODES),$(foreach corner,$(CLASS_CORNERS),\
 		TIMING_LIBS="$(LIBS_$(corner))" TIMING_LEFS="$(CHECK_LEFS)" TIMING_DEF=$(CLASS_DEF) \
-		TIMING_SPEF=$(CLASS_SPEF_DIR)/$(corner).spef TIMING_SDC=constraints/$(GRADE)_$(mode).sdc SETUP_MARGIN=0.2 HOLD_MARGIN=0.1 \
+		TIMING_SPEF=$(CLASS_SPEF_DIR)/$(corner).spef TIMING_SDC=constraints/$(GRADE)_$(mode).sdc \
+		SETUP_MARGIN=$(CLASS_SETUP_MARGIN) HOLD_MARGIN=$(CLASS_HOLD_MARGIN) \
 		CLASS_REPORT=$(CLASS_WORK)/$(mode)_$(corner).txt $(EXTRACT_CMD) scripts/path_classes.tcl \
 		> $(CLASS_WORK)/$(mode)_$(corner).log 2>&1 && grep -q 'PATH CLASSES WRITTEN' $(CLASS_WORK)/$(mode)_$(corner).log || \
 		{ tail -5 $(CLASS_WORK)/$(mode)_$(corner).log; status=1; }; \

@@ -1687,16 +1687,48 @@ from 2 to 4 tracks, and was dropped.
 Timing
 ~~~~~~
 
-The paths of release 1.4 that bind are the SRAM reads (+0.662 ns at sign-off):
-the access time and the read-data flop's setup are fixed, and the lanes'
-registers sit beside their SRAM columns as before, so the read paths keep
-their length. The paths into the SRAMs (address, write enable, write data) and
-the lanes' paths beside the rows shorten with the band, and the line-buffer
-taps of the window, the clock-gate enables and the frame-start controls that
-cross the block shorten by up to 300 um with the width. The expected worst
-setup at 8.51 ns is therefore release 1.4's, about +0.6 ns on an SRAM read,
-with the SRAM clocks not moved early (the derivative needs no
-``PDA_SRAM_CLOCK_EARLY``).
+The paths of release 1.4 that bind are the SRAM reads (+0.661 ns with the
+fill; the classes within 1.3 ns of failing at the slow corner, ``make
+path-classes``, are below). The access time and the read-data flop's setup
+are fixed, and the lanes' registers sit beside their SRAM columns as before,
+so the read paths keep their length. The paths into the SRAMs (address, write
+enable, write data; at least +2.75 ns at 7.50 ns, run 33) and the lanes'
+paths beside the rows can only shorten with the band. The paths that cross
+the block, such as the line-buffer taps of the window, the clock-gate enables
+from ``m_axis_tready`` and the frame-start controls, shorten with the width
+where their ends move with the units. The labeler, whose ``insert_first``
+paths are the next class after the reads (+1.005 ns), keeps its density
+(Routing demand), and is synthesized from the current RTL at 8.51 ns rather
+than taken from release 1.3's netlist. The expected worst setup at 8.51 ns
+is therefore release 1.4's, about +0.6 ns on an SRAM read, with the SRAM
+clocks not moved early (the derivative needs no ``PDA_SRAM_CLOCK_EARLY``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Path class, ``func``, slow corner, with fill (release 1.4, run 30's
+       layout rebuilt)
+     - Endpoints
+     - Worst slack
+   * - sum SRAM read data to ``sum_rdata``
+     - 80
+     - +0.661 ns
+   * - sum-of-squares SRAM read data to ``sumsq_rdata``
+     - 128
+     - +0.666 ns
+   * - sum SRAM read data to ``previous_sum_rdata``
+     - 76
+     - +0.832 ns
+   * - labeler ``insert_first`` to ``store_rank``
+     - 98
+     - +1.005 ns
+   * - labeler ``insert_first`` to the store's clock gates
+     - 16
+     - +1.113 ns
+   * - every other class
+     - 
+     - +1.137 ns or more
 
 Hold is held to a margin of 0.1 ns at the fast corner in sign-off's
 extraction, on top of the constraints' 0.05 ns of uncertainty. The flow's hold
