@@ -942,6 +942,137 @@ What differs:
   SRAM write-data pin. That hold margin is the grade's smallest, below release
   1.4's +0.060 ns.
 
+Release 1.6: the compact derivative
+-----------------------------------
+
+Release 1.6 adds the compact derivative ``pdac``: the 117.5 MHz block on an
+outline 15% smaller, for a chip that places it between the same neighbours.
+Releases 1.4 and 1.5 stay as they are. The figures of this section come from
+run 45, ``make pdac-signoff`` from a clean checkout of commit 4be3bae, with
+the same parts as above (sign-off, fill-timing, check-clocks, check-power and
+the flow's reports of that layout), from run 46 (release run and views) and
+run 47 (the kit's extra rules).
+
+What stays the same for the chip:
+
+- the function and the registers of Interface, release 1.4's ``STATUS`` bit
+  11 included, from the same RTL, at the same clocks (``clk`` at 8.51 ns,
+  ``pclk`` at 50 MHz, ``shift`` at 25 MHz) and port budgets (pixel input 3.4
+  ns, result output 3.8 ns, APB 9 ns),
+- the ports, the edge of each pin and the order of the pins along each edge,
+  the pin layers and sizes, and the offset of every south and north pin from
+  the vertical centre line, so the two streams still arrive in the centre gap
+  between the SRAMs of lanes 1 and 2 (``make pdac-check-pin-order`` compares
+  the final layout's pins with release 1.4's),
+- the cell name ``pda`` in the LEF, the Liberty files and the netlist, so a
+  chip's library holds one of the three levels, not two,
+- the supply pins on TopMetal1, the straps' width, pitch and order, nothing
+  on TopMetal2, the resets, the scan ports and chains, the decoupling cells,
+  fill and spare groups by region.
+
+What differs:
+
+- The files: ``pdac.gds``, ``pdac.lef``, ``pdac_slow_1p08V_125C.lib``,
+  ``pdac_fast_1p32V_m40C.lib``, ``pdac.v``, ``pdac_scan_chains.txt``,
+  ``pdac_spare_cells.txt``, ``pdac_slow.spef``, ``pdac_fast.spef``,
+  ``pdac_func.sdc`` and ``pdac_shift.sdc``, from ``make pdac-views`` in
+  ``build/pdac/views``. The layout is the derivative's own, synthesized from
+  the current RTL at 8.51 ns, so the netlist, the chain order and the spare
+  cells' instances differ from release 1.4's.
+- The outline: die 3,466.08 x 990.36 um (3,432,667 um\ :sup:`2`, against
+  4,061,852), core 3,425.76 x 945.00 um at the same 20.16 and 22.68 um from
+  the die, 62.4% of the core in cells and SRAMs at the floorplan (floorplan
+  check). The SRAM rows keep their spacing and centre gap; 156 um of core are
+  left at each end of a row, against 308 um.
+- Pin coordinates (final DEF): south pins from x 1,628.16 to 1,837.44
+  (``clk`` at x 1,668.48, ``rst_n`` at 1,685.76), north pins from x 1,628.16
+  to 1,691.52 at y 990.00, each 152.16 um west of its place in release 1.4;
+  west pins from y 262.50 to 727.44: those below the middle of the die
+  (``apb_*`` from y 264.18, ``pclk`` at 295.26, ``presetn`` at 287.70,
+  ``test_mode`` at 294.42, ``scan_en`` at 536.34, ``scan_out[1]`` and
+  ``[6]`` at 262.50 and 263.34) where release 1.4 has them, those above it 86.94
+  um lower, with the north SRAM row (``scan_in`` from y 698.04 to 703.92, the
+  other ``scan_out`` from 723.24 to 727.44, ``apb_paddr[1:0]``,
+  ``apb_penable`` and the upper ``apb_pwdata`` bits).
+- Supply straps (final DEF): 45 VDD straps at x 69.56 to 3,395.96 and 46 VSS
+  straps at x 31.76 to 3,433.76 (left edges), 4 um wide, every 75.6 um, from
+  y 6.18 to 984.18; the TopMetal1 ring's sides at x 3.66 and 3,457.42 (VDD)
+  and 10.66 and 3,450.42 (VSS). The chip's TopMetal2 lines cross 3,466 um of
+  block.
+- Insertion delay and skew on ``clk`` (check-clocks, with fill): 1.660 to
+  2.253 ns at slow_1p08V_125C and 0.700 to 0.933 ns at fast_1p32V_m40C over
+  the 9,568 flops and SRAM clock pins, the latest an SRAM's ``A_CLK``; mean
+  1.996 ns at slow_1p08V_125C and 0.881 ns at fast_1p32V_m40C (sign-off), and
+  a port skew of 0.314 ns against the limit of 0.5 ns. ``pclk``: 0.787 to
+  0.822 ns and 0.307 to 0.342 ns, mean 0.803 and 0.331 ns. The means are
+  0.053 ns (``clk``) and 0.078 ns (``pclk``) below release 1.4's at the slow
+  corner, so a chip that balanced its clock to release 1.4 moves the
+  derivative's clock pin that much later. The SRAM clocks are built as in
+  release 1.4, not early.
+- Port timing, worst slack by group of ports in ``func`` (``make
+  pdac-port-slacks`` on run 45's layout, sign-off's extraction):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 15 15 15 15
+
+     * - Ports
+       - Setup, slow
+       - Hold, slow
+       - Setup, fast
+       - Hold, fast
+     * - pixel inputs (``s_axis_tdata``, ``tvalid``, ``tuser``, ``tlast``)
+       - +2.161 ns
+       - +0.463 ns
+       - +3.840 ns
+       - +0.169 ns
+     * - ``s_axis_tready``
+       - +3.640 ns
+       - +0.958 ns
+       - +4.480 ns
+       - +0.261 ns
+     * - result outputs (``m_axis_tdata``, ``tvalid``, ``tlast``)
+       - +3.107 ns
+       - +0.659 ns
+       - +3.969 ns
+       - +0.229 ns
+     * - ``m_axis_tready``
+       - +1.176 ns
+       - +1.165 ns
+       - +3.165 ns
+       - +0.408 ns
+     * - APB inputs
+       - +9.740 ns
+       - +0.473 ns
+       - +10.362 ns
+       - +0.149 ns
+     * - APB outputs
+       - +9.713 ns
+       - +0.479 ns
+       - +10.393 ns
+       - +0.159 ns
+
+  The ECO's hold repair to 0.1 ns at sign-off raises the hold slack of every
+  group at the fast corner above release 1.4's (+0.091 ns on the APB inputs
+  there). ``m_axis_tready`` keeps +1.176 ns of setup at slow_1p08V_125C,
+  against +1.660 ns in release 1.4.
+- Power, with fill at slow_1p08V_125C (check-power): full-rate capture 8.900
+  mW, half rate 5.266 mW (59.2%), idle 0.536 mW (6.0%), against 8.530, 5.046
+  and 0.514 mW for release 1.4; hold cells (+0.177 mW at full rate), the
+  lanes' leaf gates and their trees (+0.095 mW) and the lanes' flops (+0.081
+  mW) make most of the difference (run 43). At
+  typ_1p20V_25C the sign-off command measured 43.4 mW over the whole workload
+  and 87.2 mW over the full-rate capture window (43.2 and 86.7 mW for release
+  1.4), so the chip's supply delivers the same to the block.
+- Static IR drop at typ_1p20V_25C, without the fill's capacitance (sign-off):
+  VDD 0.276 mV (0.023%) and VSS 0.369 mV (0.031%) over the whole workload,
+  VDD 0.453 mV (0.038%) and VSS 0.554 mV (0.046%) over the full-rate capture,
+  against the block's share of 3%.
+- Timing margins: setup +0.545 ns at slow_1p08V_125C in sign-off's extraction
+  (+0.518 ns with fill, on the labeler's ``table_closing`` to
+  ``closing_slot`` paths), hold +0.110 ns at fast_1p32V_m40C (+0.114 ns with
+  fill).
+
 Known limits
 ------------
 

@@ -45,3 +45,26 @@ pda133,setup_slack_ns,0.38195
 pda133,synth_cells,28486
 pda133,timed_endpoints,49457
 pda133,wire_length_um,2.69298e+06
+pdac,bench_analysis_cycles,614
+pdac,bench_analysis_cycles_pairs,628
+pdac,bench_capture_stall_cycles,0
+pdac,bench_cycles,17583
+pdac,bench_full_end_ns,36261
+pdac,bench_full_start_ns,5770
+pdac,bench_half_end_ns,105967
+pdac,bench_half_start_ns,36270
+pdac,bench_idle_end_ns,149206
+pdac,bench_idle_start_ns,115166
+pdac,cell_area_um2,938275
+pdac,core_area_um2,3.23734e+06
+pdac,die_area_um2,3.43267e+06
+pdac,excepted_endpoints,740
+pdac,exceptions,10
+pdac,hold_slack_ns,0.110016
+pdac,max_delays_ns,8.51
+pdac,period_ns,8.51
+pdac,power_mw,43.4069
+pdac,setup_slack_ns,0.544857
+pdac,synth_cells,28496
+pdac,timed_endpoints,49457
+pdac,wire_length_um,2.71126e+06

@@ -52,6 +52,12 @@ Run  Record                 Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 39   39_repeat_133.rst      sign-off    +0.382    0         +0.132     21        0    2,114,381
 40   40_drc_extra_133.rst   DRC         n/a       n/a       n/a        n/a       1    2,114,381
 41   41_signoff_133.rst     sign-off    +0.382    0         +0.132     21        0    2,114,381
+42   42_layout_pdac.rst     ECO         +0.546    0         +0.377     2         0    2,143,476
+43   43_power_parts.rst     power       +0.545    0         +0.386     2         0    2,143,476
+44   44_rebuild_14_15.rst   rebuild     n/a       n/a       n/a        n/a       n/a  n/a
+45   45_signoff_pdac.rst    sign-off    +0.545    0         +0.386     2         0    2,143,476
+46   46_release_pdac.rst    release     +0.545    0         +0.386     2         0    2,143,476
+47   47_drc_extra_pdac.rst  DRC         n/a       n/a       n/a        n/a       DRCX 2,143,476
 ===  =====================  ==========  ========  ========  =========  ========  ===  ==========
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The hold figures before the
@@ -76,4 +82,9 @@ timed by sign-off's timing group, with the area of its global route, run 35 the 
 second layout, with the pins of release 1.4, from a clean checkout, run 36 its release run and
 views, and run 37 TM2.c alone in the kit's whole deck. Run 38 is release 1.4's sign-off from the tree
 that holds both grades. Runs 39 and 41 repeat ``make pda133-signoff`` from clean checkouts of later
-commits on the same layout as run 35, and run 40 the kit's whole deck with TM2.c listed as pending.
+commits on the same layout as run 35, and run 40 the kit's whole deck with TM2.c listed as pending. Runs 42 to 47 are of the compact derivative ``pdac`` at 8.51 ns on
+3,466.08 x 990.36 um: run 42 its layout (three attempts judged at global route, the third routed),
+with the flow's figures after the ECO (hold at the slow corner, like every row's), run 43 the three
+levels' power part by part, run 44 releases 1.4 and 1.5 rebuilt equal to their sums, run 45 the
+whole sign-off from a clean checkout, run 46 its release run and views, and run 47 the kit's whole
+deck on its GDS.
