@@ -1842,3 +1842,84 @@ nets, so the cells stay reachable; a change that uses a group removes its
 blockage first. With the blockage, at least the four tracks of the band stay
 free, of the 28 over a group and its 2 um margin (14%). ``make pdac-check-spares`` holds
 every group to at least 9% of Metal2's and 11% of Metal3's tracks free.
+
+Outcome
+~~~~~~~
+
+The first attempt met the area limit with the floorplan above, release 1.4's
+placement density and layer adjustments, and no RTL change (runs 42 and 45).
+Its global route left 2 tracks over the adjusted capacity, as release 1.4's
+did 1, and detailed routing ended clean; a lower density, tried at global
+route, made it worse. Sign-off passed on the derivative's filled layout
+(run 45).
+
+Timing came out as planned for the SRAM reads and not for the labeler. With
+the fill, at the slow corner, the worst classes are (``make pdac-path-classes``
+with a margin of 1.3 ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 18 18
+
+   * - Path class, ``func``, slow corner, with fill
+     - Endpoints
+     - ``pdac``
+     - Release 1.4
+   * - labeler ``table_closing`` to ``closing_slot``
+     - 5
+     - +0.518 ns
+     - over +1.3 ns
+   * - sum SRAM read data to ``sum_rdata``
+     - 80
+     - +0.543 ns
+     - +0.661 ns
+   * - sum-of-squares SRAM read data to ``sumsq_rdata``
+     - 128
+     - +0.551 ns
+     - +0.666 ns
+   * - result ``read_pointer`` to ``m_axis_tdata``
+     - 15
+     - +0.614 ns
+     - over +1.3 ns
+   * - sum SRAM read data to ``previous_sum_rdata``
+     - 76
+     - +0.615 ns
+     - +0.832 ns
+   * - labeler ``insert_first`` to ``store_rank``
+     - 132
+     - +0.720 ns
+     - +1.005 ns
+   * - labeler ``update_b`` to the label table (``first``, ``right``,
+       ``top``, ``count``)
+     - 529
+     - +0.912 ns
+     - over +1.3 ns
+   * - ``m_axis_tready`` to the lanes' clock enables
+     - 4
+     - +1.093 ns
+     - over +1.3 ns
+
+The SRAM reads lost about 0.12 ns: the read path's cells are the same, and
+the SRAMs' port A clock pins arrive 0.25 to 0.35 ns after their earliest
+read-data flop, against 0.13 to 0.25 ns in release 1.4 (the flow's report
+after the tree, ``cts_sram_clock.txt``); the latest sink on ``clk`` is an
+SRAM clock pin. The labeler and the result FIFO's read
+lost more, since they are synthesized from the current RTL rather than taken
+from release 1.3's netlist and the labeler packs at its old density. The
+worst setup is +0.518 ns with the fill, 0.14 ns under release 1.4's.
+
+Hold was repaired by the ECO stage to 0.15 ns in its own extraction, which
+read +0.110 ns at sign-off and +0.114 ns with the fill at the fast corner,
+over the plan's margin; no hold endpoint is within 0.1 ns of failing in
+either mode at either corner. It took 2,747 hold cells on 1,199 endpoints,
+1.1% more cell area, after 1,614 placed by the flow before routing; the
+margin is set by how far the ECO's extraction reads above sign-off's, about
+0.05 ns here.
+
+Power at the slow corner with the fill is 8.900 mW at full rate, 5.266 mW at
+half rate (59.2%) and 0.536 mW idle (6.0%), 0.148 mW under the half-rate
+limit against release 1.4's 0.144 mW, as the plan expected: the hold cells
+of the lanes and of the ECO add power that follows the data (run 43). The
+80 hold cells on the pixel inputs add 0.053 mW to 2H - F. The static drop
+is 0.046% at most (full rate, VSS), and every spare group keeps at least 25%
+of each layer's tracks free.
