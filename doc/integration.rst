@@ -1068,6 +1068,14 @@ What differs:
   VDD 0.276 mV (0.023%) and VSS 0.369 mV (0.031%) over the whole workload,
   VDD 0.453 mV (0.038%) and VSS 0.554 mV (0.046%) over the full-rate capture,
   against the block's share of 3%.
+- Spare cells: the same 40 groups by region, none used. During routing each
+  group stood under a routing blockage on Metal3, four tracks high across the
+  group and 2 um beyond its ends; the flow's final report step removes
+  routing blockages, so the final DEF, the LEF and the GDS hold none, and a
+  change in metal finds the tracks free without removing anything. Over every
+  group at least 25% of each layer's tracks are free (``make
+  pdac-check-spares``, against release 1.4's least of 9% on Metal2 and 11% on
+  Metal3).
 - Timing margins: setup +0.545 ns at slow_1p08V_125C in sign-off's extraction
   (+0.518 ns with fill, on the labeler's ``table_closing`` to
   ``closing_slot`` paths), hold +0.110 ns at fast_1p32V_m40C (+0.114 ns with

@@ -1838,8 +1838,9 @@ at least in release 1.4. The derivative blocks a band of four Metal3 tracks
 across each spare group and 2 um beyond its ends, centred on the boundary of
 its two rows (``flow/pdac_place.tcl``, after the groups are placed in global
 placement). Metal3 carries no pin of the spare cells and none of their tie
-nets, so the cells stay reachable; a change that uses a group removes its
-blockage first. With the blockage, at least the four tracks of the band stay
+nets, so the cells stay reachable. The flow's final report step removes
+routing blockages, so they shape detailed routing and the final layout holds
+none. With the blockage, at least the four tracks of the band stay
 free, of the 28 over a group and its 2 um margin (14%). ``make pdac-check-spares`` holds
 every group to at least 9% of Metal2's and 11% of Metal3's tracks free.
 
