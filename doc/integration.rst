@@ -1076,6 +1076,11 @@ What differs:
   group at least 25% of each layer's tracks are free (``make
   pdac-check-spares``, against release 1.4's least of 9% on Metal2 and 11% on
   Metal3).
+- Density: the kit's extra and density rules find nothing but TM2.c on the
+  derivative's GDS (run 47); its global Activ and Metal2 densities, 36.02%
+  and 36.08%, stand about one point over the minimum of 35%, so fill that the
+  chip adds round the block does not need to make up for it, but leaves it
+  little room to take any away.
 - Timing margins: setup +0.545 ns at slow_1p08V_125C in sign-off's extraction
   (+0.518 ns with fill, on the labeler's ``table_closing`` to
   ``closing_slot`` paths), hold +0.110 ns at fast_1p32V_m40C (+0.114 ns with

@@ -57,7 +57,7 @@ Run  Record                 Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 44   44_rebuild_14_15.rst   rebuild     n/a       n/a       n/a        n/a       n/a  n/a
 45   45_signoff_pdac.rst    sign-off    +0.545    0         +0.386     2         0    2,143,476
 46   46_release_pdac.rst    release     +0.545    0         +0.386     2         0    2,143,476
-47   47_drc_extra_pdac.rst  DRC         n/a       n/a       n/a        n/a       DRCX 2,143,476
+47   47_drc_extra_pdac.rst  DRC         n/a       n/a       n/a        n/a       1    2,143,476
 ===  =====================  ==========  ========  ========  =========  ========  ===  ==========
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The hold figures before the
