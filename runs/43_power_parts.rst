@@ -1,7 +1,7 @@
 Run 43: power of release 1.4, the 133 MHz grade and the derivative, part by part
 ================================================================================
 
-In the working tree of commit 4be3bae, on the layouts of release 1.4 and ``pda133`` rebuilt equal
+In the working tree between commits f0b2111 and 4be3bae, on the layouts of release 1.4 and ``pda133`` rebuilt equal
 to their recorded sums (run 44) and on the derivative's layout of run 42 after its ECO placed the
 decoupling cells again: for each, ``signoff run signoff/NAME.toml --only parasitics`` (the sign-off
 extraction that ``make fill-rc`` repeats with the fill), ``make power-table`` (the power check at

@@ -5,7 +5,7 @@ Run 47: the kit's whole DRC deck on the derivative's GDS
 signoff/pdac-extra.toml --only drc``: the main rules, the extra rules on one core each, latch-up
 included, and the density rules), on the final GDS of run 42. That GDS equals run 45's but for its
 time stamps (the GDS records without BGNLIB and BGNSTR hash alike, ``scripts/layout_sums.py``'s
-digest ``55dada4b...``), and the DEF is the same byte for byte. It started at 02:47 UTC, first of
+digest ``55dada4b...``), and the DEF is the same byte for byte. It started at 02:44 UTC, first of
 this session's sign-off commands, and ran beside run 45, the power tables of run 43 and CI. It
 ended after 3,541 s::
 
@@ -16,10 +16,10 @@ ended after 3,541 s::
 The GDS holds every shape and cell of the database (``gds/wires``, ``gds/cells``), and the deck
 ran 862 rules. Every part ended; the marker files of the main rules (front and back end), the
 wells, the six parts of the extra rules and the density rules hold no marker but TM2.c, which
-``signoff/pending`` lists for ``pdac-extra``. The parts ended at (UTC, all started at 02:47):
-extra rules part 1 02:55, density 03:03, extra part 4 03:05, part 2 03:08, wells 03:13, part 3
-03:16, part 5 03:17, main rules front end 03:22 and back end 03:26, extra part 0 at 03:42, the
-command at 03:46.
+``signoff/pending`` lists for ``pdac-extra``. The parts, started together at about 02:44, ended
+at (UTC, their logs' times): extra rules part 1 02:55, density 03:03, extra part 4 03:05, part 2
+03:08, wells 03:13, part 3 03:16, part 5 03:17, main rules front end 03:22 and back end 03:26,
+extra part 0 (the longest) 03:42, and the command at 03:42.
 
 Global densities (the density part's log):
 
