@@ -3,8 +3,8 @@
 # in metal finds free tracks there on the denser outline. The blockage is a band of PDA_SPARE_M3_TRACKS
 # Metal3 tracks across the group's width and PDA_SPARE_MARGIN um beyond each end, centred on the
 # boundary between the group's two rows. Metal3 carries no pin of the spare cells and none of their
-# tie nets needs it, so the cells stay reachable on Metal1 and Metal2. A change that uses a group
-# removes its blockage first (doc/integration.rst).
+# tie nets needs it, so the cells stay reachable on Metal1 and Metal2. The flow's final report step
+# removes routing blockages, so they shape detailed routing and the final layout holds none.
 source $::env(PDA_ROOT)/flow/port_registers.tcl
 
 set block [ord::get_db_block]

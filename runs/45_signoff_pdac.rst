@@ -53,3 +53,7 @@ constrained, sdc, mutants) passed too; the goals check holds the die at 3,432,66
 
 ``--record`` wrote 23 ``pdac`` rows to the clone's ``runs/signoff.csv``; they are this file's
 ``pdac`` rows.
+
+After this run the comment of ``flow/pdac_place.tcl`` was corrected (the flow's final report step
+removes the Metal3 blockages, so the final layout holds none); ``make pdac-fill`` in the working
+tree then rebuilt the layout from placement with the same final DEF (SHA-256 ``311d28a1...``).
