@@ -1577,6 +1577,45 @@ module pda_tb;
     check_counters();
   endtask
 
+  task automatic double_fault_race(bit clear);
+    int idle_max = apb_idle_max;
+    int seen_before = 0;
+    int seen_after = 0;
+    apb_idle_max = 0;
+    for (int gap = 0; gap <= 40; gap++) begin
+      bit [31:0] value;
+      bit [31:0] count;
+      wait_source();
+      wait_clocks(20);
+      clear_counters();
+      push_frame(0, 0, 0, CUT, 2);
+      push_gap(gap);
+      push_frame(1, 0, 0, LAST_FLIP, 0);
+      beat_queue = beat_queue[0:2 + gap];
+      if (clear)
+        apb_write(FRAMES_MALFORMED, 0);
+      else
+        apb_read(FRAMES_MALFORMED, value);
+      wait_source();
+      wait_clocks(20);
+      apb_read(FRAMES_MALFORMED, count);
+      if (clear && count != 0 && count != 2)
+        fail($sformatf("FRAMES_MALFORMED cleared against the double fault %0d cycles after the runt reads %0d, expected 0 or 2",
+                       gap, count));
+      if (!clear && value != 0 && value != 2)
+        fail($sformatf("FRAMES_MALFORMED read against the double fault %0d cycles after the runt reads %0d, expected 0 or 2",
+                       gap, value));
+      if (count == 2 && (clear || value == 0))
+        seen_before++;
+      if ((clear && count == 0) || (!clear && value == 2))
+        seen_after++;
+      check_counters();
+    end
+    apb_idle_max = idle_max;
+    if (seen_before == 0 || seen_after == 0)
+      fail($sformatf("bench: the access (write %0d) did not meet the double fault from both sides", clear));
+  endtask
+
   task automatic test_framing();
     image.gradient(800, 3, 2, 5);
     image.set_noisy(10, 10);
@@ -1682,6 +1721,11 @@ module pda_tb;
     check_counters();
     check_all_registers();
     clear_counters();
+
+    // a start of frame with tlast high that cuts a clean runt shows two malformed frames at one
+    // beat, so a clear or a read that meets that beat sees both of them or neither
+    double_fault_race(1);
+    double_fault_race(0);
 
     // STRAY_BEATS saturates
     push_stray(65600);
