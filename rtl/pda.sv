@@ -64,6 +64,7 @@ module pda #(
     logic [8:0]       status_frames;
     logic             count_dropped;
     logic             count_malformed;
+    logic             count_malformed_double;
     logic             count_stray;
     logic [7:0]       run_count;
     logic [15:0]      analysis_cycles;
@@ -263,6 +264,7 @@ module pda #(
         .status_frames(status_frames),
         .count_dropped(count_dropped),
         .count_malformed(count_malformed),
+        .count_malformed_double(count_malformed_double),
         .count_stray(count_stray),
         .pass_done(pass_done),
         .pass_defects(pass_defects),
@@ -293,6 +295,7 @@ module pda #(
         .beat_pixels(beat_pixels),
         .count_dropped(count_dropped),
         .count_malformed(count_malformed),
+        .count_malformed_double(count_malformed_double),
         .count_stray(count_stray)
     );
 

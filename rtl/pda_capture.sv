@@ -21,6 +21,7 @@ module pda_capture #(
     output logic [3:0][11:0] beat_pixels,
     output logic            count_dropped,
     output logic            count_malformed,
+    output logic            count_malformed_double,
     output logic            count_stray
 );
 
@@ -41,7 +42,6 @@ module pda_capture #(
     logic            last_mismatch;
     logic            malformed_event;
     logic            malformed_double;
-    logic            malformed_pending;
 
     // port registers
     assign transfer = s_axis_tvalid && s_axis_tready;
@@ -123,21 +123,23 @@ module pda_capture #(
 
     // event pulses
     // A start of frame can cut a clean runt and carry a wrong tlast itself, which
-    // makes two malformed frames in one beat. The second is sent a cycle later.
-    assign malformed_event = fault_runt || fault_beat || malformed_pending;
-    assign malformed_double = (fault_runt && fault_beat) || ((fault_runt || fault_beat) && malformed_pending);
+    // makes two malformed frames in one beat. Both are counted in the same cycle,
+    // so a clear or a read of the counter sees both of them or neither; no other
+    // event can come twice at one beat.
+    assign malformed_event = fault_runt || fault_beat;
+    assign malformed_double = fault_runt && fault_beat;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count_dropped <= 1'b0;
             count_malformed <= 1'b0;
+            count_malformed_double <= 1'b0;
             count_stray <= 1'b0;
-            malformed_pending <= 1'b0;
         end else begin
             count_dropped <= beat_last && !frame_bad && !last_mismatch && !capture_accept;
             count_malformed <= malformed_event;
+            count_malformed_double <= malformed_double;
             count_stray <= beat && !beat_in_frame;
-            malformed_pending <= malformed_double;
         end
     end
 

@@ -28,6 +28,7 @@ module pda_regs (
     input  logic [8:0]  status_frames,
     input  logic        count_dropped,
     input  logic        count_malformed,
+    input  logic        count_malformed_double,
     input  logic        count_stray,
     input  logic        pass_done,
     input  logic [11:0] pass_defects,
@@ -73,6 +74,7 @@ module pda_regs (
     logic [14:0] dead_stored;
     logic [23:0] noisy_stored;
     logic [2:0]  counter_event;
+    logic [2:0]  counter_double;
     logic [2:0]  counter_clear;
     logic [2:0]  counter_enable;
     logic [2:0]  counter_clk;
@@ -300,10 +302,14 @@ module pda_regs (
 
     assign config_noisy = noisy_stored ^ NOISY_RESET;
 
-    // event counters, the clear wins over an event in its cycle
+    // event counters, the clear wins over an event in its cycle. FRAMES_MALFORMED
+    // can take two frames in one cycle, and adds 2 then, saturating at 0xFFFF.
     assign counter_event[0] = count_dropped;
     assign counter_event[1] = count_malformed;
     assign counter_event[2] = count_stray;
+    assign counter_double[0] = 1'b0;
+    assign counter_double[1] = count_malformed_double;
+    assign counter_double[2] = 1'b0;
 
     for (genvar i = 0; i < 3; i++) begin : g_counter
         logic [15:0] count;
@@ -322,6 +328,8 @@ module pda_regs (
                 count <= '0;
             end else if (counter_clear[i]) begin
                 count <= '0;
+            end else if (counter_double[i] && (count != 16'hFFFE)) begin
+                count <= count + 16'd2;
             end else begin
                 count <= count + 16'd1;
             end
