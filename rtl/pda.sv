@@ -32,7 +32,6 @@ module pda #(
 
     logic             compute_rst_n;
     logic             apb_rst_n;
-    logic             handshake_reset_n;
     logic             handshake_clk_rst_n;
     logic             handshake_pclk_rst_n;
 
@@ -141,6 +140,7 @@ module pda #(
     pda_reset_sync u_reset_clk (
         .clk(clk),
         .rst_n_in(rst_n),
+        .d(1'b1),
         .test_mode(test_mode),
         .rst_n_out(compute_rst_n)
     );
@@ -148,23 +148,28 @@ module pda #(
     pda_reset_sync u_reset_pclk (
         .clk(pclk),
         .rst_n_in(presetn),
+        .d(1'b1),
         .test_mode(test_mode),
         .rst_n_out(apb_rst_n)
     );
 
-    // either reset clears both ends of the apb handshake
-    assign handshake_reset_n = rst_n && presetn;
-
+    // Either reset clears both ends of the apb handshake. Each end is cleared
+    // at once by the reset of its own domain, and by the other domain's reset
+    // only through the two stages of its synchronizer, just after a rising
+    // edge of its own clock, so that no register of a domain sees its inputs
+    // change between edges when the other domain alone is reset.
     pda_reset_sync u_reset_handshake_clk (
         .clk(clk),
-        .rst_n_in(handshake_reset_n),
+        .rst_n_in(rst_n),
+        .d(presetn),
         .test_mode(test_mode),
         .rst_n_out(handshake_clk_rst_n)
     );
 
     pda_reset_sync u_reset_handshake_pclk (
         .clk(pclk),
-        .rst_n_in(handshake_reset_n),
+        .rst_n_in(presetn),
+        .d(rst_n),
         .test_mode(test_mode),
         .rst_n_out(handshake_pclk_rst_n)
     );
@@ -220,6 +225,7 @@ module pda #(
         .pclk(pclk),
         .presetn_sync(apb_rst_n),
         .handshake_rst_n(handshake_pclk_rst_n),
+        .compute_rst_n_pin(rst_n),
         .scan_en(scan_en),
         .apb_psel(apb_psel),
         .apb_penable(apb_penable),

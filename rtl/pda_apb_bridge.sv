@@ -2,6 +2,7 @@ module pda_apb_bridge (
     input  logic        pclk,
     input  logic        presetn_sync,
     input  logic        handshake_rst_n,
+    input  logic        compute_rst_n_pin,
     input  logic        scan_en,
     input  logic        apb_psel,
     // verilator lint_off UNUSEDSIGNAL
@@ -36,6 +37,8 @@ module pda_apb_bridge (
     logic [31:0] pwdata_pin;
     logic        acknowledge_sync;
     logic        complete;
+    logic        compute_seen;
+    logic        handshake_live;
     logic        start;
     logic        launch;
     logic        refuse;
@@ -71,12 +74,29 @@ module pda_apb_bridge (
         pwdata_pin <= apb_pwdata;
     end
 
+    // The compute reset reaches this domain only at rising edges of pclk. The
+    // handshake reset clears the toggles two or three edges after it falls,
+    // and compute_seen, its pin sampled at each edge, ends an access at the
+    // first edge after it falls. No term below changes between edges when
+    // rst_n alone falls, so the answer registers take a whole cycle's settled
+    // inputs; compute_seen may resolve late after a fall close to the edge,
+    // and has the cycle to do so.
+    always_ff @(posedge pclk or negedge presetn_sync) begin
+        if (!presetn_sync) begin
+            compute_seen <= 1'b0;
+        end else begin
+            compute_seen <= compute_rst_n_pin;
+        end
+    end
+
+    assign handshake_live = handshake_rst_n && compute_seen;
+
     // transfer control
     assign start = (state == IDLE) && psel_pin;
-    assign launch = start && handshake_rst_n;
-    assign refuse = start && !handshake_rst_n;
-    assign lost = (state == WAIT) && !handshake_rst_n;
-    assign answered = (state == WAIT) && handshake_rst_n && complete;
+    assign launch = start && handshake_live;
+    assign refuse = start && !handshake_live;
+    assign lost = (state == WAIT) && !handshake_live;
+    assign answered = (state == WAIT) && handshake_live && complete;
 
     // The cycle after pready still holds the finished access phase in the
     // pin registers, so RESPOND and STALE both ignore psel.
