@@ -8,9 +8,9 @@ export HOME := $(PDA_ROOT)/build/home
 $(shell mkdir -p $(HOME))
 endif
 
-# Three levels share the tree. pda is release 1.4 at 117.5 MHz, the layout of release 1.3 changed
-# in metal. pda133 runs at 133.3 MHz and is laid out from the current RTL. pdac, the compact
-# derivative, runs at 117.5 MHz on an outline 15% smaller and is laid out from the current RTL.
+# Three levels share the tree, each laid out from the current RTL: pda at 117.5 MHz on release 1.4's
+# outline and pins, pda133 at 133.3 MHz on the same outline and pins, and pdac, the compact
+# derivative, at 117.5 MHz on an outline 15% smaller.
 # GRADE selects one, with its own constraints, design description, sign-off configuration and build
 # folders.
 GRADE ?= pda
@@ -53,15 +53,8 @@ SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DES
 COLUMNS ?=
 PARAMETERS := $(if $(COLUMNS),COLUMNS=$(COLUMNS))
 
-# Release 1.4 changes the function in metal alone. Its layout is still built from the RTL of
-# release 1.3, whose files that have changed since are kept in release-1.3/rtl, and the patch
-# stage then brings it to the current RTL. pda133 is built from the current RTL.
-RELEASE13_RTL := $(wildcard release-1.3/rtl/*.sv)
-ifeq ($(GRADE),pda)
-LAYOUT_SOURCES ?= $(foreach file,$(SOURCES),$(or $(filter %/$(notdir $(file)),$(RELEASE13_RTL)),$(file)))
-else
+# every level is laid out from the current RTL
 LAYOUT_SOURCES ?= $(SOURCES)
-endif
 
 # pda133's own settings of the flow stand in flow/pda133.mk, which flow/config.mk reads for that grade.
 # pdac's stand in flow/pdac.mk, which reads flow/config.mk and is the flow's design configuration for
@@ -71,7 +64,6 @@ PDAC_FILES := flow/pdac.mk flow/pdac_pin_places.tcl
 PDAC_ALL_FILES := $(wildcard flow/pdac*)
 GRADE_PLACE_FILES :=
 GRADE_GRT_FILES :=
-ECO_SCRIPT := flow/eco.tcl
 FLOOR_TARGET_DIE := 3770.40 1077.30
 ifeq ($(GRADE),pda133)
 GRADE_FLOW_VARS := PDA_GRADE=pda133
@@ -81,12 +73,11 @@ else ifeq ($(GRADE),pdac)
 GRADE_FLOW_VARS := PDA_GRADE=pdac DESIGN_CONFIG=$(PDA_ROOT)/flow/pdac.mk
 GRADE_FLOW_FILES := $(PDAC_FILES)
 GRADE_PLACE_FILES := flow/pdac_place.tcl
-ECO_SCRIPT := flow/pdac_eco.tcl
 FLOW_CONFIG := flow/config.mk flow/pdac.mk
 FLOOR_TARGET_DIE := 3466.08 990.36
 else
 GRADE_FLOW_VARS :=
-GRADE_FLOW_FILES :=
+GRADE_FLOW_FILES := flow/pin_places.tcl
 FLOW_CONFIG := flow/config.mk
 endif
 
@@ -101,10 +92,9 @@ CTS_FILES := flow/clock_power.tcl flow/clock_gates.tcl flow/clock_gates_hold.tcl
 	flow/report_sram_clock.tcl
 GRT_FILES := flow/report_grt.tcl $(GRADE_GRT_FILES)
 ROUTE_FILES := $(FLOW_CONFIG) flow/decaps.tcl
-ECO_FILES := $(ECO_SCRIPT)
+ECO_FILES := flow/eco.tcl
 FILL_FILES := flow/fill.py flow/fill.tcl flow/fill_gds.py
-PATCH_FILES := flow/patch.tcl flow/patch_edits.tcl flow/patch_splice.py flow/patch_fill.tcl
-unkeyed := $(filter-out $(FLOORPLAN_FILES) flow/pda133.mk flow/pin_places.tcl flow/eco.tcl $(PDAC_ALL_FILES) $(PLACE_FILES) $(CTS_FILES) $(GRT_FILES) $(ROUTE_FILES) $(ECO_FILES) $(FILL_FILES) $(PATCH_FILES),\
+unkeyed := $(filter-out $(FLOORPLAN_FILES) flow/pda133.mk flow/pin_places.tcl $(PDAC_ALL_FILES) $(PLACE_FILES) $(CTS_FILES) $(GRT_FILES) $(ROUTE_FILES) $(ECO_FILES) $(FILL_FILES),\
 	$(wildcard flow/*))
 $(if $(unkeyed),$(error $(unkeyed) belong to no stage of the flow))
 SYNTH_KEY := $(call content_key,$(PARAMETERS) $(GRADE_FLOW_VARS),$(SYNTH_FILES))
@@ -145,27 +135,12 @@ synth-trial:
 	mkdir -p $(FLOW_WORK)/synth-trial-$(COLUMNS)
 	$(call synth_env,$(FLOW_WORK)/synth-trial-$(COLUMNS),$(SOURCES)) $(SYNTH_CMD) > $(FLOW_WORK)/synth-trial-$(COLUMNS)/synth.log 2>&1
 
-# the current RTL synthesized alone, with the same script and settings: the netlist that the patched
-# layout must equal, and the source of the patch
-# pda133 is laid out from the current RTL, so its own synthesis is that netlist.
+# the current RTL synthesized alone: every level is laid out from it, so its synthesis is that netlist,
+# the sign-off command's files.synth
 .PHONY: synth-rtl
-ifeq ($(GRADE),pda)
-RTL_SYNTH_DIR := $(FLOW_WORK)/synth-rtl
-RTL_SYNTH_KEY := $(call content_key,$(PARAMETERS),$(SOURCES) tools/synth.tcl tools/tools.mk $(GRADE_SDC))
-RTL_SYNTH_STAMP := $(STAMPS)/synth-rtl-$(RTL_SYNTH_KEY)
-else
 RTL_SYNTH_DIR := $(SYNTH_DIR)
 RTL_SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_KEY)
-endif
 synth-rtl: $(RTL_SYNTH_STAMP)
-
-$(STAMPS)/synth-rtl-$(RTL_SYNTH_KEY):
-	@test -n "$(SOURCES)" || { echo "no RTL: design.json is missing or lists no files"; exit 1; }
-	rm -f $(STAMPS)/synth-rtl-*
-	rm -rf $(RTL_SYNTH_DIR)
-	mkdir -p $(RTL_SYNTH_DIR) $(STAMPS)
-	$(call synth_env,$(RTL_SYNTH_DIR),$(SOURCES)) $(SYNTH_CMD) > $(RTL_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(RTL_SYNTH_DIR)/synth.log; exit 1; }
-	touch $@
 
 $(STAMPS)/floorplan-$(FLOORPLAN_KEY): | $(STAMPS)/synth-$(SYNTH_KEY)
 	rm -f $(STAMPS)/floorplan-* $(STAMPS)/place-*
@@ -222,7 +197,7 @@ $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
 	rm -f $(STAMPS)/eco-*
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	$(eco_env) $(LAYOUT_CMD) $(ECO_SCRIPT) > $(ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
+	$(eco_env) $(LAYOUT_CMD) flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
 	$(ORFS_CMD) FLOW_VARIANT=eco do-6_report
 	$(ORFS_CMD) FLOW_VARIANT=eco do-gds
 	touch $@
@@ -253,81 +228,17 @@ $(STAMPS)/fill-$(FILL_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 	mv $(FILL_RESULTS)/6_final_flat.gds $(FILL_RESULTS)/6_final.gds
 	touch $@
 
-# Release 1.3, rebuilt from the tree: its layout must equal the recorded one, the DEF byte for byte
-# and the GDS with its time stamps left out
-RELEASE13_SUMS := release-1.3/layout.sha256
-.PHONY: release-1.3 release-1.3-case
-release-1.3: fill
-	@python3 scripts/layout_sums.py $(RELEASE13_SUMS) $(FILL_RESULTS)/6_final.def $(FILL_RESULTS)/6_final.gds
-
-# a DEF whose first fill shape has another corner
-release-1.3-case: fill
-	@mkdir -p $(FLOW_WORK)/release-1.3-case
-	@awk '/^FILLS/ { fills = 1 } fills && /RECT/ && !done { sub(/RECT \( [0-9]+/, "&1"); done = 1 } { print }' \
-		$(FILL_RESULTS)/6_final.def > $(FLOW_WORK)/release-1.3-case/6_final.def
-	@! python3 scripts/layout_sums.py $(RELEASE13_SUMS) $(FLOW_WORK)/release-1.3-case/6_final.def $(FILL_RESULTS)/6_final.gds \
-		> $(FLOW_WORK)/release-1.3-case/sums.log 2>&1
-	@cat $(FLOW_WORK)/release-1.3-case/sums.log
-	@grep -q "LAYOUT SUMS FAILED: .*6_final.def differs" $(FLOW_WORK)/release-1.3-case/sums.log
-
-# Release 1.4 in metal alone: the new logic on spare cells of the filled layout of release 1.3, only
-# the touched nets routed anew on Metal1 to Metal4 with every other wire held, and the fill laid
-# again only within PATCH_WINDOW um of their old and new wires
-PATCH_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pda/patch
-PATCH_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/pda/patch
-PATCH_WINDOW := 2.0
-patch_env = PATCH_LEFS="$(CHECK_LEFS)" PATCH_WORK=$(PATCH_REPORTS) PATCH_RESULTS=$(PATCH_RESULTS)
-PATCH_KEY := $(call content_key,$(FILL_KEY) $(fill_env) $(PATCH_WINDOW),$(PATCH_FILES))
-.PHONY: patch
-patch: $(STAMPS)/patch-$(PATCH_KEY)
-
-$(STAMPS)/patch-$(PATCH_KEY): | $(STAMPS)/fill-$(FILL_KEY)
-	rm -f $(STAMPS)/patch-*
-	rm -rf $(PATCH_RESULTS) $(PATCH_REPORTS)
-	mkdir -p $(PATCH_RESULTS) $(PATCH_REPORTS)
-	$(patch_env) PATCH_DEF=$(FILL_RESULTS)/6_final.def PATCH_EDITS=flow/patch_edits.tcl $(LAYOUT_CMD) flow/patch.tcl \
-		> $(PATCH_REPORTS)/patch.log 2>&1 || { tail -20 $(PATCH_REPORTS)/patch.log; exit 1; }
-	test ! -s $(PATCH_REPORTS)/route_drc.rpt || { echo "PATCH FAILED: the router left violations"; exit 1; }
-	python3 flow/patch_splice.py $(PATCH_REPORTS)/patched.def $(PATCH_REPORTS)/scratch.def $(PATCH_REPORTS)/touched.txt \
-		$(PATCH_REPORTS)/routed.def
-	$(fill_env) PDA_FILL_WINDOW=$(PATCH_WINDOW) $(PYTHON_EXE) flow/fill.py --window $(FILL_RESULTS)/6_final.def \
-		$(PATCH_REPORTS)/routed.def $(FILL_REPORTS)/fill_shapes.txt $(PATCH_REPORTS)/touched.txt $(PATCH_REPORTS)/fill_shapes.txt \
-		$(PATCH_REPORTS)/fill.txt $(CHECK_LEFS) > $(PATCH_REPORTS)/fill_py.log 2>&1 || { tail -20 $(PATCH_REPORTS)/fill_py.log; exit 1; }
-	$(patch_env) PATCH_ROUTED_DEF=$(PATCH_REPORTS)/routed.def FILL_SHAPES=$(PATCH_REPORTS)/fill_shapes.txt \
-		$(LAYOUT_CMD) flow/patch_fill.tcl > $(PATCH_REPORTS)/fill.log 2>&1 || { tail -20 $(PATCH_REPORTS)/fill.log; exit 1; }
-	cp $(FILL_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_1_fill.sdc
-	$(ORFS_CMD) FLOW_VARIANT=patch do-6_report
-	$(ORFS_CMD) FLOW_VARIANT=patch do-gds
-	$(PYTHON_EXE) flow/fill_gds.py $(PATCH_RESULTS)/6_final.gds $(PATCH_RESULTS)/6_final_flat.gds
-	mv $(PATCH_RESULTS)/6_final_flat.gds $(PATCH_RESULTS)/6_final.gds
-	touch $@
-
-# the final layout of each grade: release 1.4 is the patched one, pda133 the filled one
-ifeq ($(GRADE),pda)
-FINAL_STAMP := $(STAMPS)/patch-$(PATCH_KEY)
-FINAL_RESULTS := $(PATCH_RESULTS)
-FINAL_FILL_SHAPES := $(PATCH_REPORTS)/fill_shapes.txt
-else
+# the final layout of every level is the filled one
 FINAL_STAMP := $(STAMPS)/fill-$(FILL_KEY)
 FINAL_RESULTS := $(FILL_RESULTS)
 FINAL_FILL_SHAPES := $(FILL_REPORTS)/fill_shapes.txt
-endif
 .PHONY: final
 final: $(FINAL_STAMP)
 
-ifeq ($(GRADE),pda)
-picture: patch
-	$(call picture_env,$(PATCH_RESULTS)/6_final.def,$(PDA_ROOT)/doc/layout.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
-	$(call picture_env,$(FLOW_WORK)/placed.def,$(PDA_ROOT)/doc/layout_place.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
-	$(call picture_env,$(PATCH_RESULTS)/6_final.def,$(PDA_ROOT)/doc/layout_patch.png,1600,0) \
-		PICTURE_NETS="status_* u_control.status_backpressure" PICTURE_AREA="250 300 1960 1077" $(PICTURE_CMD) scripts/picture.tcl
-	$(call picture_env,$(FILL_RESULTS)/6_final.def,$(PDA_ROOT)/doc/layout_fill.png,1000,0) PICTURE_LAYER=Metal2 \
-		PICTURE_AREA="3180 440 3330 520" $(PICTURE_CMD) scripts/picture.tcl
-else
+PICTURE_NAME := $(if $(filter pda,$(GRADE)),layout,layout_$(GRADE))
 picture: fill
-	$(call picture_env,$(FILL_RESULTS)/6_final.def,$(PDA_ROOT)/doc/layout_$(GRADE).png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
-	$(call picture_env,$(FLOW_WORK)/placed.def,$(PDA_ROOT)/doc/layout_$(GRADE)_place.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
-endif
+	$(call picture_env,$(FILL_RESULTS)/6_final.def,$(PDA_ROOT)/doc/$(PICTURE_NAME).png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
+	$(call picture_env,$(FLOW_WORK)/placed.def,$(PDA_ROOT)/doc/$(PICTURE_NAME)_place.png,1000,0) $(PICTURE_CMD) scripts/picture.tcl
 
 CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
 check_env = FLOW_CONFIG="$(FLOW_CONFIG)" FLOOR_TARGET_DIE="$(FLOOR_TARGET_DIE)" CHECK_LEFS="$(CHECK_LEFS)" FLOORPLAN_DEF=$(1) PLACED_DEF=$(2)
@@ -366,20 +277,19 @@ check-placed-case: cts
 	grep -q "unconstrained endpoints" $(OWN_CHECKS)/case/placed.log
 	grep -q "u_lane_1.u_sram_sum" $(OWN_CHECKS)/case/placed.log
 
-# continuous integration: function, flow through the change in metal, equivalence, early sign-off, plan
-# checks, release 1.3 against its recorded layout, and then the 133 MHz grade and the compact derivative
+# continuous integration: function, flow to the filled layout, equivalence, early sign-off, plan checks and
+# the own checks' failing cases for pda, and then the 133 MHz grade and the compact derivative
 CI_OUT := $(GRADE_BUILD)/ci
 .PHONY: ci ci-function ci-early ci-grade ci-bench
 ci: ci-function check-placed check-placed-case check-floorplan check-floorplan-case equiv equiv-case ci-early \
-	release-1.3 release-1.3-case mutants-status mutants-status-case own-checks-cases pda133-ci-grade pdac-ci-grade \
-	pdac-ci-derivative
+	mutants-status mutants-status-case own-checks-cases pda133-ci-grade pdac-ci-grade pdac-ci-derivative
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
-# The 133 MHz grade and the compact derivative share the RTL and the bench with release 1.4, whose
-# coverage and mutants run above, so each runs its bench at its own period, its flow to the filled layout with the plan checks,
-# early sign-off and the equivalence of its final netlist.
+# The 133 MHz grade and the compact derivative share the RTL and the bench with pda, whose coverage and
+# mutants run above, so each runs its bench at its own period, its flow to the filled layout with the
+# plan checks, early sign-off and the equivalence of its final netlist.
 ci-grade: ci-bench check-placed check-floorplan equiv ci-early
 
 # the compact derivative's own checks of its pins and spare room, each beside its failing case
@@ -394,7 +304,7 @@ ci-bench:
 ci-early: cts
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/cts.def --out $(CI_OUT)/early
 
-# STATUS bit 11 (release 1.4): each hand-made mutant of its set term, clear, reset and read, made in a
+# STATUS bit 11: each hand-made mutant of its set term, clear, reset and read, made in a
 # scratch copy under build/mutants-status, must make some bench run fail (about a minute)
 .PHONY: mutants-status mutants-status-case
 mutants-status:
@@ -473,7 +383,7 @@ show_case = status=$$?; grep -v -e '^\[INFO' -e '^read ' -e 'generated-by' -e '^
 	test $$status -ne 0 && grep -q '$(2)' $(1)
 netlist_env = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(LIBS_typ_1p20V_25C)" CHECK_NETLIST=$(1)
 
-OWN_CHECK_NAMES := power gating clocks scan xprop tm2 fill pins $(if $(filter pda,$(GRADE)),patch) $(if $(filter pdac,$(GRADE)),pin-order spares)
+OWN_CHECK_NAMES := power gating clocks scan xprop reset-domains tm2 fill pins $(if $(filter pdac,$(GRADE)),pin-order spares)
 OWN_CHECK_TARGETS := own-checks own-checks-cases $(foreach name,$(OWN_CHECK_NAMES),check-$(name) check-$(name)-case)
 .PHONY: $(OWN_CHECK_TARGETS)
 $(OWN_CHECK_TARGETS): THREADS = 4
@@ -560,7 +470,7 @@ power-parts:
 		--half $(POWER_WORK)/$(POWER_TABLE_CORNER)/half.instances.rpt --idle $(POWER_WORK)/$(POWER_TABLE_CORNER)/idle.instances.rpt \
 		--rows 1000 > $(POWER_WORK)/$(POWER_TABLE_CORNER)/parts.txt || { cat $(POWER_WORK)/$(POWER_TABLE_CORNER)/parts.txt; exit 1; }
 
-# release 1.4, the 133 MHz grade and the compact derivative, part by part (make power-parts of each)
+# pda, the 133 MHz grade and the compact derivative, part by part (make power-parts of each)
 power-compare:
 	@python3 scripts/power_compare.py pda=build/checks/power/$(POWER_TABLE_CORNER)/parts.txt \
 		pda133=build/pda133/checks/power/$(POWER_TABLE_CORNER)/parts.txt pdac=build/pdac/checks/power/$(POWER_TABLE_CORNER)/parts.txt
@@ -634,6 +544,29 @@ check-xprop-case:
 	@$(call xprop_run,tests/cases/xprop_unreset_ready.v,$(OWN_CHECKS)/xprop-case); \
 		grep -q 'XPROP CHECK FAILED' $(OWN_CHECKS)/xprop-case/xprop.log && grep -q 'apb_pready is x' $(OWN_CHECKS)/xprop-case/xprop.log
 
+# reset domains of the RTL: no register, latch, clock-gate enable or memory pin takes, through logic, a
+# register that the reset of another domain clears asynchronously
+RESET_CHECK_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+reset_domains_run = python3 scripts/check_reset_domains.py $(2) pda $(RESET_CHECK_LIBS) $(addprefix $(1),$(SOURCES)) \
+	> $(2)/check.log 2>&1
+
+check-reset-domains:
+	@rm -rf $(OWN_CHECKS)/reset-domains
+	@mkdir -p $(OWN_CHECKS)/reset-domains
+	@$(call reset_domains_run,,$(OWN_CHECKS)/reset-domains); $(call show_check,$(OWN_CHECKS)/reset-domains/check.log,RESET DOMAINS CHECK)
+
+# the RTL with the APB handshake's reset as it was before the mend (tests/faults/reset_domains.patch):
+# both cases of the fault must be reported, the compute side's writes and the APB side's answer
+RESET_CASE := $(OWN_CHECKS)/reset-domains-case
+check-reset-domains-case:
+	@rm -rf $(RESET_CASE)
+	@mkdir -p $(RESET_CASE)/copy
+	@cp -r rtl $(RESET_CASE)/copy/
+	@patch -s -p1 -d $(RESET_CASE)/copy < tests/faults/reset_domains.patch
+	@$(call reset_domains_run,$(RESET_CASE)/copy/,$(RESET_CASE)); $(call show_case,$(RESET_CASE)/check.log,RESET DOMAINS CHECK FAILED) && \
+		grep -q 'counter_dropped.* presetn clears asynchronously: u_regs.execute' $(RESET_CASE)/check.log && \
+		grep -q 'apb_pready .* rst_n clears asynchronously: u_apb_bridge.complete' $(RESET_CASE)/check.log
+
 # nothing drawn on TopMetal2
 check-tm2:
 	@mkdir -p $(OWN_CHECKS)/tm2
@@ -660,14 +593,14 @@ check-fill-case:
 	@$(PYTHON_EXE) flow/fill.py --check tests/cases/fill_close.txt > $(OWN_CHECKS)/fill-case/check.log 2>&1; \
 		$(call show_case,$(OWN_CHECKS)/fill-case/check.log,Metal2 .* 1 closer than 0.42)
 
-# Both grades have the same pins. make pin-places writes flow/pin_places.tcl from release 1.4's final
-# layout, and pda133's floorplan places its pins by it. check-pins holds a final layout's signal
-# pins to that file.
+# pda and pda133 have the pins of release 1.4, whose layout first gave flow/pin_places.tcl; both
+# floorplans now place their pins by it, so make pin-places, which writes it from pda's final layout,
+# gives it again unchanged. check-pins holds a final layout's signal pins to that file.
 PIN_PLACES := flow/pin_places.tcl
 GRADE_PIN_PLACES := $(if $(filter pdac,$(GRADE)),flow/pdac_pin_places.tcl,$(PIN_PLACES))
 .PHONY: pin-places
 pin-places: final
-	@test "$(GRADE)" = pda || { echo "PIN PLACES FAILED: release 1.4 (GRADE=pda) sets the pins"; exit 1; }
+	@test "$(GRADE)" = pda || { echo "PIN PLACES FAILED: pda (GRADE=pda) sets the pins"; exit 1; }
 	python3 scripts/write_pin_places.py $(FINAL_RESULTS)/6_final.def $(PIN_PLACES)
 
 # pdac's pins, from release 1.4's places on its own outline (scripts/pdac_pin_places.py)
@@ -728,61 +661,14 @@ check-spares-case:
 	@python3 scripts/spare_room.py --least $(SPARE_LEAST) $(OWN_CHECKS)/spares-case/crowded.def $(CHECK_LEFS) \
 		> $(OWN_CHECKS)/spares-case/check.log 2>&1; $(call show_case,$(OWN_CHECKS)/spares-case/check.log,SPARE ROOM FAILED: 1 group)
 
-# the patched layout against release 1.3: the same cells, places, pins and supply wiring, new wiring
-# only on the nets that the patch touched and on Metal1 to Metal4, and the masks that change, from a
-# layer-by-layer XOR of the two GDS files
-check-patch: patch
-	@mkdir -p $(OWN_CHECKS)/patch
-	@python3 scripts/patch_compare.py $(FILL_RESULTS)/6_final.def $(PATCH_RESULTS)/6_final.def $(PATCH_REPORTS)/touched.txt \
-		> $(OWN_CHECKS)/patch/compare.log 2>&1; status=$$?; cat $(OWN_CHECKS)/patch/compare.log; \
-	$(KLAYOUT_PYTHON) scripts/gds_xor.py $(FILL_RESULTS)/6_final.gds $(PATCH_RESULTS)/6_final.gds \
-		> $(OWN_CHECKS)/patch/xor.log 2>&1 || status=1; cat $(OWN_CHECKS)/patch/xor.log; \
-	grep -q 'GDS XOR DONE' $(OWN_CHECKS)/patch/xor.log || status=1; \
-	test $$status -eq 0 && grep -q 'PATCH COMPARE PASSED' $(OWN_CHECKS)/patch/compare.log
-
-# setup and hold through each new net of the change and the slew on its pins, at both corners in the
-# sign-off run's extraction, and the routing room left over the spare groups
-PATCH_NETS = $(shell sed -n '/patch_new_nets {/,/}/p' flow/patch_edits.tcl | grep -v '[{}]') clknet_leaf_16__00516_
-.PHONY: patch-paths
-patch_paths_run = PATCH_NETS="$(PATCH_NETS)" TIMING_LIBS="$(LIBS_$(1))" TIMING_LEFS="$(CHECK_LEFS)" \
-	TIMING_DEF=$(PATCH_RESULTS)/6_final.def TIMING_SPEF=$(SIGNOFF_SPEF)/$(1).spef TIMING_SDC=constraints/pda_func.sdc \
-	TIMING_REPORT=$(OWN_CHECKS)/patch/paths_$(1).rpt $(EXTRACT_CMD) scripts/patch_paths.tcl \
-	> $(OWN_CHECKS)/patch/paths_$(1).log 2>&1 || status=1; \
-	grep '^PATH' $(OWN_CHECKS)/patch/paths_$(1).log | sed 's/$$/ $(1)/' >> $(OWN_CHECKS)/patch/paths.txt;
-
-patch-paths: patch
-	@mkdir -p $(OWN_CHECKS)/patch
-	@rm -f $(OWN_CHECKS)/patch/paths.txt
-	@status=0; $(foreach corner,$(TIMING_CORNERS),$(call patch_paths_run,$(corner))) \
-	cat $(OWN_CHECKS)/patch/paths.txt; test $$status -eq 0 && \
-	test $$(wc -l < $(OWN_CHECKS)/patch/paths.txt) -eq $$(( $(words $(PATCH_NETS)) * 2 )) && \
-	awk '$$4 ~ /^-/ || $$6 ~ /^-/ { bad = 1 } END { exit bad }' $(OWN_CHECKS)/patch/paths.txt || \
-		{ echo "PATCH PATHS FAILED"; exit 1; }
-	@python3 scripts/spare_room.py $(PATCH_RESULTS)/6_final.def $(CHECK_LEFS) > $(OWN_CHECKS)/patch/spare_room.txt || \
-		{ cat $(OWN_CHECKS)/patch/spare_room.txt; exit 1; }
-	@echo "PATCH PATHS PASSED"
-
-# the patched DEF with the first wire of one held net shifted by a track and one cell moved
-check-patch-case: patch
-	@mkdir -p $(OWN_CHECKS)/patch-case
-	@awk '/^NETS/ { nets = 1 } nets && /\+ ROUTED Metal2 \( / && !wire { $$5 = $$5 + 480; wire = 1 } \
-		/^COMPONENTS/ { cells = 1 } cells && /\+ PLACED \( / && !cell { sub(/\+ PLACED \( [0-9]+/, "&0"); cell = 1 } { print }' \
-		$(PATCH_RESULTS)/6_final.def > $(OWN_CHECKS)/patch-case/6_final.def
-	@python3 scripts/patch_compare.py $(FILL_RESULTS)/6_final.def $(OWN_CHECKS)/patch-case/6_final.def $(PATCH_REPORTS)/touched.txt \
-		> $(OWN_CHECKS)/patch-case/compare.log 2>&1; $(call show_case,$(OWN_CHECKS)/patch-case/compare.log,cells moved) && \
-		grep -q 'wiring changed on 1 nets that the patch did not touch' $(OWN_CHECKS)/patch-case/compare.log
-
-# sign-off of the grade: every level from a clean checkout to GDS, the sign-off command, for release
-# 1.4 release 1.3 against its recorded layout and the new paths of the change, the full-rate power and
-# IR variant, timing with the fill's parasitics, then the own checks. The own checks run even when
+# sign-off of the grade: every level from a clean checkout to GDS, the sign-off command, the full-rate
+# power and IR variant, timing with the fill's parasitics, then the own checks. The own checks run even when
 # the sign-off command finds misses, and make fails if any of them did.
 # SIGNOFF_ARGS=--record also writes the run's figures to runs/signoff.csv, under the grade's name.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: final synth-rtl
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
-	$(if $(filter pda,$(GRADE)),$(MAKE) --no-print-directory release-1.3 || status=1; \
-	$(MAKE) --no-print-directory patch-paths || status=1;) \
 	$(MAKE) --no-print-directory ir-fullrate || status=1; \
 	$(MAKE) --no-print-directory fill-timing || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

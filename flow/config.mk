@@ -46,6 +46,8 @@ export POST_PDN_TCL = $(PDA_ROOT)/flow/write_floorplan.tcl
 # placement
 export POST_DETAIL_PLACE_TCL = $(PDA_ROOT)/flow/report_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(PDA_ROOT)/flow/pins.tcl
+# pins where release 1.4 has them (make pin-places), placed with the floorplan
+export FOOTPRINT_TCL = $(PDA_ROOT)/flow/pin_places.tcl
 export POST_GLOBAL_PLACE_TCL = $(PDA_ROOT)/flow/port_registers.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2

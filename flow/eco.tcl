@@ -1,3 +1,12 @@
+# The ECO on the routed database, of every level. It repairs what fails in its own extraction of the
+# routed layout, and counts hold as failing wherever its worst slack lies under the target below: the
+# sign-off margin of 0.1 ns that hold repair aims at, and about 0.05 ns that this extraction reads above
+# the sign-off command's. Where it repairs, it places the decoupling cells again before its detailed
+# routing, since removing the fill takes them out too.
+set ::eco_hold_target 0.15
+# the flow's decoupling cells (PDA_DECAP_CELLS of flow/config.mk)
+set ::eco_decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
     read_liberty -corner slow $lib
@@ -18,7 +27,7 @@ define_process_corner -ext_model_index 0 X
 proc ::violations {} {
     dict create \
         setup [expr {[sta::worst_slack_cmd max] < 0}] \
-        hold [expr {[sta::worst_slack_cmd min] < 0}] \
+        hold [expr {[sta::worst_slack_cmd min] < $::eco_hold_target}] \
         slew [sta::max_slew_violation_count] \
         capacitance [sta::max_capacitance_violation_count] \
         fanout [sta::max_fanout_violation_count] \
@@ -94,7 +103,7 @@ if {[dict get $found setup]} {
     repair_timing -setup -setup_margin 0
 }
 if {[dict get $found hold]} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    repair_timing -hold -hold_margin $::eco_hold_target
 }
 detailed_placement
 
@@ -110,6 +119,18 @@ dict for {name terms} $after {
     incr touched
 }
 puts "eco: $touched nets rerouted"
+
+# remove_fillers took the decoupling cells out with the fill, so they take the rows' gaps again before
+# the router runs, the widest first and plain fill where none fits, as in the flow (flow/decaps.tcl)
+filler_placement [concat $::eco_decap_cells $::env(FILL_CELLS)]
+global_connect
+set decaps 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $::eco_decap_cells [[$inst getMaster] getName]] >= 0} {
+        incr decaps
+    }
+}
+puts "eco: $decaps decoupling cells placed again"
 
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1

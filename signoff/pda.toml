@@ -2,15 +2,13 @@ include = "signoff/pda.limits.toml"
 design = "design.json"
 patience = 3
 
-# release 1.4, the filled layout of release 1.3 changed in metal alone; -D layout=fill takes release
-# 1.3, and -D layout=eco its routing before fill
+# pda at 117.5 MHz on release 1.4's outline and pins, laid out from the current RTL; -D layout=eco takes
+# its routing before fill
 [vars]
-layout = "patch"
+layout = "fill"
 
-# the current RTL synthesized alone, since the layout keeps the netlist of release 1.3 with the change
-# on spare cells
 [files]
-synth = "build/flow/synth-rtl/pda.v"
+synth = "build/flow/synth/pda.v"
 def = "build/flow/results/ihp-sg13g2/pda/$layout/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/pda/$layout/6_final.gds"
 
@@ -66,7 +64,7 @@ reason = "toggle request and acknowledge of the APB handshake, each into a two-f
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through reset synchronizers in each domain"
+reason = "each reset asserts asynchronously in its own domain and is released through a reset synchronizer there; it reaches the other domain's end of the APB handshake through a two-flop synchronizer, and the APB answer through a flop sampled at each pclk edge"
 
 [[crossing]]
 scheme = "qualified"
@@ -97,12 +95,14 @@ reason = "scan chains are stitched after placement; in use scan_en and test_mode
 [decks]
 extra_rules = false
 
-# The change leaves cells, places, pins and clock tree of release 1.3 as they were, and every mask
-# from Via4 up: layers lists what must not change, so Metal1 to Metal4 and their vias, which the
-# change takes, stand out of it.
-[frozen]
-start = "build/flow/results/ihp-sg13g2/pda/fill/6_final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_reduction_0_flop_0"]
-reason = "the spare flop that holds STATUS bit 11 is a new sink of the control clock's leaf net clknet_leaf_16__00516_"
+# the faults that the RTL was mended of, each planted again: the bench's framing test and the own
+# reset-domain check must fail on them
+[[fault]]
+patch = "tests/faults/framing_double.patch"
+fails = "bench"
+
+[[fault]]
+name = "reset_domains"
+patch = "tests/faults/reset_domains.patch"
+command = "make check-reset-domains"
+says = "RESET DOMAINS CHECK FAILED"

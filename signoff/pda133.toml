@@ -63,7 +63,7 @@ reason = "toggle request and acknowledge of the APB handshake, each into a two-f
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through reset synchronizers in each domain"
+reason = "each reset asserts asynchronously in its own domain and is released through a reset synchronizer there; it reaches the other domain's end of the APB handshake through a two-flop synchronizer, and the APB answer through a flop sampled at each pclk edge"
 
 [[crossing]]
 scheme = "qualified"
@@ -93,3 +93,15 @@ reason = "scan chains are stitched after placement; in use scan_en and test_mode
 # 10,000 cells leaves them out as well
 [decks]
 extra_rules = false
+
+# the faults that the RTL was mended of, each planted again: the bench's framing test and the own
+# reset-domain check must fail on them
+[[fault]]
+patch = "tests/faults/framing_double.patch"
+fails = "bench"
+
+[[fault]]
+name = "reset_domains"
+patch = "tests/faults/reset_domains.patch"
+command = "make check-reset-domains"
+says = "RESET DOMAINS CHECK FAILED"
