@@ -61,6 +61,12 @@ from = ["u_apb_bridge.request", "u_regs.acknowledge"]
 reason = "toggle request and acknowledge of the APB handshake, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_apb_bridge.compute_seen"]
+reason = "a one-flop sample of rst_n at each pclk edge, which ends an access that meets the compute reset at the first edge after its fall, as Interface, Resets gives; the flop's output has the rest of the 20 ns pclk cycle, less one gate level, to settle before the answer registers take it, and a second stage would answer a cycle too late"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
