@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through it:
 area and pins against the floorplan, budgets across boundaries and corners, the
 clock and power plans, and the hazards of the design. Each finding below was
 shown with a failing case and fixed in the plan (see Design). A second review
-of the labeler and the resets found SR-1 and SR-2. Runs of the testbench are
+of the labeler and the resets found SR-1 and SR-2. SR-3 and SR-4 are faults
+of the RTL, each with the case that shows it and the check that fails on the
+RTL without its fix. Runs of the testbench are
 named by their plusargs (``test`` and ``seed``) and exist in the testbench now.
 Runs of the flow that do not exist yet are marked planned.
 
@@ -121,12 +123,38 @@ Runs of the flow that do not exist yet are marked planned.
        last write. ``presetn`` alone drops the request toggle, which the
        compute side takes for a new access.
      - high
-     - Either reset, asserted asynchronously in both domains, clears both
-       ends of the handshake but not the configuration registers. The bridge
+     - Either reset clears both ends of the handshake but not the
+       configuration registers: each end at once on its own domain's reset,
+       and on the other's through a two-flop synchronizer (SR-4). The bridge
        answers with ``apb_pslverr`` while the handshake is in reset.
      - ``test=resets,seed=3`` (each reset alone, minimum length, each cycle
        of a transfer, odd number of accesses then one reset),
        ``test=registers``
+   * - SR-3 two malformed frames at one beat are counted a cycle apart
+     - A beat with ``s_axis_tuser`` and ``s_axis_tlast`` high cuts a clean
+       runt and starts a frame whose ``s_axis_tlast`` is wrong. Counted one
+       a cycle after the other, a clear or a read of ``FRAMES_MALFORMED``
+       that meets the beat finds 1.
+     - medium
+     - The capture sends a second pulse for that case in the same cycle and
+       the counter adds 2, saturating.
+     - ``test=framing`` (a clear and a read swept against the beat); the
+       sign-off command plants the earlier count again as a fault
+   * - SR-4 a reset of one domain alone corrupts the access it meets
+     - ``presetn`` falls just before the ``clk`` edge of a write's execute
+       cycle: the handshake reset clears ``execute`` between edges, and a
+       counter, a configuration register or ``ARM`` takes a mix of old and
+       new inputs. ``rst_n`` falls just before the ``pclk`` edge of an
+       answer: ``apb_pslverr`` and ``apb_prdata`` change inside its setup
+       window, up to an OKAY answer with wrong data.
+     - high
+     - Each domain's end of the handshake sees the other domain's reset
+       only through a two-flop synchronizer, at its own clock edge; the
+       bridge samples ``rst_n`` at each ``pclk`` edge to end the access.
+     - ``make check-reset-domains``: no input of one domain takes through
+       logic a flop of the other domain's asynchronous reset; it fails on
+       the earlier RTL with 18 inputs, which the sign-off command plants as a
+       fault
 
 The other runs of the testbench cover the rest of the interface:
 ``test=framing`` (malformed and runt frames, stray beats),

@@ -167,7 +167,10 @@ Framing runs in every state of the block:
 
 A malformed frame is counted once in ``FRAMES_MALFORMED``, at the beat at
 which its first fault is seen (for a runt frame, the beat with
-``s_axis_tuser`` that cut it short). A well-formed frame that is not captured
+``s_axis_tuser`` that cut it short). A beat with ``s_axis_tuser`` that cuts a
+runt and has a wrong ``s_axis_tlast`` itself shows two malformed frames, and
+both are counted at that beat, so a clear or a read of the counter that meets
+it takes both or neither. A well-formed frame that is not captured
 is counted in ``FRAMES_DROPPED`` at its beat 511. A captured frame is counted
 in neither.
 
@@ -511,15 +514,20 @@ Requests that meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop reset
-synchronizer in its own clock domain. Each reset must be held low for at least
+Each reset is asserted asynchronously in its own clock domain and released
+through a two-flop reset synchronizer there. Each reset must be held low for at least
 4 cycles of ``clk`` and 4 cycles of ``pclk`` (80 ns at the specified
 frequencies), with both clocks running. An access may start in the first
 ``pclk`` cycle after ``presetn`` is released.
 
 The request and acknowledge of the APB crossing are cleared by either reset, on
 both sides, so the handshake always restarts from a matched state and no
-access is repeated or invented.
+access is repeated or invented. Each side clears them at once on the reset of
+its own domain, and on the other domain's reset through a two-flop
+synchronizer, just after the second or third rising edge of its own clock
+after that reset falls; the APB side also samples ``rst_n`` at every rising
+edge of ``pclk``. So no register of one domain sees its inputs change between
+its clock edges when the other domain alone is reset.
 
 .. list-table::
    :header-rows: 1
@@ -532,11 +540,20 @@ access is repeated or invented.
        cleared; ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
        assertion until the domain leaves reset, at most 3 ``clk`` cycles
        after release
-     - a transfer in progress or started while the compute domain is in reset
-       ends with ``apb_pslverr`` and has no effect
+     - counting the rising edges of ``pclk`` after ``rst_n`` falls, an access
+       whose ``apb_pready`` is high at the first or second edge ends as the
+       block answered it; at the third, with ``apb_pslverr``, or as answered
+       where ``rst_n`` fell within the setup time of the first edge. Every
+       access not answered by then, and every access started while the
+       compute domain is in reset, ends with ``apb_pslverr`` and has no
+       effect: what the compute side carried out of it before the fall is
+       cleared by the reset
    * - ``presetn`` alone
-     - registers and the run are kept; a transfer that was in progress may or
-       may not have taken effect
+     - registers and the run are kept. Counting the rising edges of ``clk``
+       after ``presetn`` falls, a write that the compute side carries out at
+       the first or second edge takes effect, one at the third may, and none
+       later, so a transfer that was in progress may or may not have taken
+       effect
      - the bridge is cleared, ``apb_pready`` is low
    * - both
      - as for ``rst_n``

@@ -440,23 +440,34 @@ Resets
 
 Each reset port feeds a two-flop reset synchronizer in its own domain, which
 asserts asynchronously and releases on the domain's clock. A third and fourth
-synchronizer, one in each domain, take ``rst_n & presetn`` and reset both ends
-of the APB handshake (request, its synchronizer, the last request seen, the
-acknowledge and its synchronizer). Either reset therefore clears the whole
-handshake. It restarts from matched toggles, and no access is repeated or
-invented. The configuration registers follow ``rst_n`` alone. While the
-handshake is in reset the bridge answers every transfer with ``apb_pslverr``.
-What each reset alone does at the ports is given in Interface, Resets.
+synchronizer, one in each domain, reset that domain's end of the APB handshake
+(request, its synchronizer, the last request seen, the acknowledge and its
+synchronizer, the execute and complete flops). Each is cleared asynchronously
+by its own domain's reset and takes the other domain's reset as data through
+its two stages, so the other reset clears that end just after the second or
+third edge of the domain's clock after it falls. The bridge also samples
+``rst_n`` at every ``pclk`` edge, and ends an access that meets the compute
+reset at the first edge after its fall. Either reset therefore clears the whole
+handshake, and no register, clock-gate enable or SRAM pin of one domain takes
+through logic a flop that the other domain's reset clears between its edges
+(``make check-reset-domains``, from the RTL). The toggles cross through their
+own two-flop synchronizers and a flop after them, a stage longer than the
+reset's path, so the handshake restarts from matched toggles and no access is
+repeated or invented. The configuration registers follow ``rst_n`` alone.
+While the handshake is in reset the bridge answers every transfer with
+``apb_pslverr``. What each reset alone does at the ports, to the edge, is given
+in Interface, Resets.
 
-Because every synchronizer asserts asynchronously, each flop with a reset
-clears when the reset falls, without a clock edge. The minimum length is set by
+Because every synchronizer asserts asynchronously on its own domain's reset,
+each flop with a reset clears when that reset falls, without a clock edge. The minimum length is set by
 what has no reset and must see clock edges while the reset is held. These are
 the SRAM ports, which go quiet at the first edge after their enables clear, the
 latches of the clock gates, which take the cleared enables in the next low
 phase, and the bridge, which must sample the handshake reset on ``pclk`` to end
 a transfer with ``apb_pslverr``. Each needs at most two edges of its clock.
 Since either reset acts in both domains through the handshake synchronizers,
-its length is counted in both clocks. Four cycles of each give a margin of two,
+which must see it at a clock edge in the other domain, its length is counted in
+both clocks. Four cycles of each give a margin of two,
 and the slower clock sets the figure, 4 x 20 ns = 80 ns against 4 x 8.51 ns =
 34 ns.
 
