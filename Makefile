@@ -282,7 +282,8 @@ check-placed-case: cts
 CI_OUT := $(GRADE_BUILD)/ci
 .PHONY: ci ci-function ci-early ci-grade ci-bench
 ci: ci-function check-placed check-placed-case check-floorplan check-floorplan-case equiv equiv-case ci-early \
-	mutants-status mutants-status-case own-checks-cases pda133-ci-grade pdac-ci-grade pdac-ci-derivative
+	mutants-status mutants-status-case pass-time pass-time-case own-checks-cases pda133-ci-grade pdac-ci-grade \
+	pdac-ci-derivative
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
@@ -757,6 +758,38 @@ path-classes:
 		> $(CLASS_WORK)/$(mode)_$(corner).log 2>&1 && grep -q 'PATH CLASSES WRITTEN' $(CLASS_WORK)/$(mode)_$(corner).log || \
 		{ tail -5 $(CLASS_WORK)/$(mode)_$(corner).log; status=1; }; \
 		echo "== $(mode) $(corner)"; cat $(CLASS_WORK)/$(mode)_$(corner).txt;)) test $$status -eq 0
+
+# pass time of the longest patterns known at 64 columns, with the result stream ready, measured at the
+# ports and in ANALYSIS_CYCLES by tests/pass_time_tb.sv: each must end within PASS_TIME_LIMIT cycles
+# (the specification's 640). The first pattern is 31 defects in one run in row 28 (columns 1 to 31),
+# 31 single defects in the odd columns of row 30 and one at row 1, column 1; the second moves that
+# one to row 29, column 62.
+PASS_TIME_LIMIT ?= 640
+PASS_TIME_WORK ?= $(GRADE_BUILD)/pass-time
+PASS_TIME_COMMON := +run_row=28 +run_start=1 +run_len=31 +single_row=30 +single_first=1 +single_count=31
+PASS_TIME_PATTERNS := "+extra_row=1 +extra_col=1" "+extra_row=29 +extra_col=62"
+.PHONY: pass-time pass-time-case
+pass-time:
+	@rm -rf $(PASS_TIME_WORK)
+	@mkdir -p $(PASS_TIME_WORK)
+	@status=0; n=0; for pattern in $(PASS_TIME_PATTERNS); do n=$$((n + 1)); \
+		$(SIM_RTL_CMD) $(CELL_MODELS) $(SOURCES) tests/pass_time_tb.sv --top pda_pass_time_tb \
+			$(PASS_TIME_COMMON) $$pattern > $(PASS_TIME_WORK)/pattern_$$n.log 2>&1; \
+		line=$$(grep '^PASS TIME cycles=' $(PASS_TIME_WORK)/pattern_$$n.log); \
+		cycles=$$(echo "$$line" | sed -n 's/^PASS TIME cycles=\([0-9]*\) .*/\1/p'); \
+		echo "pattern $$n ($$pattern): $$line"; \
+		if ! grep -q '^PASS TIME DONE' $(PASS_TIME_WORK)/pattern_$$n.log || test -z "$$cycles"; then \
+			tail -3 $(PASS_TIME_WORK)/pattern_$$n.log; status=1; \
+		elif test $$cycles -gt $(PASS_TIME_LIMIT); then \
+			echo "pattern $$n takes $$cycles cycles, over $(PASS_TIME_LIMIT)"; status=1; fi; done; \
+	test $$status -eq 0 && echo "PASS TIME CHECK PASSED: within $(PASS_TIME_LIMIT) cycles" || \
+		{ echo "PASS TIME CHECK FAILED"; exit 1; }
+
+# the same patterns against a limit of 630 cycles, which both exceed
+pass-time-case:
+	@$(MAKE) --no-print-directory pass-time PASS_TIME_LIMIT=630 PASS_TIME_WORK=$(PASS_TIME_WORK)-case \
+		> $(GRADE_BUILD)/pass-time-case.log 2>&1; status=$$?; cat $(GRADE_BUILD)/pass-time-case.log; \
+		test $$status -ne 0 && grep -q 'PASS TIME CHECK FAILED' $(GRADE_BUILD)/pass-time-case.log
 
 # worst setup and hold at each group of ports in func, at both corners, on the sign-off extraction
 PORT_SPEF_DIR ?= $(SIGNOFF_SPEF)

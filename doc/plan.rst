@@ -320,35 +320,35 @@ records that remain after them.
    * - total
      - about 590
 
-The worst case with fewer than 64 defects puts 47 defects in 16 groups in row
-30 and 16 single defects elsewhere, 63 defects and 32 clusters. Row 30 is
-flagged only when row 31 is read. Its flags arrive from cycle 517, and all its
-records follow the reads. The stream then carries 47 defect records, the row
-sum of row 31, 22 column-sum records, 32 cluster records and the summary, 103
-records at one a cycle. With the output register the pass was estimated to end
-near cycle 621 against the limit of 640. The bench measures 614 cycles for it
-(run 27, ``bench_analysis_cycles``), a margin of 26. The stall does fire here,
-because 47 records arrive faster than one a cycle, but it costs no cycles
-because the stream stays busy throughout. The labeler sees row 30's pixels at
-the same pace and has the 22 column-sum cycles to finish before the cluster
-records are due.
+One case with fewer than 64 defects puts 47 defects in 16 groups in row 30 and
+16 single defects elsewhere, 63 defects and 32 clusters. Row 30 is flagged only
+when row 31 is read. Its flags arrive from cycle 517, and all its records follow
+the reads. The stream then carries 47 defect records, the row sum of row 31, 22
+column-sum records, 32 cluster records and the summary, 103 records at one a
+cycle. With the output register the pass was estimated to end near cycle 621
+against the limit of 640. The bench measures 614 cycles for it
+(``bench_analysis_cycles``). The stall does fire here, because 47 records arrive
+faster than one a cycle, but it costs no cycles because the stream stays busy
+throughout. The labeler sees row 30's pixels at the same pace and has the 22
+column-sum cycles to finish before the cluster records are due.
 
 With d defects in row 30 in g groups and the rest single, the tail is d +
 min(32, g + 63 - d) + 24 records, and d + g - 1 must not exceed the 62 interior
-columns. The maximum is at d = 47 and g = 16. The same end was estimated for
-two-pixel clusters in the 31 odd columns of rows 29 and 30 and one single
-defect elsewhere, because row 29's records start 16 cycles earlier and 16 more
-records follow them. The bench measures 628 cycles for this pattern (run 27,
-``bench_analysis_cycles_pairs``), 14 more than for the first and the longest
-pass measured, 12 cycles within the limit. Defects in earlier rows are sent
-while reads continue, and when they stall the reads the stream is busy
-meanwhile, so those patterns end sooner. At 32 columns the tail is shorter.
+columns. Two-pixel clusters in the 31 odd columns of rows 29 and 30 and one
+single defect elsewhere take 628 cycles in the bench
+(``bench_analysis_cycles_pairs``). Neither pattern is the longest. 31 defects in
+one run in row 28 (columns 1 to 31), 31 single defects in the odd columns of row
+30 and one single defect at row 1, column 1 (63 defects, 33 clusters) take 631
+cycles, and the same with that one defect at row 29, column 62 (32 clusters)
+take 632, the longest pass known, 8 cycles within the limit (``make
+pass-time``, run 48, at the ports and in ``ANALYSIS_CYCLES``). No pattern is
+shown to be the longest. At 32 columns the tail is shorter.
 
 The testbench's workload run uses the first pattern and reports the pass as
 ``FIGURE analysis_cycles``, and its ``test=defects`` run the second as
 ``FIGURE analysis_cycles_pairs``. The workload run also reports ``FIGURE
 capture_stall_cycles``, the cycles in which a beat of a frame met
-``s_axis_tready`` low, which must be 0 and is 0 in run 27.
+``s_axis_tready`` low, which must be 0 and is 0.
 
 The bound holds only with the result stream ready. ``STATUS`` bit 11 records
 whether it was: a register in ``pda_control`` is set by any analysis cycle
