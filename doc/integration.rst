@@ -261,16 +261,14 @@ own domain. The sequence, from Interface, Resets:
    ns at the specified frequencies, with both clocks running.
 3. Release it. The compute domain leaves reset at most 3 ``clk`` cycles after
    ``rst_n`` rises, and ``s_axis_tready`` and ``m_axis_tvalid`` stay low until
-   then. Seen from the APB side, it leaves reset 3 ``pclk`` cycles after
-   ``rst_n`` rises.
+   then.
 4. Start APB transfers no earlier than the first ``pclk`` cycle after
-   ``presetn`` rises. After ``rst_n`` rises, a transfer whose setup phase
-   starts 3 ``pclk`` cycles later or after is carried out normally. One that
-   starts earlier ends with ``apb_pslverr``, or, if it starts within those 3
-   cycles, may be carried out.
+   ``presetn`` rises. Which transfers after ``rst_n`` rises are carried out is
+   given, by ``pclk`` edge, in Interface, Resets.
 
 Either reset clears the APB handshake in both domains, and the two resets may
-be applied independently. What each does alone is given in Interface, Resets.
+be applied independently: each reaches the other domain through a two-flop
+synchronizer. What each does alone is given in Interface, Resets.
 During scan shift both resets are held high, because ``test_mode`` connects
 them straight to the flops.
 

@@ -161,8 +161,8 @@ Framing runs in every state of the block:
 - A beat whose ``s_axis_tlast`` differs from the rule above makes its frame
   malformed.
 - After beat 511 the frame is complete. Beats without ``s_axis_tuser`` that
-  arrive while no frame is in progress (after reset, or after a complete or
-  runt frame) are stray beats. They are counted in ``STRAY_BEATS`` and
+  arrive while no frame is in progress (after reset, or after beat 511 of a
+  frame, well formed or not) are stray beats. They are counted in ``STRAY_BEATS`` and
   otherwise ignored.
 
 A malformed frame is counted once in ``FRAMES_MALFORMED``, at the beat at
@@ -219,7 +219,9 @@ A run is aborted, and sends only its summary record, when:
 - ``CONTROL.ABORT`` is written in armed or capture.
 
 The block leaves analysis for done in the cycle in which the summary record is
-transferred on the result stream.
+transferred on the result stream. The run ends in that cycle, and ``RUNS``,
+``DEFECTS``, ``CLUSTERS`` and ``STATUS`` bit 10 take its values then
+(``DEFECTS`` and ``CLUSTERS`` only where the pass was completed).
 
 Analysis
 --------
@@ -429,7 +431,9 @@ The registers are read and written over APB. Offsets are byte addresses.
        bit 9 last run aborted by ``ABORT``, bit 10 cluster overflow in the
        last run, bit 11 result stream back-pressured in the last run's
        analysis (see Result stream), bits 24:16 frames captured in the
-       current or last run
+       current or last run. Bits 8 to 10 are cleared by the ``ARM`` that
+       moves the block to armed; bit 8 or 9 is set when the run is aborted,
+       bit 10 when its summary record is transferred
    * - 0x01C
      - ``FRAMES_DROPPED``
      - RC
@@ -464,8 +468,10 @@ The registers are read and written over APB. Offsets are byte addresses.
      - ``ANALYSIS_CYCLES``
      - RO
      - 0
-     - bits 15:0, cycles of the last run from its last input beat to its
-       summary record, saturating
+     - bits 15:0, clk cycles from the transfer of the run's last beat (or
+       the cycle of its abort) to the transfer of its summary record,
+       saturating; it counts during the analysis state and holds its value
+       between passes
 
 RO registers ignore writes and answer them with ``apb_pslverr``. RC counters
 are cleared by a write of any value. A write of 0 to ``LOG2_FRAMES`` stores 1,
@@ -478,7 +484,8 @@ APB transfers
 
 Every transfer has a setup phase and at least one wait state. The block
 answers with ``apb_pready`` high for one cycle together with ``apb_prdata``
-and ``apb_pslverr``, and holds both low between transfers. A transfer is
+and ``apb_pslverr``, and holds ``apb_pready``, ``apb_pslverr`` and
+``apb_prdata`` low between transfers. A transfer is
 carried to the compute domain by a toggle request through a two-flop
 synchronizer and answered by a toggle acknowledge, so it takes about eight
 ``pclk`` cycles. Transfers are taken one at a time in the order issued.
@@ -559,10 +566,11 @@ its clock edges when the other domain alone is reset.
      - as for ``rst_n``
      - as for ``presetn``
 
-Seen from the APB side, the compute domain leaves reset 3 ``pclk`` cycles
-after ``rst_n`` rises. A transfer whose setup phase starts in that cycle or
-later is carried out normally. An earlier one ends with ``apb_pslverr`` or,
-if it starts within those 3 cycles, may be carried out.
+Counting the rising edges of ``pclk`` after ``rst_n`` rises, a transfer whose
+setup phase is sampled at the first ends with ``apb_pslverr``, one sampled at
+the second may be carried out (it ends with ``apb_pslverr`` where the
+synchronizer's first stage misses the rise), and one sampled at the third or
+later is carried out normally.
 
 Test modes
 ----------
