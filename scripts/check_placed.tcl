@@ -16,11 +16,41 @@ proc miss {text} {
 set ::clock_tree_built 0
 read_sdc $::env(CHECK_SDC)
 
-# every endpoint constrained
+# every endpoint constrained. The timer's check lists an endpoint whose only constraint is a maximum
+# delay from an input without a clock (a reset port sampled as data) as unconstrained; such an endpoint
+# counts as constrained where the timer reports a path to it in the path-delay group, and its count
+# line then goes too.
 with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints}
+set listed {}
+set count_lines {}
 foreach line [split $setup_text \n] {
-    if {[string trim $line] ne ""} {
-        miss "check_setup: [string trim $line]"
+    set text [string trim $line]
+    if {$text eq ""} {
+        continue
+    }
+    if {[regexp {unconstrained endpoints} $text]} {
+        lappend count_lines $text
+    } else {
+        lappend listed $text
+    }
+}
+set bounded 0
+foreach text $listed {
+    set pin [get_pins -quiet $text]
+    set report ""
+    if {[llength $pin] == 1} {
+        with_output_to_variable report {report_checks -to $pin -format end}
+    }
+    if {[regexp {group path delay} $report] && [regexp {\(MET\)|\(VIOLATED\)} $report]} {
+        puts "note: $text is constrained by a maximum delay alone"
+        incr bounded
+    } else {
+        miss "check_setup: $text"
+    }
+}
+if {$bounded < [llength $listed] || [llength $listed] == 0} {
+    foreach text $count_lines {
+        miss "check_setup: $text"
     }
 }
 
