@@ -9,19 +9,19 @@ pda,bench_half_end_ns,105967
 pda,bench_half_start_ns,36270
 pda,bench_idle_end_ns,149206
 pda,bench_idle_start_ns,115166
-pda,cell_area_um2,914461
+pda,cell_area_um2,943867
 pda,core_area_um2,3.84922e+06
 pda,die_area_um2,4.06185e+06
-pda,excepted_endpoints,740
+pda,excepted_endpoints,744
 pda,exceptions,10
-pda,hold_slack_ns,0.060151
+pda,hold_slack_ns,0.097631
 pda,max_delays_ns,8.51
 pda,period_ns,8.51
-pda,power_mw,43.1932
-pda,setup_slack_ns,0.661714
+pda,power_mw,43.2727
+pda,setup_slack_ns,0.739877
 pda,synth_cells,28496
-pda,timed_endpoints,49457
-pda,wire_length_um,2.67486e+06
+pda,timed_endpoints,49462
+pda,wire_length_um,2.67645e+06
 pda133,bench_analysis_cycles,614
 pda133,bench_analysis_cycles_pairs,628
 pda133,bench_capture_stall_cycles,0
@@ -32,19 +32,19 @@ pda133,bench_half_end_ns,93518
 pda133,bench_half_start_ns,32093
 pda133,bench_idle_end_ns,132188
 pda133,bench_idle_start_ns,102188
-pda133,cell_area_um2,909180
+pda133,cell_area_um2,935316
 pda133,core_area_um2,3.84922e+06
 pda133,die_area_um2,4.06185e+06
-pda133,excepted_endpoints,740
+pda133,excepted_endpoints,744
 pda133,exceptions,10
-pda133,hold_slack_ns,0.030582
+pda133,hold_slack_ns,0.097275
 pda133,max_delays_ns,7.5
 pda133,period_ns,7.5
-pda133,power_mw,48.6484
-pda133,setup_slack_ns,0.38195
-pda133,synth_cells,28486
-pda133,timed_endpoints,49457
-pda133,wire_length_um,2.69298e+06
+pda133,power_mw,48.7692
+pda133,setup_slack_ns,0.369832
+pda133,synth_cells,28455
+pda133,timed_endpoints,49462
+pda133,wire_length_um,2.67641e+06
 pdac,bench_analysis_cycles,614
 pdac,bench_analysis_cycles_pairs,628
 pdac,bench_capture_stall_cycles,0
@@ -55,16 +55,16 @@ pdac,bench_half_end_ns,105967
 pdac,bench_half_start_ns,36270
 pdac,bench_idle_end_ns,149206
 pdac,bench_idle_start_ns,115166
-pdac,cell_area_um2,938275
+pdac,cell_area_um2,938293
 pdac,core_area_um2,3.23734e+06
 pdac,die_area_um2,3.43267e+06
-pdac,excepted_endpoints,740
+pdac,excepted_endpoints,744
 pdac,exceptions,10
-pdac,hold_slack_ns,0.110016
+pdac,hold_slack_ns,0.116881
 pdac,max_delays_ns,8.51
 pdac,period_ns,8.51
-pdac,power_mw,43.4069
-pdac,setup_slack_ns,0.544857
+pdac,power_mw,43.2813
+pdac,setup_slack_ns,0.680814
 pdac,synth_cells,28496
-pdac,timed_endpoints,49457
-pdac,wire_length_um,2.71126e+06
+pdac,timed_endpoints,49462
+pdac,wire_length_um,2.68166e+06

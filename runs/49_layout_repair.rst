@@ -20,14 +20,14 @@ APB reset synchronizer. Since commit 79e421d the clock-tree stage sets each inpu
 Second pass (commit 79e421d, from the clock tree on). Every input port now meets one buffer, and
 slack and electrical passed on all three levels:
 
-=======  ==========  =========  =========  ========  ==========  ===========  =============
-Level    Setup (ns)  Hold (ns)  Overflow   Tightest  ECO hold    ECO's hold   Decoupling
-                                           area      cells       before/after  cells
-=======  ==========  =========  =========  ========  ==========  ===========  =============
-pda      +0.740      +0.098     5          94%       3,268       +0.066/+0.143  115,771
-pda133   +0.370      +0.097     18         104%      2,869       +0.066/+0.151  116,541
-pdac     +0.681      +0.117     1          98%       2,782       +0.074/+0.159  68,019
-=======  ==========  =========  =========  ========  ==========  ===========  =============
+=======  ==========  =========  =========  ========  ==========  ==============  ==========
+Level    Setup (ns)  Hold (ns)  Overflow   Tightest  ECO hold    ECO's hold      Decoupling
+                                           area      cells       before, after   cells
+=======  ==========  =========  =========  ========  ==========  ==============  ==========
+pda      +0.740      +0.098     5          94%       3,268       +0.066, +0.143  115,771
+pda133   +0.370      +0.097     18         104%      2,869       +0.066, +0.151  116,541
+pdac     +0.681      +0.117     1          98%       2,782       +0.074, +0.159  68,019
+=======  ==========  =========  =========  ========  ==========  ==============  ==========
 
 Setup and hold are the sign-off command's, at slow_1p08V_125C and fast_1p32V_m40C. Overflow counts
 tracks over the global router's adjusted capacity, none over the full capacity ("0.0% of the die is
