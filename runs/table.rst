@@ -58,6 +58,16 @@ Run  Record                 Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 45   45_signoff_pdac.rst    sign-off    +0.545    0         +0.386     2         0    2,143,476
 46   46_release_pdac.rst    release     +0.545    0         +0.386     2         0    2,143,476
 47   47_drc_extra_pdac.rst  DRC         n/a       n/a       n/a        n/a       1    2,143,476
+48   48_pass_time.rst       pass time   n/a       n/a       n/a        n/a       n/a  n/a
+49   49_layout_repair.rst   ECO         +0.740    0         +0.381     5         0    2,149,068
+50   50_signoff_133.rst     sign-off    +0.370    0         +0.378     18        0    2,140,517
+51   51_signoff_pda.rst     sign-off    +0.740    0         +0.381     5         0    2,149,068
+52   52_signoff_pdac.rst    sign-off    +0.681    0         +0.371     1         0    2,143,494
+53   53_drc_extra.rst       DRC         n/a       n/a       n/a        n/a       1    2,149,068
+54   53_drc_extra.rst       DRC         n/a       n/a       n/a        n/a       1    2,140,517
+55   53_drc_extra.rst       DRC         n/a       n/a       n/a        n/a       1    2,143,494
+56   56_views.rst           views       n/a       n/a       n/a        n/a       n/a  n/a
+57   57_release.rst         release     +0.740    0         +0.381     5         0    2,149,068
 ===  =====================  ==========  ========  ========  =========  ========  ===  ==========
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The hold figures before the
@@ -87,4 +97,9 @@ commits on the same layout as run 35, and run 40 the kit's whole deck with TM2.c
 with the flow's figures after the ECO (hold at the slow corner, like every row's), run 43 the three
 levels' power part by part, run 44 releases 1.4 and 1.5 rebuilt equal to their sums, run 45 the
 whole sign-off from a clean checkout, run 46 its release run and views, and run 47 the kit's whole
-deck on its GDS.
+deck on its GDS. Runs 48 to 57 are of release 1.7, the
+repaired RTL: run 48 measures the pass time of the longest patterns known, run 49 lays the three
+levels out in the working tree (its row gives ``pda``'s figures, the record all three), runs 50 to
+52 are the whole sign-off of ``pda133``, ``pda`` and ``pdac`` from clean checkouts, runs 53 to 55
+the kit's whole deck on their GDS files (in that order), run 56 their hand-off views, and run 57
+their release runs (its row gives ``pda``'s figures).
