@@ -7,13 +7,11 @@ its west side. It runs on one supply and two asynchronous clocks, and contains
 eight SRAM macros. Its ports and registers are specified in Interface, and its
 floorplan and clocking in Design.
 
-Every figure of the final layout in this chapter comes from run 30, the whole
-sign-off run of release 1.4, ``make signoff`` from a clean checkout of commit
-d35333d, or from run 27, the same run of release 1.3 (commit ca5afee), where
-the change of release 1.4 left the figure as it was. Release 1.4 is release
-1.3's layout with ``STATUS`` bit 11 wired from spare cells on Metal1 to Metal4
-(see Release 1.4). Each figure names its run and the part of that run that
-gave it. The parts are:
+Every figure of the final layout in this chapter comes from run 51, the whole
+sign-off run of ``pda`` in release 1.7, ``make signoff`` from a clean checkout
+of commit 110895b: the block at 117.5 MHz, laid out from the current RTL on
+release 1.4's outline and pins. Each figure names its run and the part of that
+run that gave it. The parts are:
 
 - sign-off: the sign-off command's report and its timing, power and IR drop
   tables, on its own extraction, which reads no fill,
@@ -26,27 +24,22 @@ gave it. The parts are:
 - check-clocks, check-scan, check-power, check-gating, check-fill, check-tm2:
   the project's own checks on the same layout, run after the sign-off command,
   with check-power and check-clocks on the extraction with fill,
+- port-slacks: ``make port-slacks`` in the same clone, on the sign-off
+  command's extraction,
 - flow: the flow's logs and reports of the same layout (floorplan log, routing
   log with the decoupling cells, scan chain report, clock report after the
   tree),
 - final DEF: the final layout, read for pin, macro and cell places and for the
   clock of each flop.
 
-Run 31 ran the sign-off command for release on the layout of release 1.4, and
-``make views``, whose SPEF and timing models are on the extraction with fill;
-run 28 did the same for release 1.3. Run 32 ran the kit's extra DRC rules and
-density rules on the final GDS (run 26 on release 1.3's), run 29 developed the
-change of release 1.4, and run 24 the fill and the decoupling cells. Run 13 built the layout of run 14
-in steps, and run 16 sized the clock cells on the nets that run on every edge,
-which gave the layout of release 1.1 (runs 17 and 18). Both give the power
-figures of each step. Release 1.2 added 40 groups of spare cells after global
-placement, with placement, clock tree and routing done anew (run 20). The final
-layout keeps its logic, placement and clock tree, and adds decoupling cells in
-the rows and metal fill (run 24). A figure of an earlier layout names its run.
-
-The figures of the 133 MHz grade are in Release 1.5, each with its run. A
-figure that none of these gives is marked as not measured. Coordinates are in
-um from the lower-left corner of the die.
+Run 56 built the hand-off views of the three levels, and runs 53 to 55 ran the
+kit's extra DRC rules and density rules on their GDS files. Run 49 laid the
+three levels out from the repaired RTL in the working tree, with the same final
+DEF files. The figures of the 133 MHz grade are in Release 1.5 (run 50), those
+of the compact derivative in Release 1.6 (run 52), and what release 1.7 changes
+in Release 1.7. A figure of an earlier layout names its run. A figure that none
+of these gives is marked as not measured. Coordinates are in um from the
+lower-left corner of the die.
 
 Views
 -----
@@ -95,15 +88,15 @@ fill shapes of each layer in the GDS's top cell against the fill of the DEF.
 ``check-view-layout-case`` runs it on a copy of the GDS without its Metal3
 fill, which the check must report.
 
-In run 31 ``make views`` built every view from the layout of release 1.4, with
-the SPEF of run 30's extraction with fill, and read each back: the LEF and GDS
-against the layout (723,252 fill shapes in the GDS's top cell, as many on each
-layer as the DEF holds), the LEF with both Liberty files in the timer, each Liberty file's
-port timing against the block's own timing, the netlist with SPEF and SDC
-against the layout's slacks in both modes, the ten bench runs and the scan
-shift on the netlist, and the spare-cell listing, which marks the 16 cells
-used, against the netlist. ``check-view-layout-case``, ``check-view-timing-case``
-and ``check-view-spares-case`` then failed as they must.
+In run 56 ``make views`` built every view of ``pda`` from the layout of run 51,
+with the SPEF of that run's extraction with fill, and read each back: the LEF
+and GDS against the layout (722,352 fill shapes in the GDS's top cell, as many
+on each layer as the DEF holds), the LEF with both Liberty files in the timer,
+each Liberty file's port timing against the block's own timing, the netlist
+with SPEF and SDC against the layout's slacks in both modes, the ten bench runs
+and the scan shift on the netlist, and the spare-cell listing, in which no cell
+is used, against the netlist. ``make pda133-views`` and ``make pdac-views`` did
+the same for the other levels.
 
 Outline
 -------
@@ -112,7 +105,7 @@ Outline
    :header-rows: 1
 
    * - Figure
-     - Run 27
+     - Run 51
      - Source
    * - die
      - 3,770.40 x 1,077.30 um, long edges north and south, fixed
@@ -122,18 +115,18 @@ Outline
        in y
      - sign-off, final DEF
    * - standard-cell area
-     - 914,461 um\ :sup:`2`, 40,461 cells without fill and decoupling
+     - 943,867 um\ :sup:`2`, 43,773 cells without fill and decoupling
        cells, 680 of them spare cells
      - sign-off
    * - SRAM area
      - 1,205,201 um\ :sup:`2`, eight macros
      - sign-off
    * - decoupling and filler cells
-     - 1,510,642 um\ :sup:`2`, 136,093 cells (see Fill and decoupling cells)
-     - flow
+     - 1,481,236 um\ :sup:`2`, 134,775 cells (see Fill and decoupling cells)
+     - final DEF
    * - utilization of the core
-     - 52.1% at the floorplan, 55.1% final
-     - flow, sign-off
+     - 52.49% at the floorplan, 55.8% final
+     - floorplan check, sign-off
 
 Pins
 ----
@@ -213,28 +206,26 @@ same figures as ``func``.
      - Skew, fast_1p32V_m40C
    * - ``clk``
      - 8.51 ns / 40 ns
-     - 1.785 to 2.160 ns, mean 2.049 ns
-     - 0.374 ns
-     - 0.692 to 0.949 ns, mean 0.891 ns
-     - 0.257 ns
+     - 1.605 to 2.112 ns, mean 1.976 ns
+     - 0.506 ns
+     - 0.651 to 0.937 ns, mean 0.846 ns
+     - 0.285 ns
    * - ``pclk``
      - 20 ns / 40 ns
-     - 0.876 to 0.930 ns, mean 0.881 ns
-     - 0.054 ns
-     - 0.338 to 0.367 ns, mean 0.356 ns
+     - 0.858 to 0.909 ns, mean 0.861 ns
+     - 0.051 ns
+     - 0.327 to 0.357 ns, mean 0.348 ns
      - 0.030 ns
 
 Source: check-clocks on the extraction with fill for the ranges and skews
-(9,567 sinks on ``clk``, 9,551 flops and the 16 SRAM clock pins, and 115 on
-``pclk``), and sign-off, without the fill, for the means. The latest ``clk``
-sink at slow_1p08V_125C is a lane 3 flop (``u_lane_3.transport_read``). Without
-the fill the SRAM clock pins arrive within the range of the flops (run 21).
-Sign-off, without the fill, also reports a clock skew figure of 0.367 ns, the
-spread over the 9,551 flops on ``clk`` without the SRAM clock pins, a spread of
-0.254 ns on ``clk`` and 0.034 ns on ``pclk`` between the port registers and the
-mean arrival at slow_1p08V_125C (limits 0.5 ns and 0.6 ns), and a clock-pin
-slew of at most 86.8 ps at typ_1p20V_25C (limit 150 ps). The constraints set no
-clock-path slew limit, so none was checked.
+(9,568 sinks on ``clk``, 9,552 flops and the 16 SRAM clock pins, and 116 on
+``pclk``), and sign-off, without the fill, for the means (run 51). Sign-off also
+reports a spread of 0.391 ns on ``clk`` and 0.013 ns on ``pclk`` between the
+port registers and the mean arrival at slow_1p08V_125C (limits 0.5 ns and 0.6
+ns), the earliest being the enable flop of lane 3's root gate, which
+``m_axis_tready`` reaches, and a clock-pin slew of at most 91.8 ps at
+typ_1p20V_25C (limit 150 ps). The constraints set no clock-path slew limit, so
+none was checked.
 
 The flow builds the registers on the trunk and below the control root gate,
 the lanes' registers and the 50 pixel port registers 0.3 ns earlier than the
@@ -243,11 +234,7 @@ includes about 0.3 ns by design, and the pixel port registers take the clock
 earlier than the block's mean. After the tree is built, the flow sizes the
 clock buffers and inverters on the trunks and below the control and lane root
 gates down to the smallest that keep 0.15 ns of slew at the slow corner, to
-save power on the nets that run on every edge (``flow/clock_power.tcl``). The
-branch to the trunk's registers is then faster, and the earliest port register
-is the enable flop of lane 3's root gate, which ``m_axis_tready`` reaches,
-0.254 ns before the mean. Sign-off's port skew figure above holds that within
-its limit.
+save power on the nets that run on every edge (``flow/clock_power.tcl``).
 
 Resets
 ------
@@ -298,55 +285,53 @@ clock pins, with the insertion delay inside their arcs.
      - 3.4 ns
      -
      - ``sg13g2_buf_2``
-     - +2.150 ns
-     - +0.157 ns
+     - +2.243 ns
+     - +0.188 ns
    * - ``s_axis_tready``
      - ``clk``
      -
      - 3.4 ns
      - 20 fF
-     - +3.791 ns
-     - +0.178 ns
+     - +3.728 ns
+     - +0.225 ns
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
      - ``clk``
      -
      - 3.8 ns
      - 40 fF
-     - +3.290 ns
-     - +0.203 ns
+     - +3.136 ns
+     - +0.223 ns
    * - ``m_axis_tready``
      - ``clk``
      - 3.8 ns
      -
      - ``sg13g2_buf_2``
-     - +1.683 ns
-     - +0.444 ns
+     - +1.470 ns
+     - +0.414 ns
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
        ``apb_pwdata``
      - ``pclk``
      - 9.0 ns
      -
      - ``sg13g2_buf_2``
-     - +9.764 ns
-     - +0.091 ns
+     - +9.694 ns
+     - +0.141 ns
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - ``pclk``
      -
      - 9.0 ns
      - 20 fF
-     - +9.969 ns
-     - +0.155 ns
+     - +9.861 ns
+     - +0.184 ns
 
-Source of the slacks: sign-off, ``func`` mode, without the fill, from its table
-of the worst path at each endpoint, taking the endpoints whose worst path
-starts or ends at these ports. ``clk`` runs at 117.5 MHz (8.51 ns) and ``pclk``
-at 50 MHz. The tightest input is ``m_axis_tready``, the one input without a
-flop at its pin. It reaches the output register's load enable and the FIFO pop,
-and on the summary record the end of the pass, which sets the run state and the
-enable flops of the root clock gates, all within the same cycle. Its worst path
-in run 27 ends at the enable flop of lane 3's root gate, which stands beside
-the control root gate near the west end of the middle strip. The DMA engine
-must therefore drive it within the 3.8 ns budget. ``s_axis_tvalid`` and
+Source of the slacks: port-slacks (run 51), ``func`` mode, on the sign-off
+command's extraction without the fill, the worst path that starts or ends at
+each group of ports. ``clk`` runs at 117.5 MHz (8.51 ns) and ``pclk`` at 50 MHz.
+The tightest input is ``m_axis_tready``, the one input without a flop at its
+pin. It reaches the output register's load enable and the FIFO pop, and on the
+summary record the end of the pass, which sets the run state and the enable
+flops of the root clock gates, all within the same cycle. The DMA engine must
+therefore drive it within the 3.8 ns budget. ``s_axis_tvalid`` and
 ``apb_psel`` also drive the enable of a clock gate beside their pins. The scan
 ports are constrained at 40% of the clock period in each mode.
 
@@ -388,16 +373,16 @@ every such pair in which one line is wider than 5 um.
 
    * - Rail
      - Block's share of the static IR drop
-     - Whole workload, 43.2 mW (run 30)
-     - Full-rate capture, 86.7 mW (run 30)
+     - Whole workload, 43.3 mW (run 51)
+     - Full-rate capture, 86.9 mW (run 51)
    * - VDD
      - 3%, 36 mV at 1.2 V
-     - 0.380 mV (0.032%) at ``clkbuf_leaf_2__00627_``, (2,307.43, 298.18)
-     - 0.775 mV (0.065%) at ``clkbuf_leaf_2__00627_``, (2,307.43, 298.18)
+     - 0.287 mV (0.024%) at ``clkbuf_leaf_8__00721_``, (2,370.70, 798.00)
+     - 0.559 mV (0.047%) at ``clkbuf_leaf_8__00721_``, (2,370.70, 798.00)
    * - VSS
      - 3%, 36 mV at 1.2 V
-     - 0.322 mV (0.027%) at ``load_slew10286``, (1,790.91, 52.71)
-     - 0.551 mV (0.046%) at ``load_slew10286``, (1,790.91, 52.71)
+     - 0.327 mV (0.027%) at ``u_capture.beat_pixels[10]``, (1,797.06, 45.66)
+     - 0.473 mV (0.039%) at ``u_capture.beat_pixels[10]``, (1,797.06, 45.66)
 
 Source: sign-off, static analysis with ideal supplies on the TopMetal1 pins at
 typ_1p20V_25C. The whole-workload figures are those of the main configuration.
@@ -405,16 +390,15 @@ The full-rate figures come from ``signoff/pda-fullrate.toml``, whose power
 window runs from the bench's ``full_start_ns`` to ``full_end_ns`` (5,770 to
 36,261 ns of the workload run), with ``make ir-fullrate``. Both include the
 decoupling cells but leave out the fill's capacitance, because the sign-off
-command's extraction reads no fill. The fill adds about 0.2% to the full-rate
-power (run 24). The share is measured from the TopMetal1 pins down. The chip's
+command's extraction reads no fill. The share is measured from the TopMetal1 pins down. The chip's
 drop from its pads to those pins comes on top and is budgeted at chip level.
 
 Current drawn, at 1.2 V:
 
-- 36.0 mA on average over the bench's workload run: 43.2 mW at
+- 36.1 mA on average over the bench's workload run: 43.3 mW at
   typ_1p20V_25C, 35.2 mW of it in the SRAMs (sign-off).
-- 72.3 mA at full-rate capture, the most that the block draws in operation:
-  86.7 mW, 74.2 mW of it in the SRAMs (sign-off, full-rate window).
+- 72.4 mA at full-rate capture, the most that the block draws in operation:
+  86.9 mW (sign-off, full-rate window).
 
 Power
 -----
@@ -441,67 +425,62 @@ standard-cell power only. SRAM power is not part of the ratios.
      - Limit
    * - idle, clock running, no frames
      - slow
-     - 0.514 mW
+     - 0.500 mW
      - 0.015 mW
-     - 0.529 mW, 0.49 mA
-     - 6.0%
+     - 0.515 mW, 0.48 mA
+     - 5.8%
      - at most 15%
    * -
      - typ
-     - 0.632 mW
+     - 0.611 mW
      - 0.003 mW
-     - 0.635 mW, 0.53 mA
-     - 6.1%
+     - 0.614 mW, 0.51 mA
+     - 5.9%
      -
    * - half-rate capture, a beat every other cycle
      - slow
-     - 5.046 mW
-     - 30.462 mW
-     - 35.51 mW, 32.9 mA
-     - 59.1%, met
+     - 5.112 mW
+     - 30.461 mW
+     - 35.57 mW, 32.9 mA
+     - 59.3%, met
      - at most 60%
    * -
      - typ
-     - 6.084 mW
-     - 37.158 mW
-     - 43.24 mW, 36.0 mA
-     - 59.1%
+     - 6.165 mW
+     - 37.157 mW
+     - 43.32 mW, 36.1 mA
+     - 59.2%
      -
    * - full-rate capture
      - slow
-     - 8.530 mW
-     - 60.812 mW
-     - 69.34 mW, 64.2 mA
+     - 8.622 mW
+     - 60.811 mW
+     - 69.43 mW, 64.3 mA
      - 100%
      -
    * -
      - typ
-     - 10.292 mW
-     - 74.190 mW
-     - 84.48 mW, 70.4 mA
+     - 10.411 mW
+     - 74.189 mW
+     - 84.60 mW, 70.5 mA
      - 100%
      -
 
-Source: check-power, run 30. Slow is slow_1p08V_125C at 1.08 V, typ is
-typ_1p20V_25C at 1.2 V. The half-rate limit is 2H - F <= 0.2 F, with F and H
-the standard-cell power at full and half rate: at the slow corner 2H - F =
-1.562 mW against 0.2 F = 1.706 mW, at the typical corner 1.876 mW against 2.058
-mW. Leakage is 0.071 to 0.073 mW in each phase at the slow corner and 0.102 mW
-at the typical one. Release 1.2, without decoupling cells and fill, kept a
-margin of 0.163 mW at the slow corner (run 21), and the decoupling cells'
-leakage and the fill's capacitance narrowed it to 0.147 mW (release 1.3, run
-27). The change of release 1.4 adds about 4 uW to each phase, which leaves
-0.144 mW. Run 14 measured
-60.3% at the typical corner and missed the limit. Run 16, the fourth attempt at
-this figure, sized the clock cells on the nets that run on every edge
-(``flow/clock_power.tcl``) and measured 58.7%.
+Source: check-power, run 51. Slow is slow_1p08V_125C at 1.08 V, typ is
+typ_1p20V_25C at 1.2 V. The half-rate limit is H <= 0.6 F, or 2H - F <= 0.2 F,
+with F and H the standard-cell power at full and half rate: at the slow corner
+H is 0.061 mW under 0.6 F (2H - F = 1.602 mW against 0.2 F = 1.724 mW), at the
+typical corner 0.082 mW under (1.919 mW against 2.082 mW). Leakage is 0.073 to
+0.075 mW in each phase at the slow corner and 0.100 mW at the typical one; the
+decoupling cells leak 0.022 mW of it at the slow corner and hold 3.79 nF
+(``make decap-cost``).
 
-Over the whole workload run, sign-off gives 43.2 mW at typ_1p20V_25C: 2.18 mW
-in the clock network, 35.2 mW in the SRAMs and 0.104 mW of leakage, without the
+Over the whole workload run, sign-off gives 43.3 mW at typ_1p20V_25C: 2.17 mW
+in the clock network, 35.2 mW in the SRAMs and 0.103 mW of leakage, without the
 fill's capacitance. Its activity comes from a run without cell delays, so
-glitch power is left out. check-gating finds 9,645 of 9,746 flops behind a
-clock gate, 99.0% against at least 85%. The 79 unused spare flops, whose clock is
-tied, count as flops not behind a gate.
+glitch power is left out. check-gating finds 9,645 of the 9,668 flops in use
+behind a clock gate, 98.9% of all 9,748 flops against at least 85%: the 80
+unused spare flops, whose clock is tied, count as flops not behind a gate.
 
 The SRAM figures follow from the Liberty's energy per access. The SRAMs'
 typical Liberty gives 36.0099 pJ per clock rise for a read (``MEN`` and ``REN``
@@ -509,15 +488,9 @@ high, ``WEN`` low) and 42.3165 pJ for a write (``MEN`` and ``WEN`` high, ``REN``
 low) on each port. At full rate every lane reads port A and writes port B of
 both of its SRAMs on each beat: 8 x 117.5 MHz x (36.0099 + 42.3165) pJ = 73.6
 mW, against 74.19 mW measured. At half rate it is half of that, 36.8 mW,
-against 37.16 mW measured. The present figures therefore count each access at
-the Liberty's energy. On the RTL of the freeze the enable pins toggled with the
-accesses, and the power analysis weights each clock edge by the average level
-of the enable condition, not by its level at the edge. With the enables high in
-about half the cycles at half rate, the estimate of that RTL (9.73 mW at half
-rate, run 12) was near a quarter of the accesses' energy. The SRAMs' share of
-sign-off's workload figure, 8.2 mW on the RTL of the freeze (run 11) and 35.2
-mW now, moved for this reason, not because the SRAMs draw more. This is a
-computation from the Liberty, not a measurement of silicon.
+against 37.16 mW measured. The figures therefore count each access at the
+Liberty's energy. This is a computation from the Liberty, not a measurement of
+silicon.
 
 Scan
 ----
@@ -528,48 +501,45 @@ Scan
    * - Chains
      - Clock
      - Flops in each
-   * - 0 and 2
+   * - 0 to 3
      - ``clk``
      - 1,365
-   * - 1
-     - ``clk``
-     - 1,366, with the flop of ``STATUS`` bit 11
-   * - 3 to 6
+   * - 4 to 6
      - ``clk``
      - 1,364
    * - 7
      - ``pclk``
-     - 115
+     - 116
 
-Source: check-scan (run 30) and the flow's chain report. All 9,666 flops of
-release 1.3's design and the spare flop that release 1.4 uses are on the eight
-chains, from ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses between
-clocks. The 79 unused spare flops, whose clock is tied, are on none (see Spare
-cells). Each scan port has a buffer beside its pin. In shift, ``test_mode`` and
-``scan_en`` are high, both resets are held high and both clocks run at 25 MHz
-(40 ns). ``scan_en`` opens every clock gate. One load takes 1,366 shifts, 54.64
-us. Capture cycles run at the shift clock. In use
-both test inputs are tied low. The chain order is in the listing that ``make
-views`` writes beside the netlist.
+Source: check-scan (run 51) and the floorplan check's chain trace. All 9,668
+flops of the design are on the eight chains, from ``scan_in[i]`` to
+``scan_out[i]``, and no chain crosses between clocks. The 80 unused spare
+flops, whose clock is tied, are on none (see Spare cells). Each scan port has a
+buffer beside its pin. In shift, ``test_mode`` and ``scan_en`` are high, both
+resets are held high and both clocks run at 25 MHz (40 ns). ``scan_en`` opens
+every clock gate. One load takes 1,365 shifts, 54.6 us. Capture cycles run at
+the shift clock. In use both test inputs are tied low. The chain order is in the
+listing that ``make views`` writes beside the netlist.
 
-check-scan shifted a pattern through all eight chains in 1,622 shifts with no
-unknown value. Sign-off timed the ``shift`` mode at +3.058 ns of setup slack at
-slow_1p08V_125C and +0.060 ns of hold slack at fast_1p32V_m40C, without the
-fill. With the fill they are +2.899 ns and +0.072 ns (fill-timing, run 30).
+check-scan shifted a pattern through all eight chains in 1,621 shifts with no
+unknown value. Sign-off timed the ``shift`` mode at +3.427 ns of setup slack at
+slow_1p08V_125C and +0.098 ns of hold slack at fast_1p32V_m40C, without the
+fill. With the fill they are +3.277 ns and +0.101 ns (fill-timing, run 51).
 
 Fill and decoupling cells
 -------------------------
 
 The block is delivered filled. Its rows hold the kit's decoupling cells
-wherever one fits (111,205 ``sg13g2_decap_8`` and 7,038 ``sg13g2_decap_4``,
-1.46 mm\ :sup:`2`), and plain filler cells (9,702 ``sg13g2_fill_1`` and 8,148
-``sg13g2_fill_2``) only in the gaps too narrow for one (flow log, run 27). The
-decoupling cells hold 3.88 nF between VDD and VSS at slow_1p08V_125C and 4.07
-nF at typ_1p20V_25C, and leak 0.023 and 0.091 mW (``make decap-cost``, run 24).
+wherever one fits (108,524 ``sg13g2_decap_8`` and 7,247 ``sg13g2_decap_4``,
+1.43 mm\ :sup:`2`), and plain filler cells (10,286 ``sg13g2_fill_1`` and 8,718
+``sg13g2_fill_2``) only in the gaps too narrow for one (final DEF, run 51). The
+ECO places them again before its routing. The decoupling cells hold 3.79 nF
+between VDD and VSS at slow_1p08V_125C and 3.98 nF at typ_1p20V_25C, and leak
+0.022 and 0.089 mW (``make decap-cost`` on the same layout).
 Metal1 to Metal5 and TopMetal1 carry metal fill in the top cell, stored in the
 database as fill and streamed to datatype 22. The block draws no Activ or
-GatPoly fill shapes, because the decoupling cells bring Activ to 36.8%. Nothing
-is drawn on TopMetal2.
+GatPoly fill shapes, because the decoupling cells bring Activ over its minimum
+(see below). Nothing is drawn on TopMetal2.
 
 The fill keeps these distances:
 
@@ -596,7 +566,7 @@ The fill keeps these distances:
      - 1.0 um
      - spacing to the chip's fill across the edge
 
-Density over the die, from the kit's density deck on the final GDS (run 26):
+Density over the die, from the kit's density deck on the final GDS (run 53):
 
 .. list-table::
    :header-rows: 1
@@ -605,33 +575,32 @@ Density over the die, from the kit's density deck on the final GDS (run 26):
      - Density
      - Kit's global limits
    * - Activ
-     - 36.82%
+     - 36.79%
      - 35% to 55%
    * - GatPoly
-     - 23.90%
+     - 23.69%
      - at least 15%
    * - Metal1, Metal2, Metal3
-     - 43.44%, 40.36%, 40.26%
+     - 43.37%, 40.22%, 40.11%
      - 35% to 60%
    * - Metal4, Metal5
-     - 41.30%, 43.90%
+     - 41.13%, 44.41%
      - 35% to 60%
    * - TopMetal1
-     - 36.23%
+     - 35.88%
      - 25% to 70%
    * - TopMetal2
      - 0%
      - 25% to 70%, met by the chip
 
-Every 800 um window of the block lies within the kit's window limits on
-Activ and Metal1 to Metal5, and TM2.c is the deck's only marker. The least
-window is 29.4% on Metal3 and 30.2% on Metal2, both over the SRAMs of lanes 0
-and 1, and the largest 51.6% on Metal5 (``scripts/fill_density.py``, run 26's
-GDS). The fill's
+Every 800 um window of the block lies within the kit's window limits on Activ
+and Metal1 to Metal5, and TM2.c is the deck's only marker (run 53). The least
+window is 29.3% on Metal3 and 29.9% on Metal2, both in the window from x 800 to
+1,600 um and y 277 to 1,077 um, and the largest 53.0% on Metal5
+(``scripts/fill_density.py`` on the same GDS in the working tree). The fill's
 coupling is in the views: the SPEF and the Liberty models come from the
-extraction of ``make fill-rc``, which ties each fill shape to ground (see the
-sign-off notes in runs/24_fill.rst). The sign-off command's own extraction
-does not read fill.
+extraction of ``make fill-rc``, which ties each fill shape to ground. The
+sign-off command's own extraction does not read fill.
 
 The chip must fill TopMetal2 over the block as over the rest of the die, with
 its straps, keeping TM2.bR (see Supply). It must not add fill inside the
@@ -698,45 +667,39 @@ in all with 80 flops, 10,814 um\ :sup:`2`. Every group has the same 17 cells:
      - Lower-left corner of each group (um)
    * - lane 0
      - 3
-     - (525, 745), (548, 306), (784, 798)
+     - (518, 756), (551, 310), (757, 782)
    * - lane 1
      - 3
-     - (1,160, 306), (1,277, 767), (1,364, 325)
+     - (1,246, 760), (1,260, 318), (1,574, 805)
    * - lane 2
      - 3
-     - (2,048, 726), (2,136, 310), (2,490, 805)
+     - (2,056, 321), (2,124, 748), (2,312, 284)
    * - lane 3
      - 3
-     - (2,762, 287), (3,049, 321), (3,114, 756)
+     - (2,818, 314), (3,024, 767), (3,025, 291)
    * - control and registers
      - 4
-     - (153, 344), (847, 397), (949, 457), (1,234, 427)
+     - (160, 336), (931, 397), (1,058, 431), (1,435, 382)
    * - window and labeler
      - 10
-     - (425, 510), (669, 499), (873, 688), (1,437, 627), (1,982, 507),
-       (2,321, 680), (2,393, 431), (2,700, 575), (2,964, 571), (3,233, 476)
+     - (445, 522), (757, 404), (771, 650), (1,441, 631), (1,949, 537),
+       (2,259, 662), (2,379, 401), (2,581, 609), (2,871, 533), (3,197, 495)
    * - reductions and result logic
      - 7
-     - (1,003, 348), (1,081, 593), (1,266, 518), (1,463, 665), (1,481, 389),
-       (1,663, 635), (1,676, 420)
+     - (1,030, 684), (1,156, 438), (1,272, 586), (1,437, 401), (1,537, 669),
+       (1,629, 404), (1,709, 609)
    * - pixel port
      - 4
-     - (1,199, 370), (1,784, 91), (1,930, 83), (1,943, 98)
+     - (1,195, 348), (1,783, 91), (1,931, 79), (1,944, 94)
    * - result port
      - 3
-     - (1,783, 968), (1,809, 983), (1,896, 1,047)
+     - (1,784, 971), (1,821, 987), (1,900, 1,047)
 
 Source: ``pda_spare_cells.txt``, the hand-off view that ``make views`` writes
 with each cell's instance, cell, place, orientation, region, group and state,
-free or used (run 31). An instance is named ``spare_<region>_<group>_<cell>``.
-A group is two rows, about 42 x 7.6 um, with one site between cells.
-
-Release 1.4 uses 16 of the cells (see Release 1.4), which the listing marks
-as used: ``spare_result_port_2`` inv_0, nor2_0 and buf, the buf of
-``spare_result_port_0``, ``spare_reduction_5``, ``spare_analysis_3`` and
-``spare_reduction_2``, ``spare_reduction_0`` inv_0, inv_1, nor2_0, nand2_0,
-ao21, buf and flop_0, and ``spare_control_1`` ao21 and buf. The other 664
-cells, 79 of them flops, are as follows.
+free or used (run 56). An instance is named ``spare_<region>_<group>_<cell>``.
+A group is two rows, about 42 x 7.6 um, with one site between cells. No spare
+cell is used in release 1.7.
 
 Every input is tied low by a ``sg13g2_tielo`` of its group, and every output is
 open. The cells are placed as FIXED, and the logic cells, tie cells and tie
@@ -747,100 +710,69 @@ synchronized reset, and move its ``D`` and ``SCE`` off the tie. A flop that
 is left off the chains is not tested by scan.
 
 Routing room over each group and 2 um round it, as the share of tracks that no
-wire or fill shape of the final layout takes (``scripts/spare_room.py``, run
-28): median 62% on Metal2, 54% on Metal3 and 81% on Metal4. The most crowded
-group is ``analysis_9``, at the east end of the labeler, with 9% of Metal2, 11%
-of Metal3 and 46% of Metal4 tracks free. These equal the figures of release
-1.2 (run 22), because the fill keeps 5 um clear round every group on Metal2 to
-Metal4. The change of release 1.4 took some of the room over the seven groups
-it used, most over ``reduction_0``, whose free tracks fell from 56%, 54% and
-77% to 40%, 32% and 75% on Metal2, Metal3 and Metal4 (``make patch-paths``,
-run 30); the other groups are unchanged.
+wire or fill shape of the final layout takes (``scripts/spare_room.py`` in
+``make views``, run 56): median 58% on Metal2, 48% on Metal3 and 80% on
+Metal4. The most crowded groups are ``analysis_6`` on Metal2 (24%) and Metal4
+(40%) and ``lane2_0`` on Metal3 (11%). The fill keeps 5 um clear round every
+group on Metal2 to Metal4, so the room left is the signal wiring's.
 
-Release 1.4
+Release 1.7
 -----------
 
-Release 1.4 adds STATUS bit 11 by a change in metal alone on the layout of
-release 1.3 (runs 29 and 30). For the host's software the bit reads 1 when
-the result stream was held back (``m_axis_tvalid`` high, ``m_axis_tready``
-low) in any cycle of the analysis state of the current or last run, an
-aborted run's summary included. It is cleared by the ``ARM`` that moves the
-block to armed and by the compute reset. Read after the summary record, a 0
-says that the run's analysis pass met the 640-cycle bound's condition of a
-ready stream, so ``ANALYSIS_CYCLES`` can be judged against that bound; a 1
-says that the DMA engine stretched the pass, and ``ANALYSIS_CYCLES`` then
-includes the cycles it held the stream. Software that masks STATUS with the
-bits of release 1.3 sees no change, since bit 11 read 0 before.
+Release 1.7 mends two faults of the RTL that the three levels share, and lays
+each level out again from it (runs 49 to 52). For the host's software:
 
-For the chip, the change takes the masks Metal1, Via1, Metal2, Via2, Metal3,
-Via3 and Metal4. Every base layer, Via4, Metal5, TopVia1, TopMetal1 and the
-empty TopMetal2 are the same as in release 1.3, and so are the outline, the
-pins, the LEF's obstructions and every cell and its place. A layer-by-layer
-XOR of the two GDS files (``make check-patch``, run 30) finds differences on
-those seven layers only:
+- ``FRAMES_MALFORMED``: a beat with ``s_axis_tuser`` that cuts a clean runt
+  and has a wrong ``s_axis_tlast`` itself shows two malformed frames. Both are
+  now counted at that beat, so a clear or a read of the counter that meets it
+  takes both or neither; before, the second was counted a cycle later.
+- A reset of one domain alone: each end of the APB handshake sees the other
+  domain's reset through a two-flop synchronizer, and the APB side also samples
+  ``rst_n`` at every ``pclk`` edge, so no register of one domain sees its
+  inputs change between its clock edges when the other domain alone is reset.
+  Before, a fall of ``presetn`` just before a ``clk`` edge could leave a
+  counter or a configuration register with some bits old and some new, and a
+  fall of ``rst_n`` just before a ``pclk`` edge could give an OKAY read with
+  wrong data. Interface, Resets gives, by clock edge after each fall, which
+  accesses end as answered, end with ``apb_pslverr`` or take effect.
+- ``STATUS`` bit 11, added in release 1.4, is unchanged: it reads 1 when the
+  result stream was held back (``m_axis_tvalid`` high, ``m_axis_tready`` low)
+  in any cycle of the analysis state of the current or last run, an aborted
+  run's summary included, and is cleared by the ``ARM`` that moves the block to
+  armed and by the compute reset. Read after the summary record, a 0 says that
+  the pass met the 640-cycle bound's condition of a ready stream, so
+  ``ANALYSIS_CYCLES`` can be judged against that bound.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - XOR area, wiring and vias (um\ :sup:`2`)
-     - XOR area, fill (um\ :sup:`2`)
-   * - Metal1
-     - 5.5
-     - none
-   * - Via1
-     - 2.7
-     - none
-   * - Metal2
-     - 192.5
-     - 1,141.3
-   * - Via2
-     - 8.9
-     - none
-   * - Metal3
-     - 757.7
-     - 1,146.2
-   * - Via3
-     - 1.1
-     - none
-   * - Metal4
-     - 285.8
-     - 1,541.8
-
-The new logic uses 16 spare cells of seven groups (see Spare cells): the scan
-flop and five gates of group ``reduction_0``, which hold the bit, two gates of
-``result_port_2`` beside the result port register, the AND-OR of
-``control_1`` ahead of the STATUS read's response register, and seven
-buffers, five of them repeaters on the 1,370 um from the north edge. The flop
-is clocked from a leaf of ``control_clk`` and is on scan chain 1, between
-``u_reduce.chain[5][8]`` and ``u_regs.arm``, so chain 1 holds 1,366 flops and
-a load takes 1,366 shifts (``pda_scan_chains.txt``). The change adds no port.
-Of the ports' paths only that from ``m_axis_tready`` gains a branch, whose
-setup slack at slow_1p08V_125C is +1.660 ns against +1.683 ns on the port's
-worst path before (run 29), so the timing models' setup arc of that input
-grows by 0.023 ns.
+For the chip, each level keeps its outline, supply pins and straps, the LEF's
+obstructions, the 238 signal pins on their places and layers, and the cell name
+``pda``. Every other view is new: the GDS, the netlist and its chain order
+(1,365 or 1,364 flops on each ``clk`` chain and 116 on the ``pclk`` chain,
+which now holds the bridge's sample of ``rst_n``), the Liberty files and the
+SPEF, so the chip takes the views of release 1.7 as a whole. No spare cell is
+used. Release 1.4's layout, release 1.3's changed in metal, is not built any
+more; the files of that change stand in ``archive/release-1.4`` and run at
+commit 9917eef.
 
 Release 1.5: the 133 MHz grade
 ------------------------------
 
 Release 1.5 adds a second speed grade, ``pda133``, with the compute clock at
-7.50 ns (133.3 MHz), beside release 1.4 at 8.51 ns. The figures of this
-section come from run 35, ``make pda133-signoff`` from a clean checkout of
-commit 2b05464, with the same parts as above (sign-off, fill-timing,
-check-clocks, check-power and the flow's reports of that layout), and from
-runs 36 (views) and 37 (the kit's extra rules). Runs 39 and 41 built the
-same layout again from clean checkouts of commits 7f29a7e and 45c3a3e, with
-the same figures, and run 40 ran the kit's extra rules on it again.
+7.50 ns (133.3 MHz), beside ``pda`` at 8.51 ns. The figures of this section
+are those of release 1.7's layout of the grade: run 50, ``make pda133-signoff``
+from a clean checkout of commit 936c779, with the same parts as above
+(sign-off, fill-timing, check-clocks, check-power, port-slacks and the flow's
+reports of that layout), and runs 54 (the kit's extra rules) and 56 (views).
 
 What stays the same for the chip:
 
-- the function and the registers of Interface, release 1.4's ``STATUS`` bit
-  11 included, from the same RTL; the frame time and the 640-cycle bound of
+- the function and the registers of Interface, ``STATUS`` bit 11 included,
+  from the same RTL as ``pda``; the frame time and the 640-cycle bound of
   the analysis pass count in cycles, so at 7.50 ns a capture and an analysis
   pass end sooner,
 - the outline, the supply pins and the LEF's obstructions, and the 238 signal
-  pins on the same places and layers (the grade's floorplan places them from
-  release 1.4's final layout, and ``check-pins`` compares the two),
+  pins on the same places and layers (both floorplans place them by
+  ``flow/pin_places.tcl``, and ``check-pins`` compares each final layout with
+  it),
 - the cell name ``pda`` in the LEF, the Liberty files and the netlist, so the
   chip picks a grade by its files,
 - ``pclk`` at 50 MHz, the ``shift`` mode at 25 MHz, the resets, the scan ports
@@ -859,29 +791,28 @@ What differs:
   ``pda133_shift.sdc``, from ``make pda133-views`` in
   ``build/pda133/views``. The layout is the grade's own, synthesized from the
   current RTL at 7.50 ns, so the netlist, the chain order and the spare cells'
-  instances differ from release 1.4's. The chains hold 1,365 flops (four
-  chains) and 1,364 (three) on ``clk`` and 115 on ``pclk``, so a load takes
-  1,365 shifts; none of the 680 spare cells is used.
+  places differ from ``pda``'s. The chains hold 1,365 flops (four chains) and
+  1,364 (three) on ``clk`` and 116 on ``pclk``, so a load takes 1,365 shifts;
+  none of the 680 spare cells is used.
 - The clock: ``clk`` at 7.50 ns in ``func``, with the same 0.25 ns of setup
   and 0.05 ns of hold uncertainty and 5% OCV. The scan ports on ``clk`` keep
   their 3.4 ns, the larger of that and 40% of the period.
-- Insertion delay and skew on ``clk``: 1.624 to 2.616 ns at slow_1p08V_125C
-  and 0.648 to 1.059 ns at fast_1p32V_m40C over the flops and SRAM clock pins
-  (check-clocks, with fill), mean 2.401 ns at slow_1p08V_125C (sign-off), and
-  a port skew of 0.388 ns against the limit of 0.5 ns. ``pclk``: 0.604 to
-  0.638 ns at slow_1p08V_125C and 0.231 to 0.262 ns at fast_1p32V_m40C. The
-  chip balances its clock to the mean, as for release 1.4, and the Liberty
-  files carry the insertion delay in their arcs.
+- Insertion delay and skew on ``clk``: 1.663 to 2.566 ns at slow_1p08V_125C
+  and 0.666 to 1.058 ns at fast_1p32V_m40C over the flops and SRAM clock pins
+  (check-clocks, with fill), mean 2.362 ns at slow_1p08V_125C (sign-off), and
+  a port skew of 0.238 ns against the limit of 0.5 ns. ``pclk``: 0.923 to
+  0.957 ns at slow_1p08V_125C and 0.357 to 0.381 ns at fast_1p32V_m40C. The
+  chip balances its clock to the mean, as for ``pda``, and the Liberty files
+  carry the insertion delay in their arcs.
 - The SRAMs' clocks: the flow builds each SRAM clock pin 0.8 ns earlier than
   the tree's latency, so that the read path gains the time. After the tree,
-  port A clock pins arrive 0.47 to 0.54 ns and port B pins 0.75 to 0.83 ns
+  port A clock pins arrive 0.43 to 0.53 ns and port B pins 0.61 to 0.78 ns
   before the earliest read-data flop of their SRAM (the flow's report after
-  the tree, ``cts_sram_clock.txt``), where release 1.4's arrived 0.13 to 0.25
-  ns after them. The spread of insertion delay above includes that lead. The
-  paths into the SRAMs pay for it; their setup time is negative, and their
-  hold at fast_1p32V_m40C is the block's smallest margin (below).
+  the tree, ``cts_sram_clock.txt``). The spread of insertion delay above
+  includes that lead. The paths into the SRAMs pay for it; their setup time is
+  negative.
 - Port timing, worst slack by group of ports in ``func`` (``make
-  pda133-port-slacks`` on run 35's layout, sign-off's extraction):
+  pda133-port-slacks`` on run 50's layout, sign-off's extraction):
 
   .. list-table::
      :header-rows: 1
@@ -893,75 +824,73 @@ What differs:
        - Setup, fast
        - Hold, fast
      * - pixel inputs (``s_axis_tdata``, ``tvalid``, ``tuser``, ``tlast``)
-       - +1.301 ns
-       - +0.310 ns
-       - +2.876 ns
-       - +0.126 ns
+       - +1.613 ns
+       - +0.472 ns
+       - +2.972 ns
+       - +0.203 ns
      * - ``s_axis_tready``
-       - +2.708 ns
-       - +0.901 ns
-       - +3.513 ns
-       - +0.228 ns
+       - +2.811 ns
+       - +0.835 ns
+       - +3.532 ns
+       - +0.219 ns
      * - result outputs (``m_axis_tdata``, ``tvalid``, ``tlast``)
-       - +2.228 ns
-       - +0.542 ns
-       - +2.995 ns
-       - +0.193 ns
+       - +2.220 ns
+       - +0.553 ns
+       - +2.986 ns
+       - +0.203 ns
      * - ``m_axis_tready``
-       - +0.687 ns
+       - +0.666 ns
        - +0.903 ns
-       - +2.307 ns
-       - +0.375 ns
+       - +2.328 ns
+       - +0.383 ns
      * - APB inputs
-       - +9.814 ns
-       - +0.312 ns
-       - +10.372 ns
-       - +0.097 ns
+       - +9.741 ns
+       - +0.463 ns
+       - +10.350 ns
+       - +0.152 ns
      * - APB outputs
-       - +9.792 ns
-       - +0.456 ns
-       - +10.393 ns
-       - +0.154 ns
+       - +9.908 ns
+       - +0.507 ns
+       - +10.424 ns
+       - +0.172 ns
 
   The 1.01 ns shorter period comes off the setup slack of every ``clk`` port.
   ``m_axis_tready``, which reaches clock-gate enables and the end of the pass
-  within the cycle, keeps +0.687 ns at slow_1p08V_125C, so the DMA engine must
+  within the cycle, keeps +0.666 ns at slow_1p08V_125C, so the DMA engine must
   meet the 3.8 ns budget with no more slack than that.
 - Power at the new clock, with fill at slow_1p08V_125C (check-power): full-rate
-  capture 9.459 mW, half rate 5.636 mW (59.6%), idle 0.619 mW (6.5%), against
-  8.530, 5.046 and 0.514 mW for release 1.4. At typ_1p20V_25C the sign-off
-  command measured 48.6 mW over the whole workload and 98.1 mW over the
-  full-rate capture window (43.2 and 86.7 mW for release 1.4), with a static
-  drop of 0.034% and 0.051% of the supply (without the fill's capacitance).
-  Dynamic power scales with the clock, so the chip's supply must deliver about
-  13% more to the block at full rate.
-- Timing margins: setup +0.382 ns at slow_1p08V_125C (+0.349 ns with fill) on
-  an SRAM read, hold +0.031 ns at fast_1p32V_m40C (+0.051 ns with fill) at an
-  SRAM write-data pin. That hold margin is the grade's smallest, below release
-  1.4's +0.060 ns.
+  capture 9.567 mW, half rate 5.738 mW (60.0%, 0.002 mW under 0.6 F), idle
+  0.664 mW (6.9%), against 8.622, 5.112 and 0.500 mW for ``pda``. At
+  typ_1p20V_25C the sign-off command measured 48.8 mW over the whole workload
+  and 98.2 mW over the full-rate capture window (43.3 and 86.9 mW for
+  ``pda``), with a static drop of 0.039% and 0.072% of the supply (without the
+  fill's capacitance). Dynamic power scales with the clock, so the chip's
+  supply must deliver about 13% more to the block at full rate.
+- Timing margins: setup +0.370 ns at slow_1p08V_125C (+0.368 ns with fill),
+  hold +0.097 ns at fast_1p32V_m40C (+0.096 ns with fill).
 
 Release 1.6: the compact derivative
 -----------------------------------
 
 Release 1.6 adds the compact derivative ``pdac``: the 117.5 MHz block on an
 outline 15% smaller, for a chip that places it between the same neighbours.
-Releases 1.4 and 1.5 stay as they are. The figures of this section come from
-run 45, ``make pdac-signoff`` from a clean checkout of commit 4be3bae, with
-the same parts as above (sign-off, fill-timing, check-clocks, check-power and
-the flow's reports of that layout), from run 46 (release run and views) and
-run 47 (the kit's extra rules).
+The figures of this section are those of release 1.7's layout of the
+derivative: run 52, ``make pdac-signoff`` from a clean checkout of commit
+ea8fabe, with the same parts as above (sign-off, fill-timing, check-clocks,
+check-power, port-slacks and the flow's reports of that layout), and runs 55
+(the kit's extra rules) and 56 (views).
 
 What stays the same for the chip:
 
-- the function and the registers of Interface, release 1.4's ``STATUS`` bit
-  11 included, from the same RTL, at the same clocks (``clk`` at 8.51 ns,
+- the function and the registers of Interface, ``STATUS`` bit 11 included,
+  from the same RTL as ``pda``, at the same clocks (``clk`` at 8.51 ns,
   ``pclk`` at 50 MHz, ``shift`` at 25 MHz) and port budgets (pixel input 3.4
   ns, result output 3.8 ns, APB 9 ns),
 - the ports, the edge of each pin and the order of the pins along each edge,
   the pin layers and sizes, and the offset of every south and north pin from
   the vertical centre line, so the two streams still arrive in the centre gap
   between the SRAMs of lanes 1 and 2 (``make pdac-check-pin-order`` compares
-  the final layout's pins with release 1.4's),
+  the final layout's pins with release 1.4's, which ``pda`` keeps),
 - the cell name ``pda`` in the LEF, the Liberty files and the netlist, so a
   chip's library holds one of the three levels, not two,
 - the supply pins on TopMetal1, the straps' width, pitch and order, nothing
@@ -976,7 +905,7 @@ What differs:
   ``pdac_func.sdc`` and ``pdac_shift.sdc``, from ``make pdac-views`` in
   ``build/pdac/views``. The layout is the derivative's own, synthesized from
   the current RTL at 8.51 ns, so the netlist, the chain order and the spare
-  cells' instances differ from release 1.4's.
+  cells' places differ from ``pda``'s.
 - The outline: die 3,466.08 x 990.36 um (3,432,667 um\ :sup:`2`, against
   4,061,852), core 3,425.76 x 945.00 um at the same 20.16 and 22.68 um from
   the die, 62.4% of the core in cells and SRAMs at the floorplan (floorplan
@@ -997,18 +926,17 @@ What differs:
   y 6.18 to 984.18; the TopMetal1 ring's sides at x 3.66 and 3,457.42 (VDD)
   and 10.66 and 3,450.42 (VSS). The chip's TopMetal2 lines cross 3,466 um of
   block.
-- Insertion delay and skew on ``clk`` (check-clocks, with fill): 1.660 to
-  2.253 ns at slow_1p08V_125C and 0.700 to 0.933 ns at fast_1p32V_m40C over
-  the 9,568 flops and SRAM clock pins, the latest an SRAM's ``A_CLK``; mean
-  1.996 ns at slow_1p08V_125C and 0.881 ns at fast_1p32V_m40C (sign-off), and
-  a port skew of 0.314 ns against the limit of 0.5 ns. ``pclk``: 0.787 to
-  0.822 ns and 0.307 to 0.342 ns, mean 0.803 and 0.331 ns. The means are
-  0.053 ns (``clk``) and 0.078 ns (``pclk``) below release 1.4's at the slow
-  corner, so a chip that balanced its clock to release 1.4 moves the
-  derivative's clock pin that much later. The SRAM clocks are built as in
-  release 1.4, not early.
+- Insertion delay and skew on ``clk`` (check-clocks, with fill): 1.571 to
+  2.100 ns at slow_1p08V_125C and 0.640 to 0.899 ns at fast_1p32V_m40C over
+  the 9,568 flops and SRAM clock pins; mean 1.949 ns at slow_1p08V_125C and
+  0.833 ns at fast_1p32V_m40C (sign-off), and a port skew of 0.368 ns against
+  the limit of 0.5 ns. ``pclk``: 0.569 to 0.588 ns and 0.224 to 0.247 ns, mean
+  0.571 and 0.240 ns. The means are 0.027 ns (``clk``) and 0.290 ns (``pclk``)
+  below ``pda``'s at the slow corner, so a chip that balanced its clock to
+  ``pda`` moves the derivative's clock pins that much later. The SRAM clocks
+  are built as in ``pda``, not early.
 - Port timing, worst slack by group of ports in ``func`` (``make
-  pdac-port-slacks`` on run 45's layout, sign-off's extraction):
+  pdac-port-slacks`` on run 52's layout, sign-off's extraction):
 
   .. list-table::
      :header-rows: 1
@@ -1020,122 +948,106 @@ What differs:
        - Setup, fast
        - Hold, fast
      * - pixel inputs (``s_axis_tdata``, ``tvalid``, ``tuser``, ``tlast``)
-       - +2.161 ns
-       - +0.463 ns
-       - +3.840 ns
-       - +0.169 ns
+       - +2.193 ns
+       - +0.454 ns
+       - +3.851 ns
+       - +0.187 ns
      * - ``s_axis_tready``
-       - +3.640 ns
-       - +0.958 ns
-       - +4.480 ns
-       - +0.261 ns
+       - +3.680 ns
+       - +0.928 ns
+       - +4.487 ns
+       - +0.259 ns
      * - result outputs (``m_axis_tdata``, ``tvalid``, ``tlast``)
-       - +3.107 ns
-       - +0.659 ns
-       - +3.969 ns
-       - +0.229 ns
+       - +3.065 ns
+       - +0.639 ns
+       - +3.972 ns
+       - +0.210 ns
      * - ``m_axis_tready``
-       - +1.176 ns
-       - +1.165 ns
-       - +3.165 ns
-       - +0.408 ns
+       - +1.554 ns
+       - +0.900 ns
+       - +3.305 ns
+       - +0.377 ns
      * - APB inputs
-       - +9.740 ns
-       - +0.473 ns
-       - +10.362 ns
-       - +0.149 ns
+       - +9.779 ns
+       - +0.461 ns
+       - +10.371 ns
+       - +0.156 ns
      * - APB outputs
-       - +9.713 ns
-       - +0.479 ns
-       - +10.393 ns
-       - +0.159 ns
+       - +9.953 ns
+       - +0.476 ns
+       - +10.458 ns
+       - +0.162 ns
 
-  The ECO's hold repair to 0.1 ns at sign-off raises the hold slack of every
-  group at the fast corner above release 1.4's (+0.091 ns on the APB inputs
-  there). ``m_axis_tready`` keeps +1.176 ns of setup at slow_1p08V_125C,
-  against +1.660 ns in release 1.4.
-- Power, with fill at slow_1p08V_125C (check-power): full-rate capture 8.900
-  mW, half rate 5.266 mW (59.2%), idle 0.536 mW (6.0%), against 8.530, 5.046
-  and 0.514 mW for release 1.4; hold cells (+0.177 mW at full rate), the
-  lanes' leaf gates and their trees (+0.095 mW) and the lanes' flops (+0.081
-  mW) make most of the difference (run 43). At
-  typ_1p20V_25C the sign-off command measured 43.4 mW over the whole workload
-  and 87.2 mW over the full-rate capture window (43.2 and 86.7 mW for release
-  1.4), so the chip's supply delivers the same to the block.
+  ``m_axis_tready`` keeps +1.554 ns of setup at slow_1p08V_125C, against
+  +1.470 ns in ``pda``.
+- Power, with fill at slow_1p08V_125C (check-power): full-rate capture 8.659
+  mW, half rate 5.140 mW (59.4%, 0.055 mW under 0.6 F), idle 0.522 mW (6.0%),
+  against 8.622, 5.112 and 0.500 mW for ``pda``. At typ_1p20V_25C the sign-off
+  command measured 43.3 mW over the whole workload and 86.9 mW over the
+  full-rate capture window, as for ``pda``, so the chip's supply delivers the
+  same to the block.
 - Static IR drop at typ_1p20V_25C, without the fill's capacitance (sign-off):
-  VDD 0.276 mV (0.023%) and VSS 0.369 mV (0.031%) over the whole workload,
-  VDD 0.453 mV (0.038%) and VSS 0.554 mV (0.046%) over the full-rate capture,
+  VDD 0.226 mV (0.019%) and VSS 0.346 mV (0.029%) over the whole workload,
+  VDD 0.443 mV (0.037%) and VSS 0.553 mV (0.046%) over the full-rate capture,
   against the block's share of 3%.
 - Spare cells: the same 40 groups by region, none used. During routing each
   group stood under a routing blockage on Metal3, four tracks high across the
   group and 2 um beyond its ends; the flow's final report step removes
   routing blockages, so the final DEF, the LEF and the GDS hold none, and a
   change in metal finds the tracks free without removing anything. Over every
-  group at least 25% of each layer's tracks are free (``make
-  pdac-check-spares``, against release 1.4's least of 9% on Metal2 and 11% on
-  Metal3).
+  group at least 11% of Metal2's tracks (``pixel_port_0``) and 25% of Metal3's
+  are free (``make pdac-check-spares``, against release 1.4's least of 9% on
+  Metal2 and 11% on Metal3).
 - Density: the kit's extra and density rules find nothing but TM2.c on the
-  derivative's GDS (run 47); its global Activ and Metal2 densities, 36.02%
-  and 36.08%, stand about one point over the minimum of 35%, so fill that the
+  derivative's GDS (run 55); its global Activ and Metal2 densities, 36.02%
+  and 36.12%, stand about one point over the minimum of 35%, so fill that the
   chip adds round the block does not need to make up for it, but leaves it
   little room to take any away.
-- Timing margins: setup +0.545 ns at slow_1p08V_125C in sign-off's extraction
-  (+0.518 ns with fill, on the labeler's ``table_closing`` to
-  ``closing_slot`` paths), hold +0.110 ns at fast_1p32V_m40C (+0.114 ns with
+- Timing margins: setup +0.681 ns at slow_1p08V_125C in sign-off's extraction
+  (+0.680 ns with fill), hold +0.117 ns at fast_1p32V_m40C (+0.116 ns with
   fill).
 
 Known limits
 ------------
 
-No limit of the specification is missed on this layout: the sign-off command
-passed, and so did the project's own checks on the layout (run 30). What was
-not checked, and the smallest margins, are these:
+No limit of the specification is missed on the layouts of release 1.7: the
+sign-off command passed, and so did the project's own checks, on each level
+(runs 50 to 52). What was not checked, and the smallest margins, are these:
 
 - TopMetal2 is left empty for the chip, so the kit's global TopMetal2 density
   rule (TM2.c) fails on the block alone and stays open for the chip to meet.
-  Every other density rule and every part of the kit's extra DRC rules,
-  latch-up (LU.a, LU.c, LU.c1, LU.d, LU.d1) included, found no marker on the
-  final GDS (run 32). The SRAMs are black boxes in DRC and LVS.
+  The SRAMs are black boxes in DRC and LVS.
 - The sign-off command's extraction reads no fill, so its own timing, power
   and IR drop leave the fill out. The project's extraction with fill (``make
   fill-rc``) stands in for it. Without the fill it equals the sign-off
   command's extraction line for line, and with the fill the capacitance at
-  slow_1p08V_125C rises by 2.06% on the clock nets and 7.49% on the other
-  signal nets (fill-rc). check-power, check-clocks, fill-timing and the views
-  read it. The chip's straps and fill on TopMetal2 over the block add coupling
-  that neither extraction sees.
-- In the comparison of the layout with the RTL, 255 of 31,610 compare points
-  rest on 20,000 random cycles rather than proof (run 30, sign-off). Both
+  slow_1p08V_125C rises by 1.99% on the clock nets and 7.25% on the other
+  signal nets (fill-rc, run 51). check-power, check-clocks, fill-timing and the
+  views read it. The chip's straps and fill on TopMetal2 over the block add
+  coupling that neither extraction sees.
+- In the comparison of the layout with the RTL, 253 of 31,613 compare points
+  rest on 20,000 random cycles rather than proof (run 51, sign-off). Both
   equivalence checks compare with ``scan_en`` and ``test_mode`` low and leave
   out ``scan_out``, whose path check-scan covers by simulation.
-- The crossing check does not search the ``shift`` mode.
+- The crossing check does not search the ``shift`` mode, and takes the
+  bridge's one-flop sample of ``rst_n`` on its stated reason without verifying
+  it (Interface, Resets gives the edges that this sample sets).
 - No clock-path slew limit is set, so none was checked.
-- The 664 unused spare cells are not tested: their logic is not simulated
-  with toggling inputs, and a spare flop put to use is on no scan chain until
-  a change adds it to one, as release 1.4 did. Over the most crowded group,
-  ``analysis_9``, 9% of the Metal2 tracks are free (see Spare cells).
+- The 680 spare cells are not used and not tested: their logic is not
+  simulated with toggling inputs, and a spare flop put to use is on no scan
+  chain until a change adds it to one.
 - One mutant of ``STATUS`` bit 11's logic, the set condition without its
   analysis term, survives every bench run, since a record is offered only in
   analysis; the proofs of that ended without an answer (run 29).
 - At the fast corner the kit characterizes the SRAM at -55 C and the cells at
   -40 C, and the block is timed with both views as shipped.
-- The port A clock pins of the SRAMs arrive 0.13 to 0.25 ns after the earliest
-  read-data flop of their SRAM, and the port B clock pins of the sum SRAMs of
-  lanes 0 and 3 0.056 and 0.025 ns after theirs (the flow's clock report after
-  the tree), since the lanes' registers are built 0.3 ns early. The read path
-  keeps +0.662 ns of setup slack at slow_1p08V_125C (sign-off), and +0.661 ns
-  with the fill (fill-timing).
-- The smallest margins inside the block are hold at fast_1p32V_m40C and setup
-  at slow_1p08V_125C. Without the fill (sign-off, run 30), hold is +0.060 ns
-  at an SRAM address pin and on the scan path from a pixel port register to a
-  reductions flop, and setup is +0.662 ns on an SRAM read path. That scan path
-  had +0.058 ns in release 1.3; the pixel port's clock gate now drives 0.8 fF
-  more, from a wire of the change that runs beside its output net, which
-  delays the launching clock by 2.5 ps. With the fill (fill-timing), hold is
-  +0.072 ns and setup +0.661 ns. At the ports, setup on ``m_axis_tready`` is
-  +1.660 ns at slow_1p08V_125C, on the change's new path to the bit's flop
-  (+1.683 ns in release 1.3), and hold on ``apb_pwdata`` +0.091 ns at
-  fast_1p32V_m40C (sign-off, run 27).
+- The smallest margins inside the block are hold at fast_1p32V_m40C, +0.098 ns
+  without the fill and +0.101 ns with it (sign-off and fill-timing, run 51),
+  and the half-rate power, 0.061 mW under its limit at the slow corner. At the
+  ports, setup on ``m_axis_tready`` is +1.470 ns at slow_1p08V_125C and hold
+  on the APB inputs +0.141 ns at fast_1p32V_m40C (port-slacks, run 51). The
+  grade ``pda133`` meets its half-rate target with 0.002 mW to spare (Release
+  1.5).
 
 Not provided
 ------------

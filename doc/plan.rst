@@ -28,8 +28,12 @@ extraction with the fill for timing and power (runs 24 to 26). Release 1.4
 adds STATUS bit 11 by a change in metal alone on that layout (run 29), signed
 off from a clean checkout in run 30 with its release run in run 31 and the
 kit's whole DRC deck in run 32. A figure named for run 27 or 28 is one of
-release 1.3's layout that the change left as it was. Limits are the
-specification's and are not changed by what a run measured.
+release 1.3's layout that the change left as it was. Release 1.7 mends two
+faults of the RTL (Design, Resets; Interface, Pixel input) and lays every level
+out again from it, ``pda`` on release 1.4's outline and pins, with one ECO for
+all three (runs 48 to 57; ``pda``'s sign-off is run 51). A figure of an earlier
+run describes the layout of that run. Limits are the specification's and are
+not changed by what a run measured.
 
 Data flow
 ---------
@@ -1131,6 +1135,11 @@ Metal2 and 11% of Metal3 tracks with 46% of Metal4 (run 28,
 Changes in metal
 ----------------
 
+This section describes release 1.4's layout, which release 1.7 no longer
+builds: its files stand in ``archive/release-1.4`` and run at commit 9917eef,
+where they stand under ``flow/``, ``scripts/`` and ``release-1.3/``. A later
+change in metal would start from release 1.7's filled layout in the same way.
+
 Release 1.4 adds ``STATUS`` bit 11 to release 1.3's filled layout without
 touching the base layers, Via4 or any layer above it. The RTL change is the
 least that spare cells can hold: one register with its set and clear terms and
@@ -1745,9 +1754,10 @@ Hold is held to a margin of 0.1 ns at the fast corner in sign-off's
 extraction, on top of the constraints' 0.05 ns of uncertainty. The flow's hold
 repair before routing aims at 0.1 ns in its own estimate, which read about
 0.05 to 0.07 ns above sign-off on the 133 MHz grade (+0.100 against +0.031
-ns), so the derivative's ECO stage (``flow/pdac_eco.tcl``, release 1.4's ECO
-with this one difference) repairs every endpoint under 0.15 ns in its own
-extraction of the routed layout, not only the violations.
+ns), so the derivative's ECO stage (release 1.4's ECO with this one
+difference, which every level runs since release 1.7 as ``flow/eco.tcl``)
+repairs every endpoint under 0.15 ns in its own extraction of the routed
+layout, not only the violations.
 
 Power
 ~~~~~
