@@ -1516,13 +1516,18 @@ after the clock tree before it is routed.
 Outcome
 ~~~~~~~
 
+This part reads release 1.5's layout of the grade (runs 34 to 41). Release 1.7
+lays it out again from the repaired RTL, with the derivative's ECO, which
+repairs hold to 0.15 ns in its own extraction, and signs it off in run 50; its
+figures stand in the README and in the integration notes.
+
 The first attempt met 7.50 ns, with no RTL change and none of the other two
 attempts that the grade allowed (run 34). The SRAM clock pins came out 0.50 to
 0.80 ns ahead of their earliest read-data flop, the read path kept +0.41 ns in
 the flow against the +0.35 ns planned, and the labeler's ``insert_first``
 paths, sized by synthesis and repair at 7.50 ns, were no longer among the
-worst. The second layout, with the pins where release 1.4 has them, is the
-grade's signed-off layout (run 35): setup +0.382 ns at slow_1p08V_125C in
+worst. The second layout, with the pins where release 1.4 has them, was
+release 1.5's signed-off layout (run 35): setup +0.382 ns at slow_1p08V_125C in
 sign-off's extraction and +0.349 ns with the fill, still on an SRAM read
 (``u_lane_2``'s sum-of-squares SRAM), and hold +0.031 ns at fast_1p32V_m40C
 (+0.051 ns with the fill), at an SRAM write-data pin. That hold margin is
@@ -1868,6 +1873,11 @@ every group to at least 9% of Metal2's and 11% of Metal3's tracks free.
 Outcome
 ~~~~~~~
 
+This part reads release 1.6's layout of the derivative (runs 42 to 47). Release
+1.7 lays it out again from the repaired RTL with the same floorplan and
+settings and signs it off in run 52; its figures stand in the README and in
+the integration notes.
+
 The first attempt met the area limit with the floorplan above, release 1.4's
 placement density and layer adjustments, and no RTL change (runs 42 and 45).
 Its global route left 2 tracks over the adjusted capacity, as release 1.4's
@@ -1939,8 +1949,9 @@ margin is set by how far the ECO's extraction reads above sign-off's, about
 0.05 ns here.
 
 Power at the slow corner with the fill is 8.900 mW at full rate, 5.266 mW at
-half rate (59.2%) and 0.536 mW idle (6.0%), 0.148 mW under the half-rate
-limit against release 1.4's 0.144 mW, as the plan expected: the hold cells
+half rate (59.2%) and 0.536 mW idle (6.0%) (run 45): 2H - F is 0.148 mW under
+its limit of 0.2 F, against release 1.4's 0.144 mW, and the half-rate power
+0.074 mW under 0.6 F, as the plan expected: the hold cells
 of the lanes and of the ECO add power that follows the data (run 43). The
 80 hold cells on the pixel inputs add 0.053 mW to 2H - F. The static drop
 is 0.046% at most (full rate, VSS), and every spare group keeps at least 25%
