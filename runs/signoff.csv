@@ -32,19 +32,19 @@ pda133,bench_half_end_ns,93518
 pda133,bench_half_start_ns,32093
 pda133,bench_idle_end_ns,132188
 pda133,bench_idle_start_ns,102188
-pda133,cell_area_um2,935316
+pda133,cell_area_um2,932672
 pda133,core_area_um2,3.84922e+06
 pda133,die_area_um2,4.06185e+06
 pda133,excepted_endpoints,744
 pda133,exceptions,10
-pda133,hold_slack_ns,0.097275
+pda133,hold_slack_ns,0.102837
 pda133,max_delays_ns,7.5
 pda133,period_ns,7.5
-pda133,power_mw,48.7692
-pda133,setup_slack_ns,0.369832
+pda133,power_mw,48.7047
+pda133,setup_slack_ns,0.348246
 pda133,synth_cells,28455
 pda133,timed_endpoints,49462
-pda133,wire_length_um,2.67641e+06
+pda133,wire_length_um,2.68106e+06
 pdac,bench_analysis_cycles,614
 pdac,bench_analysis_cycles_pairs,628
 pdac,bench_capture_stall_cycles,0
