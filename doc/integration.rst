@@ -32,10 +32,10 @@ run that gave it. The parts are:
 - final DEF: the final layout, read for pin, macro and cell places and for the
   clock of each flop.
 
-Run 56 built the hand-off views of the three levels, and runs 53 to 55 ran the
-kit's extra DRC rules and density rules on their GDS files. Run 49 laid the
-three levels out from the repaired RTL in the working tree, with the same final
-DEF files. The figures of the 133 MHz grade are in Release 1.5 (run 50), those
+Runs 56 and 60 built the hand-off views of the three levels, and runs 53, 55
+and 59 ran the kit's extra DRC rules and density rules on their GDS files. Runs
+49 and 58 laid the levels out from the repaired RTL in the working tree, with
+the same final DEF files. The figures of the 133 MHz grade are in Release 1.5 (run 58), those
 of the compact derivative in Release 1.6 (run 52), and what release 1.7 changes
 in Release 1.7. A figure of an earlier layout names its run. A figure that none
 of these gives is marked as not measured. Coordinates are in um from the
@@ -95,8 +95,9 @@ on each layer as the DEF holds), the LEF with both Liberty files in the timer,
 each Liberty file's port timing against the block's own timing, the netlist
 with SPEF and SDC against the layout's slacks in both modes, the ten bench runs
 and the scan shift on the netlist, and the spare-cell listing, in which no cell
-is used, against the netlist. ``make pda133-views`` and ``make pdac-views`` did
-the same for the other levels.
+is used, against the netlist. ``make pdac-views`` did the same for the
+derivative (run 56), and ``make pda133-views`` for the grade's layout of run 58
+(run 60).
 
 Outline
 -------
@@ -720,7 +721,7 @@ Release 1.7
 -----------
 
 Release 1.7 mends two faults of the RTL that the three levels share, and lays
-each level out again from it (runs 49 to 52). For the host's software:
+each level out again from it (runs 49 to 52 and 58). For the host's software:
 
 - ``FRAMES_MALFORMED``: a beat with ``s_axis_tuser`` that cuts a clean runt
   and has a wrong ``s_axis_tlast`` itself shows two malformed frames. Both are
@@ -758,10 +759,11 @@ Release 1.5: the 133 MHz grade
 
 Release 1.5 adds a second speed grade, ``pda133``, with the compute clock at
 7.50 ns (133.3 MHz), beside ``pda`` at 8.51 ns. The figures of this section
-are those of release 1.7's layout of the grade: run 50, ``make pda133-signoff``
-from a clean checkout of commit 936c779, with the same parts as above
+are those of release 1.7's layout of the grade: run 58, ``make pda133-signoff``
+from a clean checkout of commit 0d2ba2a, with the same parts as above
 (sign-off, fill-timing, check-clocks, check-power, port-slacks and the flow's
-reports of that layout), and runs 54 (the kit's extra rules) and 56 (views).
+reports of that layout), and runs 59 (the kit's extra rules) and 60 (release
+run and views).
 
 What stays the same for the chip:
 
@@ -797,22 +799,25 @@ What differs:
 - The clock: ``clk`` at 7.50 ns in ``func``, with the same 0.25 ns of setup
   and 0.05 ns of hold uncertainty and 5% OCV. The scan ports on ``clk`` keep
   their 3.4 ns, the larger of that and 40% of the period.
-- Insertion delay and skew on ``clk``: 1.663 to 2.566 ns at slow_1p08V_125C
-  and 0.666 to 1.058 ns at fast_1p32V_m40C over the flops and SRAM clock pins
-  (check-clocks, with fill), mean 2.362 ns at slow_1p08V_125C (sign-off), and
-  a port skew of 0.238 ns against the limit of 0.5 ns. ``pclk``: 0.923 to
-  0.957 ns at slow_1p08V_125C and 0.357 to 0.381 ns at fast_1p32V_m40C. The
+- Insertion delay and skew on ``clk``: 1.546 to 2.416 ns at slow_1p08V_125C
+  and 0.635 to 1.054 ns at fast_1p32V_m40C over the flops and SRAM clock pins
+  (check-clocks, with fill), mean 2.239 ns at slow_1p08V_125C and 0.979 ns at
+  fast_1p32V_m40C (sign-off), and a port skew of 0.420 ns against the limit of
+  0.5 ns. The pixel port registers take the clock 0.5 ns before the tree's
+  latency, against 0.3 ns in ``pda``, so that the pixel inputs meet hold with
+  few hold cells. ``pclk``: 0.920 to 0.952 ns at slow_1p08V_125C and 0.356 to
+  0.380 ns at fast_1p32V_m40C. The
   chip balances its clock to the mean, as for ``pda``, and the Liberty files
   carry the insertion delay in their arcs.
 - The SRAMs' clocks: the flow builds each SRAM clock pin 0.8 ns earlier than
   the tree's latency, so that the read path gains the time. After the tree,
-  port A clock pins arrive 0.43 to 0.53 ns and port B pins 0.61 to 0.78 ns
+  port A clock pins arrive 0.41 to 0.53 ns and port B pins 0.68 to 0.77 ns
   before the earliest read-data flop of their SRAM (the flow's report after
   the tree, ``cts_sram_clock.txt``). The spread of insertion delay above
   includes that lead. The paths into the SRAMs pay for it; their setup time is
   negative.
 - Port timing, worst slack by group of ports in ``func`` (``make
-  pda133-port-slacks`` on run 50's layout, sign-off's extraction):
+  pda133-port-slacks`` on run 58's layout, sign-off's extraction):
 
   .. list-table::
      :header-rows: 1
@@ -824,50 +829,50 @@ What differs:
        - Setup, fast
        - Hold, fast
      * - pixel inputs (``s_axis_tdata``, ``tvalid``, ``tuser``, ``tlast``)
-       - +1.613 ns
-       - +0.472 ns
-       - +2.972 ns
-       - +0.203 ns
-     * - ``s_axis_tready``
-       - +2.811 ns
-       - +0.835 ns
-       - +3.532 ns
-       - +0.219 ns
-     * - result outputs (``m_axis_tdata``, ``tvalid``, ``tlast``)
-       - +2.220 ns
-       - +0.553 ns
-       - +2.986 ns
-       - +0.203 ns
-     * - ``m_axis_tready``
-       - +0.666 ns
-       - +0.903 ns
-       - +2.328 ns
-       - +0.383 ns
-     * - APB inputs
-       - +9.741 ns
+       - +1.484 ns
        - +0.463 ns
-       - +10.350 ns
-       - +0.152 ns
+       - +2.899 ns
+       - +0.174 ns
+     * - ``s_axis_tready``
+       - +2.789 ns
+       - +0.895 ns
+       - +3.507 ns
+       - +0.257 ns
+     * - result outputs (``m_axis_tdata``, ``tvalid``, ``tlast``)
+       - +2.129 ns
+       - +0.670 ns
+       - +2.959 ns
+       - +0.256 ns
+     * - ``m_axis_tready``
+       - +0.556 ns
+       - +1.089 ns
+       - +2.276 ns
+       - +0.385 ns
+     * - APB inputs
+       - +9.731 ns
+       - +0.462 ns
+       - +10.348 ns
+       - +0.154 ns
      * - APB outputs
-       - +9.908 ns
-       - +0.507 ns
-       - +10.424 ns
-       - +0.172 ns
+       - +9.889 ns
+       - +0.511 ns
+       - +10.419 ns
+       - +0.173 ns
 
   The 1.01 ns shorter period comes off the setup slack of every ``clk`` port.
   ``m_axis_tready``, which reaches clock-gate enables and the end of the pass
-  within the cycle, keeps +0.666 ns at slow_1p08V_125C, so the DMA engine must
+  within the cycle, keeps +0.556 ns at slow_1p08V_125C, so the DMA engine must
   meet the 3.8 ns budget with no more slack than that.
 - Power at the new clock, with fill at slow_1p08V_125C (check-power): full-rate
-  capture 9.567 mW, half rate 5.738 mW (60.0%, 0.002 mW under 0.6 F), idle
-  0.664 mW (6.9%), against 8.622, 5.112 and 0.500 mW for ``pda``. At
-  typ_1p20V_25C the sign-off command measured 48.8 mW over the whole workload
+  capture 9.556 mW, half rate 5.683 mW (59.5%, 0.051 mW under 0.6 F), idle
+  0.593 mW (6.2%), against 8.622, 5.112 and 0.500 mW for ``pda``. At
+  typ_1p20V_25C the sign-off command measured 48.7 mW over the whole workload
   and 98.2 mW over the full-rate capture window (43.3 and 86.9 mW for
-  ``pda``), with a static drop of 0.039% and 0.072% of the supply (without the
+  ``pda``), with a static drop of 0.036% and 0.061% of the supply (without the
   fill's capacitance). Dynamic power scales with the clock, so the chip's
   supply must deliver about 13% more to the block at full rate.
-- Timing margins: setup +0.370 ns at slow_1p08V_125C (+0.368 ns with fill),
-  hold +0.097 ns at fast_1p32V_m40C (+0.096 ns with fill).
+- Timing margins: setup +0.348 ns at slow_1p08V_125C (+0.347 ns with fill),
+  hold +0.103 ns at fast_1p32V_m40C (+0.106 ns with fill).
 
 Release 1.6: the compact derivative
 -----------------------------------
@@ -1012,7 +1017,7 @@ Known limits
 
 No limit of the specification is missed on the layouts of release 1.7: the
 sign-off command passed, and so did the project's own checks, on each level
-(runs 50 to 52). What was not checked, and the smallest margins, are these:
+(runs 51, 52 and 58). What was not checked, and the smallest margins, are these:
 
 - TopMetal2 is left empty for the chip, so the kit's global TopMetal2 density
   rule (TM2.c) fails on the block alone and stays open for the chip to meet.
@@ -1045,9 +1050,7 @@ sign-off command passed, and so did the project's own checks, on each level
   without the fill and +0.101 ns with it (sign-off and fill-timing, run 51),
   and the half-rate power, 0.061 mW under its limit at the slow corner. At the
   ports, setup on ``m_axis_tready`` is +1.470 ns at slow_1p08V_125C and hold
-  on the APB inputs +0.141 ns at fast_1p32V_m40C (port-slacks, run 51). The
-  grade ``pda133`` meets its half-rate target with 0.002 mW to spare (Release
-  1.5).
+  on the APB inputs +0.141 ns at fast_1p32V_m40C (port-slacks, run 51).
 
 Not provided
 ------------

@@ -1518,8 +1518,12 @@ Outcome
 
 This part reads release 1.5's layout of the grade (runs 34 to 41). Release 1.7
 lays it out again from the repaired RTL, with the derivative's ECO, which
-repairs hold to 0.15 ns in its own extraction, and signs it off in run 50; its
-figures stand in the README and in the integration notes.
+repairs hold to 0.15 ns in its own extraction. Its first layout (run 50) met
+the half-rate target by 0.002 mW, because 72 hold cells on the pixel inputs,
+which draw more at half rate than at full rate, added 0.099 mW to 2H - F; with
+the pixel port registers built 0.5 ns early (``flow/pda133.mk``) they fell to
+12, and the layout signed off in run 58 keeps 0.051 mW under 0.6 F. Its figures
+stand in the README and in the integration notes.
 
 The first attempt met 7.50 ns, with no RTL change and none of the other two
 attempts that the grade allowed (run 34). The SRAM clock pins came out 0.50 to

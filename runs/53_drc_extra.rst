@@ -1,6 +1,9 @@
 Runs 53 to 55: the kit's whole DRC deck on the three levels' GDS files
 ======================================================================
 
+Run 54's layout of ``pda133`` (run 50's) is replaced by run 58's, on which run 59 ran the same
+deck.
+
 ``make drc-extra`` (run 53, ``pda``), ``make pda133-drc-extra`` (run 54) and ``make
 pdac-drc-extra`` (run 55) in the working tree: ``signoff run signoff/LEVEL-extra.toml --only drc``,
 the main rules, the extra rules in six parts on one core each, latch-up included, and the density

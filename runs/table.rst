@@ -68,6 +68,9 @@ Run  Record                 Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 55   53_drc_extra.rst       DRC         n/a       n/a       n/a        n/a       1    2,143,494
 56   56_views.rst           views       n/a       n/a       n/a        n/a       n/a  n/a
 57   57_release.rst         release     +0.740    0         +0.381     5         0    2,149,068
+58   58_signoff_133.rst     sign-off    +0.348    0         +0.392     21        0    2,137,873
+59   59_drc_extra_133.rst   DRC         n/a       n/a       n/a        n/a       1    2,137,873
+60   60_release_133.rst     release     +0.348    0         +0.392     21        0    2,137,873
 ===  =====================  ==========  ========  ========  =========  ========  ===  ==========
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The hold figures before the
@@ -102,4 +105,7 @@ repaired RTL: run 48 measures the pass time of the longest patterns known, run 4
 levels out in the working tree (its row gives ``pda``'s figures, the record all three), runs 50 to
 52 are the whole sign-off of ``pda133``, ``pda`` and ``pdac`` from clean checkouts, runs 53 to 55
 the kit's whole deck on their GDS files (in that order), run 56 their hand-off views, and run 57
-their release runs (its row gives ``pda``'s figures).
+their release runs (its row gives ``pda``'s figures). Runs 58 to 60 are of ``pda133``'s second layout
+of release 1.7, with its pixel port registers built 0.5 ns early: its sign-off from a clean
+checkout, the kit's whole deck on its GDS, and its views and release run; they replace runs 50, 54
+and the grade's parts of runs 56 and 57.
