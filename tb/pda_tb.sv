@@ -852,7 +852,7 @@ module pda_tb;
       return;
 
     if (compute_falls != falls_at_setup) begin
-      if ($realtime - compute_fall_time > 40.0 && !error)
+      if ($realtime - compute_fall_time > 3.0 * PCLK_PERIOD && !error)
         fail($sformatf("APB transfer to %h in progress at the compute reset ended without pslverr", address));
       return;
     end
