@@ -282,7 +282,8 @@ check-placed-case: cts
 CI_OUT := $(GRADE_BUILD)/ci
 .PHONY: ci ci-function ci-early ci-grade ci-bench
 ci: ci-function check-placed check-placed-case check-floorplan check-floorplan-case equiv equiv-case ci-early \
-	mutants-status mutants-status-case pass-time pass-time-case own-checks-cases pda133-ci-grade pdac-ci-grade \
+	mutants-status mutants-status-case pass-time pass-time-case check-reset-domains \
+	own-checks-cases pda133-ci-grade pdac-ci-grade \
 	pdac-ci-derivative
 
 ci-function:
@@ -546,7 +547,8 @@ check-xprop-case:
 		grep -q 'XPROP CHECK FAILED' $(OWN_CHECKS)/xprop-case/xprop.log && grep -q 'apb_pready is x' $(OWN_CHECKS)/xprop-case/xprop.log
 
 # reset domains of the RTL: no register, latch, clock-gate enable or memory pin takes, through logic, a
-# register that the reset of another domain clears asynchronously
+# register that the reset of another domain clears asynchronously, and none outside the synchronizer
+# wrappers an input port asynchronous to its clock
 RESET_CHECK_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 reset_domains_run = python3 scripts/check_reset_domains.py $(2) pda $(RESET_CHECK_LIBS) $(addprefix $(1),$(SOURCES)) \
 	> $(2)/check.log 2>&1
@@ -567,6 +569,19 @@ check-reset-domains-case:
 	@$(call reset_domains_run,$(RESET_CASE)/copy/,$(RESET_CASE)); $(call show_case,$(RESET_CASE)/check.log,RESET DOMAINS CHECK FAILED) && \
 		grep -q 'counter_dropped.* presetn clears asynchronously: u_regs.execute' $(RESET_CASE)/check.log && \
 		grep -q 'apb_pready .* rst_n clears asynchronously: u_apb_bridge.complete' $(RESET_CASE)/check.log
+	@$(MAKE) --no-print-directory check-reset-sample-case
+
+# the RTL with a one-flop sample of rst_n in the APB bridge (tests/faults/reset_sample.patch): the flop
+# must be reported as taking an asynchronous input port outside the synchronizer wrappers
+SAMPLE_CASE := $(OWN_CHECKS)/reset-sample-case
+.PHONY: check-reset-sample-case
+check-reset-sample-case:
+	@rm -rf $(SAMPLE_CASE)
+	@mkdir -p $(SAMPLE_CASE)/copy
+	@cp -r rtl $(SAMPLE_CASE)/copy/
+	@patch -s -p1 -d $(SAMPLE_CASE)/copy < tests/faults/reset_sample.patch
+	@$(call reset_domains_run,$(SAMPLE_CASE)/copy/,$(SAMPLE_CASE)); $(call show_case,$(SAMPLE_CASE)/check.log,RESET DOMAINS CHECK FAILED) && \
+		grep -q 'register u_apb_bridge.compute_seen .* outside the synchronizer wrappers, takes through logic the input port rst_n' $(SAMPLE_CASE)/check.log
 
 # nothing drawn on TopMetal2
 check-tm2:

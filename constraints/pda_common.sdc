@@ -74,8 +74,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # asynchronous resets
-# rst_n and presetn are asserted without a clock and released through reset synchronizers, so their
-# wires are bounded like a crossing and hold is not checked
+# rst_n and presetn are asserted without a clock and released through reset synchronizers, and each
+# reaches the other clock's domain only at the first stage of a two-flop reset synchronizer there, so
+# their wires are bounded like a crossing and hold is not checked
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n presetn}]
 # asynchronous assertion has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n presetn}]

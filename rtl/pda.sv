@@ -225,7 +225,6 @@ module pda #(
         .pclk(pclk),
         .presetn_sync(apb_rst_n),
         .handshake_rst_n(handshake_pclk_rst_n),
-        .compute_rst_n_pin(rst_n),
         .scan_en(scan_en),
         .apb_psel(apb_psel),
         .apb_penable(apb_penable),

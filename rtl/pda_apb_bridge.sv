@@ -2,7 +2,6 @@ module pda_apb_bridge (
     input  logic        pclk,
     input  logic        presetn_sync,
     input  logic        handshake_rst_n,
-    input  logic        compute_rst_n_pin,
     input  logic        scan_en,
     input  logic        apb_psel,
     // verilator lint_off UNUSEDSIGNAL
@@ -37,7 +36,6 @@ module pda_apb_bridge (
     logic [31:0] pwdata_pin;
     logic        acknowledge_sync;
     logic        complete;
-    logic        compute_seen;
     logic        handshake_live;
     logic        start;
     logic        launch;
@@ -74,22 +72,12 @@ module pda_apb_bridge (
         pwdata_pin <= apb_pwdata;
     end
 
-    // The compute reset reaches this domain only at rising edges of pclk. The
-    // handshake reset clears the toggles two or three edges after it falls,
-    // and compute_seen, its pin sampled at each edge, ends an access at the
-    // first edge after it falls. No term below changes between edges when
-    // rst_n alone falls, so the answer registers take a whole cycle's settled
-    // inputs; compute_seen may resolve late after a fall close to the edge,
-    // and has the cycle to do so.
-    always_ff @(posedge pclk or negedge presetn_sync) begin
-        if (!presetn_sync) begin
-            compute_seen <= 1'b0;
-        end else begin
-            compute_seen <= compute_rst_n_pin;
-        end
-    end
-
-    assign handshake_live = handshake_rst_n && compute_seen;
+    // The compute reset reaches this domain only through the handshake reset,
+    // its two-flop synchronizer on pclk, which falls just after the second or
+    // third rising edge of pclk after rst_n falls. It ends an access in
+    // progress and refuses a new one from then on, and clears the toggles, so
+    // no term below changes between edges when rst_n alone falls.
+    assign handshake_live = handshake_rst_n;
 
     // transfer control
     assign start = (state == IDLE) && psel_pin;

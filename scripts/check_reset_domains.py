@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Reset-domain check of the RTL: no register, latch, clock-gate enable or memory pin may take a data
-or enable input through logic from a register that a reset of another domain clears asynchronously.
+or enable input through logic from a register that a reset of another domain clears asynchronously,
+and none outside the synchronizer wrappers may take an input port that is asynchronous to its clock.
 
 usage: check_reset_domains.py WORK TOP CELL_LIB SRAM_LIB RTL_FILE...
 
@@ -30,6 +31,9 @@ import sys
 
 CLOCK_RESETS = {"clk": "rst_n", "pclk": "presetn"}
 TIED = ("test_mode", "scan_en")
+ASYNC_PORTS = ("rst_n", "presetn")
+PORT_CLOCKS = (("apb_", "pclk"), ("s_axis_", "clk"), ("m_axis_", "clk"))
+WRAPPER_FILES = ("pda_sync.sv", "pda_reset_sync.sv")
 GATE_CELL = "sg13g2_slgcp_1"
 SRAM_PORT_CLOCKS = {"A_": "A_CLK", "B_": "B_CLK"}
 
@@ -248,7 +252,38 @@ def main():
         reach_memo[bit] = found
         return found
 
-    sinks = []  # (description, clock bit, own resets or None, input bits)
+    def in_wrapper(cell_name):
+        source = cells[cell_name].get("attributes", {}).get("src", "")
+        if not source:
+            fail(f"cell {cell_name} carries no source attribute, so its module is unknown")
+        return os.path.basename(source.split(":")[0]) in WRAPPER_FILES
+
+    def port_clock(name):
+        for prefix, clock in PORT_CLOCKS:
+            if name.startswith(prefix):
+                return clock
+        return None
+
+    # input ports reached back through logic from a bit, stopping at registers, gates and memories
+    port_memo = {}
+
+    def ports_reached(bit):
+        if not isinstance(bit, int):
+            return frozenset()
+        if bit in port_memo:
+            return port_memo[bit]
+        port_memo[bit] = frozenset()
+        driver = drivers.get(bit)
+        found = set()
+        if driver is not None and driver[0] == "port":
+            found.add(driver[1])
+        elif driver is not None and driver[0] == "comb":
+            for b in driver[2]:
+                found |= ports_reached(b)
+        port_memo[bit] = frozenset(found)
+        return port_memo[bit]
+
+    sinks = []  # (description, clock bit, own resets or None, input bits, cell)
     for cell_name, cell in sequential.items():
         clock_port, controls, inputs = SEQ[cell["type"]]
         q = [b for b in cell["connections"]["Q"] if isinstance(b, int)]
@@ -256,11 +291,11 @@ def main():
         own = async_resets(cell_name) if controls else None
         for port in inputs:
             sinks.append((f"register {what} ({len(q)} bits), pin {port}", cell["connections"][clock_port][0], own,
-                          cell["connections"][port]))
+                          cell["connections"][port], cell_name))
     for cell_name, cell in gates.items():
         for port in ("GATE", "SCE"):
             sinks.append((f"clock gate {cell_name}, pin {port}", cell["connections"]["CLK"][0], None,
-                          cell["connections"][port]))
+                          cell["connections"][port], cell_name))
     for cell_name, cell in memories.items():
         for port, direction in cell["port_directions"].items():
             prefix = port[:2]
@@ -269,12 +304,13 @@ def main():
             if prefix not in SRAM_PORT_CLOCKS:
                 fail(f"memory {cell_name} pin {port} belongs to no port of the memory")
             sinks.append((f"memory {cell_name}, pin {port}", cell["connections"][SRAM_PORT_CLOCKS[prefix]][0], None,
-                          cell["connections"][port]))
+                          cell["connections"][port], cell_name))
 
     misses = []
     domains_seen = {}
     checked = 0
-    for description, clock_bit, own, bits in sinks:
+    port_judged = 0
+    for description, clock_bit, own, bits, cell_name in sinks:
         domain = clock_of(clock_bit)
         if domain is None:
             misses.append(f"{description}: its clock reaches no clock port")
@@ -296,6 +332,17 @@ def main():
                 if extra:
                     bad[source] = (resets, extra)
         checked += 1
+        if not in_wrapper(cell_name):
+            port_judged += 1
+            taken = set()
+            for bit in bits:
+                taken |= ports_reached(bit)
+            wrong = sorted(name for name in taken if name in ASYNC_PORTS or port_clock(name) != domain)
+            if wrong:
+                kinds = [f"{name} ({'a reset port, asynchronous to every clock' if name in ASYNC_PORTS else 'synchronous to ' + str(port_clock(name)) if port_clock(name) else 'a port of no known timing'})"
+                         for name in wrong]
+                misses.append(f"{description} on {domain}, outside the synchronizer wrappers, takes through logic the "
+                              f"input port{'s' if len(wrong) > 1 else ''} {', '.join(kinds)}")
         if bad:
             listed = "; ".join(f"{source} (cleared by {', '.join(sorted(resets))})"
                                for source, (resets, _) in sorted(bad.items())[:4])
@@ -305,15 +352,19 @@ def main():
                           f"registers that {', '.join(others)} clears asynchronously: {listed}{more}")
 
     print(f"reset domains: {len(sequential)} register cells, {len(gates)} clock gates, {len(memories)} memories; "
-          f"{checked} sinks judged, " + ", ".join(f"{count} on {domain}" for domain, count in sorted(domains_seen.items())))
+          f"{checked} sinks judged, " + ", ".join(f"{count} on {domain}" for domain, count in sorted(domains_seen.items())) +
+          f"; {port_judged} outside the synchronizer wrappers judged for the input ports they take")
     for miss in misses:
         print(f"MISS  {miss}")
     if misses:
-        fail(f"{len(misses)} inputs take a register of another reset's asynchronous clear, or have no clock")
+        fail(f"{len(misses)} inputs take a register of another reset's asynchronous clear or an asynchronous input "
+             f"port outside the synchronizer wrappers, or have no clock")
     if set(domains_seen) != set(CLOCK_RESETS):
         fail(f"sinks found only on {', '.join(sorted(domains_seen)) or 'no clock'}")
+    if port_judged == 0 or port_judged == checked:
+        fail(f"{port_judged} of {checked} sinks lie outside the synchronizer wrappers: the wrappers were not told apart")
     print("RESET DOMAINS CHECK PASSED: no input takes, through logic, a register that another domain's reset "
-          "clears asynchronously")
+          "clears asynchronously, and none outside the synchronizer wrappers an input port asynchronous to its clock")
 
 
 if __name__ == "__main__":

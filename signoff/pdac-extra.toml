@@ -63,16 +63,10 @@ from = ["u_apb_bridge.request", "u_regs.acknowledge"]
 reason = "toggle request and acknowledge of the APB handshake, each into a two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_apb_bridge.compute_seen"]
-reason = "a one-flop sample of rst_n at each pclk edge, which ends an access that meets the compute reset at the first edge after its fall, as Interface, Resets gives; the flop's output has the rest of the 20 ns pclk cycle, less one gate level, to settle before the answer registers take it, and a second stage would answer a cycle too late"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset asserts asynchronously in its own domain and is released through a reset synchronizer there; it reaches the other domain's end of the APB handshake through a two-flop synchronizer, and the APB answer through a flop sampled at each pclk edge"
+reason = "each reset asserts asynchronously in its own domain and is released through a reset synchronizer there; it reaches the other domain only through a two-flop synchronizer, u_reset_handshake_clk or u_reset_handshake_pclk, which clears that domain's end of the APB handshake and ends or refuses an access there"
 
 [[crossing]]
 scheme = "qualified"
