@@ -282,7 +282,7 @@ check-placed-case: cts
 CI_OUT := $(GRADE_BUILD)/ci
 .PHONY: ci ci-function ci-early ci-grade ci-bench
 ci: ci-function check-placed check-placed-case check-floorplan check-floorplan-case equiv equiv-case ci-early \
-	mutants-status mutants-status-case pass-time pass-time-case check-reset-domains \
+	mutants-status mutants-status-case pass-time pass-time-case reset-edges reset-edges-case check-reset-domains \
 	own-checks-cases pda133-ci-grade pdac-ci-grade \
 	pdac-ci-derivative
 
@@ -805,6 +805,32 @@ pass-time-case:
 	@$(MAKE) --no-print-directory pass-time PASS_TIME_LIMIT=630 PASS_TIME_WORK=$(PASS_TIME_WORK)-case \
 		> $(GRADE_BUILD)/pass-time-case.log 2>&1; status=$$?; cat $(GRADE_BUILD)/pass-time-case.log; \
 		test $$status -ne 0 && grep -q 'PASS TIME CHECK FAILED' $(GRADE_BUILD)/pass-time-case.log
+
+# the APB answer around the compute reset alone (tests/reset_edges_tb.sv): the edges of pclk after a
+# fall or rise of rst_n at which a transfer ends as answered or with apb_pslverr, against Interface,
+# Resets; the case runs the bench on the RTL with a one-flop sample of rst_n, whose answer comes an
+# edge earlier
+RESET_EDGES_WORK ?= $(GRADE_BUILD)/reset-edges
+.PHONY: reset-edges reset-edges-case
+reset-edges:
+	@rm -rf $(RESET_EDGES_WORK)
+	@mkdir -p $(RESET_EDGES_WORK)
+	@$(SIM_RTL_CMD) $(CELL_MODELS) $(addprefix $(RESET_EDGES_RTL),$(SOURCES)) tests/reset_edges_tb.sv \
+		--top pda_reset_edges_tb > $(RESET_EDGES_WORK)/sim.log 2>&1; status=$$?; \
+		grep -e '^fall' -e '^rise' -e '^RESET EDGES' $(RESET_EDGES_WORK)/sim.log; \
+		test $$status -eq 0 && grep -q '^RESET EDGES PASSED' $(RESET_EDGES_WORK)/sim.log && \
+		! grep -q '^RESET EDGES FAILED' $(RESET_EDGES_WORK)/sim.log
+
+reset-edges-case:
+	@rm -rf $(RESET_EDGES_WORK)-case
+	@mkdir -p $(RESET_EDGES_WORK)-case/copy
+	@cp -r rtl $(RESET_EDGES_WORK)-case/copy/
+	@patch -s -p1 -d $(RESET_EDGES_WORK)-case/copy < tests/faults/reset_sample.patch
+	@$(MAKE) --no-print-directory reset-edges RESET_EDGES_WORK=$(RESET_EDGES_WORK)-case/run \
+		RESET_EDGES_RTL=$(RESET_EDGES_WORK)-case/copy/ > $(RESET_EDGES_WORK)-case/make.log 2>&1; status=$$?; \
+		cat $(RESET_EDGES_WORK)-case/make.log; \
+		test $$status -ne 0 && grep -q 'RESET EDGES FAILED: .* at edge 3 after the fall ended with apb_pslverr' \
+		$(RESET_EDGES_WORK)-case/make.log
 
 # worst setup and hold at each group of ports in func, at both corners, on the sign-off extraction
 PORT_SPEF_DIR ?= $(SIGNOFF_SPEF)
