@@ -149,12 +149,19 @@ Runs of the flow that do not exist yet are marked planned.
        window, up to an OKAY answer with wrong data.
      - high
      - Each domain's end of the handshake sees the other domain's reset
-       only through a two-flop synchronizer, at its own clock edge; the
-       bridge samples ``rst_n`` at each ``pclk`` edge to end the access.
+       only through a two-flop synchronizer behind its wrapper, at its own
+       clock edge, and the bridge ends the access on that synchronizer's
+       output. No register outside the synchronizer wrappers samples a reset
+       port.
      - ``make check-reset-domains``: no input of one domain takes through
-       logic a flop of the other domain's asynchronous reset; it fails on
-       the earlier RTL with 18 inputs, which the sign-off command plants as a
-       fault
+       logic a flop of the other domain's asynchronous reset, and none
+       outside the synchronizer wrappers an asynchronous input port; it fails
+       on the RTL of either earlier fix (18 inputs for the handshake reset
+       cleared in both domains at once, one for a flop that samples
+       ``rst_n`` in the bridge), each of which the sign-off command plants as
+       a fault. The crossing check verifies every crossing of ``rst_n``.
+       ``make reset-edges`` holds the APB answer around the compute reset to
+       Interface, Resets
 
 The other runs of the testbench cover the rest of the interface:
 ``test=framing`` (malformed and runt frames, stray beats),

@@ -1034,9 +1034,7 @@ sign-off command passed, and so did the project's own checks, on each level
   rest on 20,000 random cycles rather than proof (run 51, sign-off). Both
   equivalence checks compare with ``scan_en`` and ``test_mode`` low and leave
   out ``scan_out``, whose path check-scan covers by simulation.
-- The crossing check does not search the ``shift`` mode, and takes the
-  bridge's one-flop sample of ``rst_n`` on its stated reason without verifying
-  it (Interface, Resets gives the edges that this sample sets).
+- The crossing check does not search the ``shift`` mode.
 - No clock-path slew limit is set, so none was checked.
 - The 680 spare cells are not used and not tested: their logic is not
   simulated with toggling inputs, and a spare flop put to use is on no scan

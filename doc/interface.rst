@@ -532,9 +532,9 @@ both sides, so the handshake always restarts from a matched state and no
 access is repeated or invented. Each side clears them at once on the reset of
 its own domain, and on the other domain's reset through a two-flop
 synchronizer, just after the second or third rising edge of its own clock
-after that reset falls; the APB side also samples ``rst_n`` at every rising
-edge of ``pclk``. So no register of one domain sees its inputs change between
-its clock edges when the other domain alone is reset.
+after that reset falls. Each reset reaches the other domain only through that
+synchronizer, so no register of one domain sees its inputs change between its
+clock edges when the other domain alone is reset.
 
 .. list-table::
    :header-rows: 1
@@ -548,9 +548,10 @@ its clock edges when the other domain alone is reset.
        assertion until the domain leaves reset, at most 3 ``clk`` cycles
        after release
      - counting the rising edges of ``pclk`` after ``rst_n`` falls, an access
-       whose ``apb_pready`` is high at the first or second edge ends as the
-       block answered it; at the third, with ``apb_pslverr``, or as answered
-       where ``rst_n`` fell within the setup time of the first edge. Every
+       whose ``apb_pready`` is high at the first, second or third edge ends as
+       the block answered it; at the fourth, with ``apb_pslverr``, or as
+       answered where ``rst_n`` fell within the setup time of the first edge.
+       Every
        access not answered by then, and every access started while the
        compute domain is in reset, ends with ``apb_pslverr`` and has no
        effect: what the compute side carried out of it before the fall is

@@ -449,12 +449,17 @@ synchronizer, one in each domain, reset that domain's end of the APB handshake
 synchronizer, the execute and complete flops). Each is cleared asynchronously
 by its own domain's reset and takes the other domain's reset as data through
 its two stages, so the other reset clears that end just after the second or
-third edge of the domain's clock after it falls. The bridge also samples
-``rst_n`` at every ``pclk`` edge, and ends an access that meets the compute
-reset at the first edge after its fall. Either reset therefore clears the whole
-handshake, and no register, clock-gate enable or SRAM pin of one domain takes
-through logic a flop that the other domain's reset clears between its edges
-(``make check-reset-domains``, from the RTL). The toggles cross through their
+third edge of the domain's clock after it falls. That synchronizer is the only
+way in which a reset reaches the other domain: the bridge ends an access in
+progress, and refuses a new one, from the fall of its end's handshake reset,
+so an access that meets the compute reset alone ends with ``apb_pslverr`` at
+the fourth ``pclk`` edge after the fall, or is answered by the third. Either
+reset therefore clears the whole handshake, no register, clock-gate enable or
+SRAM pin of one domain takes through logic a flop that the other domain's reset
+clears between its edges, and none outside the synchronizer wrappers takes an
+input port that is asynchronous to its clock (``make check-reset-domains``,
+from the RTL; ``make reset-edges`` sweeps the fall and rise of ``rst_n`` over
+APB transfers at the ports). The toggles cross through their
 own two-flop synchronizers and a flop after them, a stage longer than the
 reset's path, so the handshake restarts from matched toggles and no access is
 repeated or invented. The configuration registers follow ``rst_n`` alone.
