@@ -62,10 +62,14 @@ export PDA_ROOT_REACH = 150
 # logic levels of a lane's leaf gate enables that move beside the gates, with their registers
 export PDA_ENABLE_DEPTH = 3
 # clock latency against the tree's, built as skew (ns): the control's registers and those on the
-# trunk, and the pixel port registers
+# trunk, and the pixel port registers. The pixel inputs' minimum input delay is 0, so a pixel port
+# register clocked later than the mean arrival needs hold cells, which toggle with the data between
+# beats and draw more power at half rate than at full rate, against the half-rate target. Built 0.4 ns
+# early, the port registers stay within the 0.5 ns that the port skew allows: the tree lands them
+# within about 0.1 ns of the set value, and at 0.5 ns it had put them 0.53 ns from the mean.
 export PDA_CONTROL_CLOCK_EARLY = -0.3
 export PDA_LANE_CLOCK_EARLY = -0.3
-export PDA_PORT_CLOCK_EARLY = -0.3
+export PDA_PORT_CLOCK_EARLY = -0.4
 # clock cells on nets that run on every edge through capture are sized down to the smallest that keeps
 # this slew (ns, slow corner) on their nets
 export PDA_ALWAYS_ON_SLEW = 0.15

@@ -5,6 +5,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # constraints
 export SDC_FILE = $(PDA_ROOT)/constraints/pdac_func.sdc
+
+# the pixel port registers 0.3 ns early, with which the derivative meets its targets with room
+export PDA_PORT_CLOCK_EARLY = -0.3
 export PDA_SDC = $(SDC_FILE)
 
 # floorplan: 3.5:1 at no more than 3,450,000 um2. The core height (die less twice 22.68 um of margin)
