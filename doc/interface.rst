@@ -551,11 +551,10 @@ clock edges when the other domain alone is reset.
        whose ``apb_pready`` is high at the first, second or third edge ends as
        the block answered it; at the fourth, with ``apb_pslverr``, or as
        answered where ``rst_n`` fell within the setup time of the first edge.
-       Every
-       access not answered by then, and every access started while the
-       compute domain is in reset, ends with ``apb_pslverr`` and has no
-       effect: what the compute side carried out of it before the fall is
-       cleared by the reset
+       Every access not answered by then, and every access whose setup phase
+       is sampled after the fall or while the compute domain is in reset,
+       ends with ``apb_pslverr`` and has no effect: what the compute side
+       carried out of it before the fall is cleared by the reset
    * - ``presetn`` alone
      - registers and the run are kept. Counting the rising edges of ``clk``
        after ``presetn`` falls, a write that the compute side carries out at
