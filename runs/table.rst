@@ -79,6 +79,7 @@ Run  Record                 Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 66   66_signoff_pda.rst     sign-off    +0.575    0         +0.383     7         0    2,141,571
 67   67_signoff_133.rst     sign-off    +0.368    0         +0.388     3         0    2,136,228
 68   68_signoff_pdac.rst    sign-off    +0.640    0         +0.361     1         0    2,142,999
+69   69_views_release.rst   release     +0.575    0         +0.383     7         0    2,141,571
 ===  =====================  ==========  ========  ========  =========  ========  ===  ==========
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The hold figures before the
@@ -116,11 +117,12 @@ the kit's whole deck on their GDS files (in that order), run 56 their hand-off v
 their release runs (its row gives ``pda``'s figures). Runs 58 to 60 are of ``pda133``'s second layout
 of release 1.7, with its pixel port registers built 0.5 ns early: its sign-off from a clean
 checkout, the kit's whole deck on its GDS, and its views and release run; they replace runs 50, 54
-and the grade's parts of runs 56 and 57. Runs 61 to 70 are of release 1.8, the RTL in which ``rst_n`` reaches the
-APB domain only through its synchronizer: run 61 shows the crossing check failing on release 1.7's
-layout once its ``other`` entry is gone, runs 62 to 64 are the whole sign-off of ``pda``, ``pda133``
-and ``pdac`` from clean checkouts of commit 7a55ea9 (``pda133`` failed its port skew), run 65 the
-trial layouts of ``pda`` and ``pda133`` with the pixel port registers 0.4 ns early (its row gives
-``pda``'s), runs 66 to 68 the whole sign-off of the three levels from clean checkouts of commit
-73051c2, run 69 their port slacks, pictures, hand-off views and release runs, and run 70 the kit's
-whole deck on their GDS files; runs 66 to 70 replace runs 51 to 60.
+and the grade's parts of runs 56 and 57. Runs 61 to 70 are of release 1.8, the RTL in which
+``rst_n`` reaches the APB domain only through its synchronizer: run 61 shows the crossing check
+failing on release 1.7's layout once its ``other`` entry is gone, runs 62 to 64 are the whole sign-
+off of ``pda``, ``pda133`` and ``pdac`` from clean checkouts of commit 7a55ea9 (``pda133`` failed
+its port skew), run 65 the trial layouts of ``pda`` and ``pda133`` with the pixel port registers 0.4
+ns early (its row gives ``pda``'s), runs 66 to 68 the whole sign-off of the three levels from clean
+checkouts of commit 73051c2, run 69 their port slacks, pictures, hand-off views and release runs
+(its row gives ``pda``'s), and run 70 the kit's whole deck on their GDS files; runs 66 to 70 replace
+runs 51 to 60.
