@@ -119,10 +119,10 @@ of release 1.7, with its pixel port registers built 0.5 ns early: its sign-off f
 checkout, the kit's whole deck on its GDS, and its views and release run; they replace runs 50, 54
 and the grade's parts of runs 56 and 57. Runs 61 to 70 are of release 1.8, the RTL in which
 ``rst_n`` reaches the APB domain only through its synchronizer: run 61 shows the crossing check
-failing on release 1.7's layout once its ``other`` entry is gone, runs 62 to 64 are the whole sign-
-off of ``pda``, ``pda133`` and ``pdac`` from clean checkouts of commit 7a55ea9 (``pda133`` failed
-its port skew), run 65 the trial layouts of ``pda`` and ``pda133`` with the pixel port registers 0.4
-ns early (its row gives ``pda``'s), runs 66 to 68 the whole sign-off of the three levels from clean
-checkouts of commit 73051c2, run 69 their port slacks, pictures, hand-off views and release runs
-(its row gives ``pda``'s), and run 70 the kit's whole deck on their GDS files; runs 66 to 70 replace
-runs 51 to 60.
+failing on release 1.7's layout once its ``other`` entry is gone, runs 62 to 64 are the whole
+sign-off of ``pda``, ``pda133`` and ``pdac`` from clean checkouts of commit 7a55ea9 (``pda133``
+failed its port skew), run 65 the trial layouts of ``pda`` and ``pda133`` with the pixel port
+registers 0.4 ns early (its row gives ``pda``'s), runs 66 to 68 the whole sign-off of the three
+levels from clean checkouts of commit 73051c2, run 69 their port slacks, pictures, hand-off views
+and release runs (its row gives ``pda``'s), and run 70 the kit's whole deck on their GDS files; runs
+66 to 70 replace runs 51 to 60.
