@@ -15,5 +15,6 @@ pda133     0.414 ns    +0.368    +0.118    F 9.549, H 5.666 mW: 59.3%,       dc7
                                            0.063 mW under 0.6 F
 =========  ==========  ========  ========  ================================  ==========
 
-``hold, capture`` left ``pda``'s power table (70 cells in run 62). Both settings went into commit
+``pda``'s power table lists 48 hold cells on the pixel inputs (``hold, capture``, 0.030 mW of 2H -
+F), against 70 (0.060 mW) in run 62. Both settings went into commit
 ``73051c2``; runs 66 and 67 are the layouts from a clean checkout of it.

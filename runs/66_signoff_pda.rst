@@ -32,4 +32,4 @@ hold buffers inserted by the ECO                   2,692
 final DEF sha256                                   3e77e8f8...
 =================================================  ==========================================
 
-The final DEF equals the trial layout of run 65. Against run 62 (pixel port registers 0.3 ns early), the pixel inputs' hold cells are gone from the power table and the half-rate margin is 0.046 mW in place of 0.009 mW.
+The final DEF equals the trial layout of run 65. Against run 62 (pixel port registers 0.3 ns early), the hold cells on the pixel inputs fell from 70 to 48 (0.060 to 0.030 mW of 2H - F, ``make power-table``, run 69) and the half-rate margin is 0.046 mW in place of 0.009 mW.

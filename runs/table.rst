@@ -80,6 +80,7 @@ Run  Record                 Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 67   67_signoff_133.rst     sign-off    +0.368    0         +0.388     3         0    2,136,228
 68   68_signoff_pdac.rst    sign-off    +0.640    0         +0.361     1         0    2,142,999
 69   69_views_release.rst   release     +0.575    0         +0.383     7         0    2,141,571
+70   70_drc_extra.rst       DRC         n/a       n/a       n/a        n/a       1    2,141,571
 ===  =====================  ==========  ========  ========  =========  ========  ===  ==========
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The hold figures before the
