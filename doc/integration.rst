@@ -7,11 +7,13 @@ its west side. It runs on one supply and two asynchronous clocks, and contains
 eight SRAM macros. Its ports and registers are specified in Interface, and its
 floorplan and clocking in Design.
 
-Every figure of the final layout in this chapter comes from run 51, the whole
-sign-off run of ``pda`` in release 1.7, ``make signoff`` from a clean checkout
-of commit 110895b: the block at 117.5 MHz, laid out from the current RTL on
-release 1.4's outline and pins. Each figure names its run and the part of that
-run that gave it. The parts are:
+Every figure of the final layout in this chapter comes from run 66, the whole
+sign-off run of ``pda`` in release 1.8, ``make signoff`` from a clean checkout
+of commit 73051c2: the block at 117.5 MHz, laid out from the current RTL on
+release 1.4's outline and pins. Run 69 followed it in the same clone with
+``make port-slacks``, ``make views`` and the sign-off command's release run.
+Each figure names its run and the part of that run that gave it. The parts
+are:
 
 - sign-off: the sign-off command's report and its timing, power and IR drop
   tables, on its own extraction, which reads no fill,
@@ -24,7 +26,7 @@ run that gave it. The parts are:
 - check-clocks, check-scan, check-power, check-gating, check-fill, check-tm2:
   the project's own checks on the same layout, run after the sign-off command,
   with check-power and check-clocks on the extraction with fill,
-- port-slacks: ``make port-slacks`` in the same clone, on the sign-off
+- port-slacks: ``make port-slacks`` in the same clone (run 69), on the sign-off
   command's extraction,
 - flow: the flow's logs and reports of the same layout (floorplan log, routing
   log with the decoupling cells, scan chain report, clock report after the
@@ -32,14 +34,13 @@ run that gave it. The parts are:
 - final DEF: the final layout, read for pin, macro and cell places and for the
   clock of each flop.
 
-Runs 56 and 60 built the hand-off views of the three levels, and runs 53, 55
-and 59 ran the kit's extra DRC rules and density rules on their GDS files. Runs
-49 and 58 laid the levels out from the repaired RTL in the working tree, with
-the same final DEF files. The figures of the 133 MHz grade are in Release 1.5 (run 58), those
-of the compact derivative in Release 1.6 (run 52), and what release 1.7 changes
-in Release 1.7. A figure of an earlier layout names its run. A figure that none
-of these gives is marked as not measured. Coordinates are in um from the
-lower-left corner of the die.
+Run 69 also built the hand-off views of the other two levels and ran their
+release runs, and run 70 ran the kit's extra DRC rules and density rules on the
+GDS files of all three. The figures of the 133 MHz grade are in Release 1.5
+(run 67), those of the compact derivative in Release 1.6 (run 68), and what
+release 1.8 changes in Release 1.8. A figure of an earlier layout names its
+run. A figure that none of these gives is marked as not measured. Coordinates
+are in um from the lower-left corner of the die.
 
 Views
 -----
@@ -88,16 +89,16 @@ fill shapes of each layer in the GDS's top cell against the fill of the DEF.
 ``check-view-layout-case`` runs it on a copy of the GDS without its Metal3
 fill, which the check must report.
 
-In run 56 ``make views`` built every view of ``pda`` from the layout of run 51,
+In run 69 ``make views`` built every view of ``pda`` from the layout of run 66,
 with the SPEF of that run's extraction with fill, and read each back: the LEF
-and GDS against the layout (722,352 fill shapes in the GDS's top cell, as many
+and GDS against the layout (719,937 fill shapes in the GDS's top cell, as many
 on each layer as the DEF holds), the LEF with both Liberty files in the timer,
 each Liberty file's port timing against the block's own timing, the netlist
 with SPEF and SDC against the layout's slacks in both modes, the ten bench runs
 and the scan shift on the netlist, and the spare-cell listing, in which no cell
-is used, against the netlist. ``make pdac-views`` did the same for the
-derivative (run 56), and ``make pda133-views`` for the grade's layout of run 58
-(run 60).
+is used, against the netlist. In the same run ``make pda133-views`` did the
+same for the grade's layout of run 67, and ``make pdac-views`` for the
+derivative's layout of run 68.
 
 Outline
 -------
@@ -106,7 +107,7 @@ Outline
    :header-rows: 1
 
    * - Figure
-     - Run 51
+     - Run 66
      - Source
    * - die
      - 3,770.40 x 1,077.30 um, long edges north and south, fixed
@@ -116,17 +117,17 @@ Outline
        in y
      - sign-off, final DEF
    * - standard-cell area
-     - 943,867 um\ :sup:`2`, 43,773 cells without fill and decoupling
+     - 936,370 um\ :sup:`2`, 43,188 cells without fill and decoupling
        cells, 680 of them spare cells
      - sign-off
    * - SRAM area
      - 1,205,201 um\ :sup:`2`, eight macros
      - sign-off
    * - decoupling and filler cells
-     - 1,481,236 um\ :sup:`2`, 134,775 cells (see Fill and decoupling cells)
+     - 1,488,733 um\ :sup:`2`, 134,757 cells (see Fill and decoupling cells)
      - final DEF
    * - utilization of the core
-     - 52.49% at the floorplan, 55.8% final
+     - 52.48% at the floorplan, 55.6% final
      - floorplan check, sign-off
 
 Pins
@@ -207,35 +208,36 @@ same figures as ``func``.
      - Skew, fast_1p32V_m40C
    * - ``clk``
      - 8.51 ns / 40 ns
-     - 1.605 to 2.112 ns, mean 1.976 ns
-     - 0.506 ns
-     - 0.651 to 0.937 ns, mean 0.846 ns
-     - 0.285 ns
+     - 1.929 to 2.445 ns, mean 2.276 ns
+     - 0.516 ns
+     - 0.776 to 1.036 ns, mean 0.960 ns
+     - 0.261 ns
    * - ``pclk``
      - 20 ns / 40 ns
-     - 0.858 to 0.909 ns, mean 0.861 ns
-     - 0.051 ns
-     - 0.327 to 0.357 ns, mean 0.348 ns
-     - 0.030 ns
+     - 0.560 to 0.597 ns, mean 0.585 ns
+     - 0.037 ns
+     - 0.217 to 0.256 ns, mean 0.247 ns
+     - 0.039 ns
 
 Source: check-clocks on the extraction with fill for the ranges and skews
-(9,568 sinks on ``clk``, 9,552 flops and the 16 SRAM clock pins, and 116 on
-``pclk``), and sign-off, without the fill, for the means (run 51). Sign-off also
-reports a spread of 0.391 ns on ``clk`` and 0.013 ns on ``pclk`` between the
+(9,568 sinks on ``clk``, 9,552 flops and the 16 SRAM clock pins, and 115 on
+``pclk``), and sign-off, without the fill, for the means (run 66). Sign-off also
+reports a spread of 0.392 ns on ``clk`` and 0.026 ns on ``pclk`` between the
 port registers and the mean arrival at slow_1p08V_125C (limits 0.5 ns and 0.6
-ns), the earliest being the enable flop of lane 3's root gate, which
-``m_axis_tready`` reaches, and a clock-pin slew of at most 91.8 ps at
+ns), the earliest being the enable flop of lane 0's root gate, which
+``m_axis_tready`` reaches, and a clock-pin slew of at most 86.0 ps at
 typ_1p20V_25C (limit 150 ps). The constraints set no clock-path slew limit, so
 none was checked.
 
-The flow builds the registers on the trunk and below the control root gate,
-the lanes' registers and the 50 pixel port registers 0.3 ns earlier than the
-tree's latency, as skew. The spread of insertion delay on ``clk`` therefore
-includes about 0.3 ns by design, and the pixel port registers take the clock
-earlier than the block's mean. After the tree is built, the flow sizes the
-clock buffers and inverters on the trunks and below the control and lane root
-gates down to the smallest that keep 0.15 ns of slew at the slow corner, to
-save power on the nets that run on every edge (``flow/clock_power.tcl``).
+The flow builds the registers on the trunk and below the control root gate and
+the lanes' registers 0.3 ns earlier than the tree's latency, and the 50 pixel
+port registers 0.4 ns earlier, as skew. The spread of insertion delay on
+``clk`` therefore includes 0.3 to 0.4 ns by design, and the pixel port
+registers take the clock earlier than the block's mean. After the tree is
+built, the flow sizes the clock buffers and inverters on the trunks and below
+the control and lane root gates down to the smallest that keep 0.15 ns of slew
+at the slow corner, to save power on the nets that run on every edge
+(``flow/clock_power.tcl``).
 
 Resets
 ------
@@ -286,48 +288,49 @@ clock pins, with the insertion delay inside their arcs.
      - 3.4 ns
      -
      - ``sg13g2_buf_2``
-     - +2.243 ns
-     - +0.188 ns
+     - +2.258 ns
+     - +0.189 ns
    * - ``s_axis_tready``
      - ``clk``
      -
      - 3.4 ns
      - 20 fF
-     - +3.728 ns
-     - +0.225 ns
+     - +3.704 ns
+     - +0.228 ns
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
      - ``clk``
      -
      - 3.8 ns
      - 40 fF
-     - +3.136 ns
-     - +0.223 ns
+     - +3.202 ns
+     - +0.189 ns
    * - ``m_axis_tready``
      - ``clk``
      - 3.8 ns
      -
      - ``sg13g2_buf_2``
-     - +1.470 ns
-     - +0.414 ns
+     - +1.270 ns
+     - +0.422 ns
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
        ``apb_pwdata``
      - ``pclk``
      - 9.0 ns
      -
      - ``sg13g2_buf_2``
-     - +9.694 ns
-     - +0.141 ns
+     - +9.812 ns
+     - +0.156 ns
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - ``pclk``
      -
      - 9.0 ns
      - 20 fF
-     - +9.861 ns
-     - +0.184 ns
+     - +9.960 ns
+     - +0.162 ns
 
-Source of the slacks: port-slacks (run 51), ``func`` mode, on the sign-off
-command's extraction without the fill, the worst path that starts or ends at
-each group of ports. ``clk`` runs at 117.5 MHz (8.51 ns) and ``pclk`` at 50 MHz.
+Source of the slacks: port-slacks (run 69, on run 66's layout), ``func`` mode,
+on the sign-off command's extraction without the fill, the worst path that
+starts or ends at each group of ports. ``clk`` runs at 117.5 MHz (8.51 ns) and
+``pclk`` at 50 MHz.
 The tightest input is ``m_axis_tready``, the one input without a flop at its
 pin. It reaches the output register's load enable and the FIFO pop, and on the
 summary record the end of the pass, which sets the run state and the enable
@@ -374,16 +377,16 @@ every such pair in which one line is wider than 5 um.
 
    * - Rail
      - Block's share of the static IR drop
-     - Whole workload, 43.3 mW (run 51)
-     - Full-rate capture, 86.9 mW (run 51)
+     - Whole workload, 43.4 mW (run 66)
+     - Full-rate capture, 87.0 mW (run 66)
    * - VDD
      - 3%, 36 mV at 1.2 V
-     - 0.287 mV (0.024%) at ``clkbuf_leaf_8__00721_``, (2,370.70, 798.00)
-     - 0.559 mV (0.047%) at ``clkbuf_leaf_8__00721_``, (2,370.70, 798.00)
+     - 0.308 mV (0.026%) at ``_23592_``, (961.43, 426.75)
+     - 0.493 mV (0.041%) at ``clkbuf_leaf_6__00628_``, (3,008.62, 804.69)
    * - VSS
      - 3%, 36 mV at 1.2 V
-     - 0.327 mV (0.027%) at ``u_capture.beat_pixels[10]``, (1,797.06, 45.66)
-     - 0.473 mV (0.039%) at ``u_capture.beat_pixels[10]``, (1,797.06, 45.66)
+     - 0.378 mV (0.032%) at ``hold13689``, (1,971.33, 37.59)
+     - 0.575 mV (0.048%) at ``hold13689``, (1,971.33, 37.59)
 
 Source: sign-off, static analysis with ideal supplies on the TopMetal1 pins at
 typ_1p20V_25C. The whole-workload figures are those of the main configuration.
@@ -396,10 +399,10 @@ drop from its pads to those pins comes on top and is budgeted at chip level.
 
 Current drawn, at 1.2 V:
 
-- 36.1 mA on average over the bench's workload run: 43.3 mW at
+- 36.1 mA on average over the bench's workload run: 43.4 mW at
   typ_1p20V_25C, 35.2 mW of it in the SRAMs (sign-off).
-- 72.4 mA at full-rate capture, the most that the block draws in operation:
-  86.9 mW (sign-off, full-rate window).
+- 72.5 mA at full-rate capture, the most that the block draws in operation:
+  87.0 mW (sign-off, full-rate window).
 
 Power
 -----
@@ -426,61 +429,60 @@ standard-cell power only. SRAM power is not part of the ratios.
      - Limit
    * - idle, clock running, no frames
      - slow
-     - 0.500 mW
+     - 0.601 mW
      - 0.015 mW
-     - 0.515 mW, 0.48 mA
-     - 5.8%
+     - 0.616 mW, 0.57 mA
+     - 6.9%
      - at most 15%
    * -
      - typ
-     - 0.611 mW
+     - 0.733 mW
      - 0.003 mW
-     - 0.614 mW, 0.51 mA
-     - 5.9%
+     - 0.736 mW, 0.61 mA
+     - 7.0%
      -
    * - half-rate capture, a beat every other cycle
      - slow
-     - 5.112 mW
-     - 30.461 mW
-     - 35.57 mW, 32.9 mA
-     - 59.3%, met
+     - 5.193 mW
+     - 30.463 mW
+     - 35.66 mW, 33.0 mA
+     - 59.5%, met
      - at most 60%
    * -
      - typ
-     - 6.165 mW
-     - 37.157 mW
-     - 43.32 mW, 36.1 mA
-     - 59.2%
+     - 6.262 mW
+     - 37.159 mW
+     - 43.42 mW, 36.2 mA
+     - 59.4%
      -
    * - full-rate capture
      - slow
-     - 8.622 mW
-     - 60.811 mW
-     - 69.43 mW, 64.3 mA
+     - 8.732 mW
+     - 60.814 mW
+     - 69.55 mW, 64.4 mA
      - 100%
      -
    * -
      - typ
-     - 10.411 mW
-     - 74.189 mW
-     - 84.60 mW, 70.5 mA
+     - 10.539 mW
+     - 74.192 mW
+     - 84.73 mW, 70.6 mA
      - 100%
      -
 
-Source: check-power, run 51. Slow is slow_1p08V_125C at 1.08 V, typ is
+Source: check-power, run 66. Slow is slow_1p08V_125C at 1.08 V, typ is
 typ_1p20V_25C at 1.2 V. The half-rate limit is H <= 0.6 F, or 2H - F <= 0.2 F,
 with F and H the standard-cell power at full and half rate: at the slow corner
-H is 0.061 mW under 0.6 F (2H - F = 1.602 mW against 0.2 F = 1.724 mW), at the
-typical corner 0.082 mW under (1.919 mW against 2.082 mW). Leakage is 0.073 to
-0.075 mW in each phase at the slow corner and 0.100 mW at the typical one; the
-decoupling cells leak 0.022 mW of it at the slow corner and hold 3.79 nF
-(``make decap-cost``).
+H is 0.046 mW under 0.6 F (2H - F = 1.654 mW against 0.2 F = 1.746 mW), at the
+typical corner 0.061 mW under (2H - F = 1.985 mW against 0.2 F = 2.108 mW).
+Leakage is 0.072 to 0.074 mW in each phase at the slow corner and 0.101 mW at
+the typical one.
 
-Over the whole workload run, sign-off gives 43.3 mW at typ_1p20V_25C: 2.17 mW
+Over the whole workload run, sign-off gives 43.4 mW at typ_1p20V_25C: 2.23 mW
 in the clock network, 35.2 mW in the SRAMs and 0.103 mW of leakage, without the
 fill's capacitance. Its activity comes from a run without cell delays, so
-glitch power is left out. check-gating finds 9,645 of the 9,668 flops in use
-behind a clock gate, 98.9% of all 9,748 flops against at least 85%: the 80
+glitch power is left out. check-gating finds 9,645 of the 9,667 flops in use
+behind a clock gate, 99.0% of all 9,747 flops against at least 85%: the 80
 unused spare flops, whose clock is tied, count as flops not behind a gate.
 
 The SRAM figures follow from the Liberty's energy per access. The SRAMs'
@@ -510,9 +512,9 @@ Scan
      - 1,364
    * - 7
      - ``pclk``
-     - 116
+     - 115
 
-Source: check-scan (run 51) and the floorplan check's chain trace. All 9,668
+Source: check-scan (run 66) and the floorplan check's chain trace. All 9,667
 flops of the design are on the eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``, and no chain crosses between clocks. The 80 unused spare
 flops, whose clock is tied, are on none (see Spare cells). Each scan port has a
@@ -523,20 +525,20 @@ the shift clock. In use both test inputs are tied low. The chain order is in the
 listing that ``make views`` writes beside the netlist.
 
 check-scan shifted a pattern through all eight chains in 1,621 shifts with no
-unknown value. Sign-off timed the ``shift`` mode at +3.427 ns of setup slack at
-slow_1p08V_125C and +0.098 ns of hold slack at fast_1p32V_m40C, without the
-fill. With the fill they are +3.277 ns and +0.101 ns (fill-timing, run 51).
+unknown value. Sign-off timed the ``shift`` mode at +2.874 ns of setup slack at
+slow_1p08V_125C and +0.111 ns of hold slack at fast_1p32V_m40C, without the
+fill. With the fill they are +2.700 ns and +0.112 ns (fill-timing, run 66).
 
 Fill and decoupling cells
 -------------------------
 
 The block is delivered filled. Its rows hold the kit's decoupling cells
-wherever one fits (108,524 ``sg13g2_decap_8`` and 7,247 ``sg13g2_decap_4``,
-1.43 mm\ :sup:`2`), and plain filler cells (10,286 ``sg13g2_fill_1`` and 8,718
-``sg13g2_fill_2``) only in the gaps too narrow for one (final DEF, run 51). The
-ECO places them again before its routing. The decoupling cells hold 3.79 nF
-between VDD and VSS at slow_1p08V_125C and 3.98 nF at typ_1p20V_25C, and leak
-0.022 and 0.089 mW (``make decap-cost`` on the same layout).
+wherever one fits (109,348 ``sg13g2_decap_8`` and 7,127 ``sg13g2_decap_4``,
+1.44 mm\ :sup:`2`), and plain filler cells (9,998 ``sg13g2_fill_1`` and 8,284
+``sg13g2_fill_2``) only in the gaps too narrow for one (final DEF, run 66). The
+ECO places them again before its routing. Together they add 3.81 nF between
+VDD and VSS and draw 0.022 mW of leakage at slow_1p08V_125C, and 4.01 nF and
+0.089 mW at typ_1p20V_25C (``make decap-cost``, run 69).
 Metal1 to Metal5 and TopMetal1 carry metal fill in the top cell, stored in the
 database as fill and streamed to datatype 22. The block draws no Activ or
 GatPoly fill shapes, because the decoupling cells bring Activ over its minimum
@@ -567,7 +569,7 @@ The fill keeps these distances:
      - 1.0 um
      - spacing to the chip's fill across the edge
 
-Density over the die, from the kit's density deck on the final GDS (run 53):
+Density over the die, from the kit's density deck on the final GDS (run 70):
 
 .. list-table::
    :header-rows: 1
@@ -576,32 +578,32 @@ Density over the die, from the kit's density deck on the final GDS (run 53):
      - Density
      - Kit's global limits
    * - Activ
-     - 36.79%
+     - 36.80%
      - 35% to 55%
    * - GatPoly
-     - 23.69%
+     - 23.75%
      - at least 15%
    * - Metal1, Metal2, Metal3
-     - 43.37%, 40.22%, 40.11%
+     - 43.40%, 40.35%, 40.09%
      - 35% to 60%
    * - Metal4, Metal5
-     - 41.13%, 44.41%
+     - 41.26%, 44.09%
      - 35% to 60%
    * - TopMetal1
-     - 35.88%
+     - 36.06%
      - 25% to 70%
    * - TopMetal2
      - 0%
      - 25% to 70%, met by the chip
 
 Every 800 um window of the block lies within the kit's window limits on Activ
-and Metal1 to Metal5, and TM2.c is the deck's only marker (run 53). The least
-window is 29.3% on Metal3 and 29.9% on Metal2, both in the window from x 800 to
-1,600 um and y 277 to 1,077 um, and the largest 53.0% on Metal5
-(``scripts/fill_density.py`` on the same GDS in the working tree). The fill's
-coupling is in the views: the SPEF and the Liberty models come from the
-extraction of ``make fill-rc``, which ties each fill shape to ground. The
-sign-off command's own extraction does not read fill.
+and Metal1 to Metal5, and TM2.c is the deck's only marker (run 70). The least
+window is 29.1% on Metal3 and 29.9% on Metal2, both in the window from x 800 to
+1,600 um and y 277 to 1,077 um, and the largest 51.6% on Metal5
+(``scripts/fill_density.py`` on run 66's GDS). The fill's coupling is in the views: the SPEF and
+the Liberty models come from the extraction of ``make fill-rc``, which ties
+each fill shape to ground. The sign-off command's own extraction does not read
+fill.
 
 The chip must fill TopMetal2 over the block as over the rest of the die, with
 its straps, keeping TM2.bR (see Supply). It must not add fill inside the
@@ -668,39 +670,39 @@ in all with 80 flops, 10,814 um\ :sup:`2`. Every group has the same 17 cells:
      - Lower-left corner of each group (um)
    * - lane 0
      - 3
-     - (518, 756), (551, 310), (757, 782)
+     - (516, 745), (549, 310), (755, 782)
    * - lane 1
      - 3
-     - (1,246, 760), (1,260, 318), (1,574, 805)
+     - (1,219, 756), (1,262, 321), (1,568, 801)
    * - lane 2
      - 3
-     - (2,056, 321), (2,124, 748), (2,312, 284)
+     - (2,028, 325), (2,122, 756), (2,316, 284)
    * - lane 3
      - 3
-     - (2,818, 314), (3,024, 767), (3,025, 291)
+     - (2,885, 284), (3,087, 325), (3,114, 752)
    * - control and registers
      - 4
-     - (160, 336), (931, 397), (1,058, 431), (1,435, 382)
+     - (142, 348), (918, 438), (1,054, 431), (1,614, 435)
    * - window and labeler
      - 10
-     - (445, 522), (757, 404), (771, 650), (1,441, 631), (1,949, 537),
-       (2,259, 662), (2,379, 401), (2,581, 609), (2,871, 533), (3,197, 495)
+     - (435, 514), (682, 488), (881, 692), (1,400, 612), (1,989, 518),
+       (2,286, 665), (2,385, 427), (2,667, 601), (2,937, 552), (3,230, 491)
    * - reductions and result logic
      - 7
-     - (1,030, 684), (1,156, 438), (1,272, 586), (1,437, 401), (1,537, 669),
-       (1,629, 404), (1,709, 609)
+     - (983, 333), (1,116, 567), (1,320, 420), (1,340, 616), (1,551, 374),
+       (1,578, 669), (1,736, 465)
    * - pixel port
      - 4
-     - (1,195, 348), (1,783, 91), (1,931, 79), (1,944, 94)
+     - (1,065, 344), (1,783, 91), (1,933, 79), (1,942, 94)
    * - result port
      - 3
-     - (1,784, 971), (1,821, 987), (1,900, 1,047)
+     - (1,783, 971), (1,819, 987), (1,899, 1,043)
 
 Source: ``pda_spare_cells.txt``, the hand-off view that ``make views`` writes
 with each cell's instance, cell, place, orientation, region, group and state,
-free or used (run 56). An instance is named ``spare_<region>_<group>_<cell>``.
+free or used (run 69). An instance is named ``spare_<region>_<group>_<cell>``.
 A group is two rows, about 42 x 7.6 um, with one site between cells. No spare
-cell is used in release 1.7.
+cell is used in release 1.8.
 
 Every input is tied low by a ``sg13g2_tielo`` of its group, and every output is
 open. The cells are placed as FIXED, and the logic cells, tie cells and tie
@@ -712,10 +714,34 @@ is left off the chains is not tested by scan.
 
 Routing room over each group and 2 um round it, as the share of tracks that no
 wire or fill shape of the final layout takes (``scripts/spare_room.py`` in
-``make views``, run 56): median 58% on Metal2, 48% on Metal3 and 80% on
-Metal4. The most crowded groups are ``analysis_6`` on Metal2 (24%) and Metal4
-(40%) and ``lane2_0`` on Metal3 (11%). The fill keeps 5 um clear round every
-group on Metal2 to Metal4, so the room left is the signal wiring's.
+``make views``, run 69): median 59% on Metal2, 50% on Metal3 and 81% on
+Metal4. The most crowded groups are ``lane2_0`` on Metal2 (22%) and
+``analysis_6`` on Metal3 (4%) and Metal4 (45%). The fill keeps 5 um clear round
+every group on Metal2 to Metal4, so the room left is the signal wiring's.
+
+Release 1.8
+-----------
+
+Release 1.8 mends one fault of the RTL that the three levels share, and lays
+each level out again from it (runs 66 to 68). For the host's software, the
+compute reset alone now reaches the APB side only through the handshake's
+reset synchronizer on ``pclk``. An access whose ``apb_pready`` is high at the
+first, second or third ``pclk`` edge after ``rst_n`` falls ends as answered,
+one at the fourth ends with ``apb_pslverr`` (or as answered where the fall met
+the setup time of the first edge), and every later one, and every access whose
+setup phase is sampled after the fall, ends with ``apb_pslverr``. Release 1.7
+ended such an access one edge earlier, through a flop that sampled ``rst_n``
+outside the synchronizer wrappers. The release of ``rst_n`` and ``presetn``
+alone behave as before (Interface, Resets).
+
+For the chip, each level keeps its outline, supply pins and straps, the LEF's
+obstructions, the 238 signal pins on their places and layers, and the cell name
+``pda``. Every other view is new: the GDS, the netlist and its chain order
+(1,365 or 1,364 flops on each ``clk`` chain and 115 on the ``pclk`` chain),
+the Liberty files and the SPEF. The pixel port registers of ``pda`` and
+``pda133`` take the clock 0.4 ns before the tree's latency (0.3 ns and 0.5 ns
+in release 1.7), and those of ``pdac`` 0.3 ns, as before. No spare cell is
+used.
 
 Release 1.7
 -----------
@@ -759,11 +785,11 @@ Release 1.5: the 133 MHz grade
 
 Release 1.5 adds a second speed grade, ``pda133``, with the compute clock at
 7.50 ns (133.3 MHz), beside ``pda`` at 8.51 ns. The figures of this section
-are those of release 1.7's layout of the grade: run 58, ``make pda133-signoff``
-from a clean checkout of commit 0d2ba2a, with the same parts as above
-(sign-off, fill-timing, check-clocks, check-power, port-slacks and the flow's
-reports of that layout), and runs 59 (the kit's extra rules) and 60 (release
-run and views).
+are those of release 1.8's layout of the grade: run 67, ``make pda133-signoff``
+from a clean checkout of commit 73051c2, with the same parts as above
+(sign-off, fill-timing, check-clocks, check-power and the flow's reports of
+that layout), and runs 69 (port slacks, views and release run) and 70 (the
+kit's extra rules).
 
 What stays the same for the chip:
 
@@ -778,8 +804,8 @@ What stays the same for the chip:
 - the cell name ``pda`` in the LEF, the Liberty files and the netlist, so the
   chip picks a grade by its files,
 - ``pclk`` at 50 MHz, the ``shift`` mode at 25 MHz, the resets, the scan ports
-  and eight chains on ``clk`` plus one on ``pclk``, and the port budgets in ns
-  (pixel input 3.4 ns, result output 3.8 ns, APB 9 ns), which are the
+  and eight chains, seven on ``clk`` and one on ``pclk``, and the port budgets
+  in ns (pixel input 3.4 ns, result output 3.8 ns, APB 9 ns), which are the
   neighbours' and the wires' delays,
 - the power targets' shares, the supply and the decoupling cells, fill and
   spare groups by region.
@@ -794,30 +820,29 @@ What differs:
   ``build/pda133/views``. The layout is the grade's own, synthesized from the
   current RTL at 7.50 ns, so the netlist, the chain order and the spare cells'
   places differ from ``pda``'s. The chains hold 1,365 flops (four chains) and
-  1,364 (three) on ``clk`` and 116 on ``pclk``, so a load takes 1,365 shifts;
+  1,364 (three) on ``clk`` and 115 on ``pclk``, so a load takes 1,365 shifts;
   none of the 680 spare cells is used.
 - The clock: ``clk`` at 7.50 ns in ``func``, with the same 0.25 ns of setup
   and 0.05 ns of hold uncertainty and 5% OCV. The scan ports on ``clk`` keep
   their 3.4 ns, the larger of that and 40% of the period.
-- Insertion delay and skew on ``clk``: 1.546 to 2.416 ns at slow_1p08V_125C
-  and 0.635 to 1.054 ns at fast_1p32V_m40C over the flops and SRAM clock pins
-  (check-clocks, with fill), mean 2.239 ns at slow_1p08V_125C and 0.979 ns at
-  fast_1p32V_m40C (sign-off), and a port skew of 0.420 ns against the limit of
-  0.5 ns. The pixel port registers take the clock 0.5 ns before the tree's
-  latency, against 0.3 ns in ``pda``, so that the pixel inputs meet hold with
-  few hold cells. ``pclk``: 0.920 to 0.952 ns at slow_1p08V_125C and 0.356 to
-  0.380 ns at fast_1p32V_m40C. The
-  chip balances its clock to the mean, as for ``pda``, and the Liberty files
-  carry the insertion delay in their arcs.
+- Insertion delay and skew on ``clk``: 1.397 to 2.347 ns at slow_1p08V_125C
+  and 0.572 to 1.057 ns at fast_1p32V_m40C over the flops and SRAM clock pins
+  (check-clocks, with fill), mean 2.211 ns at slow_1p08V_125C and 0.971 ns at
+  fast_1p32V_m40C (sign-off), and a port skew of 0.414 ns against the limit of
+  0.5 ns. The pixel port registers take the clock 0.4 ns before the tree's
+  latency, as in ``pda``. ``pclk``: 0.593 to 0.624 ns at slow_1p08V_125C and
+  0.227 to 0.258 ns at fast_1p32V_m40C. The chip balances its clock to the
+  mean, as for ``pda``, and the Liberty files carry the insertion delay in
+  their arcs.
 - The SRAMs' clocks: the flow builds each SRAM clock pin 0.8 ns earlier than
   the tree's latency, so that the read path gains the time. After the tree,
-  port A clock pins arrive 0.41 to 0.53 ns and port B pins 0.68 to 0.77 ns
+  port A clock pins arrive 0.47 to 0.53 ns and port B pins 0.82 to 0.88 ns
   before the earliest read-data flop of their SRAM (the flow's report after
   the tree, ``cts_sram_clock.txt``). The spread of insertion delay above
   includes that lead. The paths into the SRAMs pay for it; their setup time is
   negative.
 - Port timing, worst slack by group of ports in ``func`` (``make
-  pda133-port-slacks`` on run 58's layout, sign-off's extraction):
+  pda133-port-slacks`` in run 69 on run 67's layout, sign-off's extraction):
 
   .. list-table::
      :header-rows: 1
@@ -829,61 +854,62 @@ What differs:
        - Setup, fast
        - Hold, fast
      * - pixel inputs (``s_axis_tdata``, ``tvalid``, ``tuser``, ``tlast``)
-       - +1.484 ns
-       - +0.463 ns
-       - +2.899 ns
-       - +0.174 ns
+       - +1.649 ns
+       - +0.442 ns
+       - +2.925 ns
+       - +0.208 ns
      * - ``s_axis_tready``
-       - +2.789 ns
-       - +0.895 ns
-       - +3.507 ns
-       - +0.257 ns
+       - +2.040 ns
+       - +1.549 ns
+       - +3.313 ns
+       - +0.425 ns
      * - result outputs (``m_axis_tdata``, ``tvalid``, ``tlast``)
-       - +2.129 ns
-       - +0.670 ns
-       - +2.959 ns
-       - +0.256 ns
+       - +2.382 ns
+       - +0.596 ns
+       - +3.058 ns
+       - +0.189 ns
      * - ``m_axis_tready``
-       - +0.556 ns
-       - +1.089 ns
-       - +2.276 ns
-       - +0.385 ns
+       - +0.510 ns
+       - +0.905 ns
+       - +2.224 ns
+       - +0.411 ns
      * - APB inputs
-       - +9.731 ns
-       - +0.462 ns
-       - +10.348 ns
-       - +0.154 ns
+       - +9.797 ns
+       - +0.457 ns
+       - +10.373 ns
+       - +0.155 ns
      * - APB outputs
-       - +9.889 ns
-       - +0.511 ns
-       - +10.419 ns
-       - +0.173 ns
+       - +9.809 ns
+       - +0.472 ns
+       - +10.397 ns
+       - +0.164 ns
 
-  The 1.01 ns shorter period comes off the setup slack of every ``clk`` port.
-  ``m_axis_tready``, which reaches clock-gate enables and the end of the pass
-  within the cycle, keeps +0.556 ns at slow_1p08V_125C, so the DMA engine must
+  The period, 1.01 ns shorter than ``pda``'s, takes 0.61 to 1.66 ns off the
+  setup slack of the ``clk`` ports at slow_1p08V_125C. ``m_axis_tready``,
+  which reaches clock-gate enables and the end of the pass within the cycle,
+  keeps +0.510 ns at slow_1p08V_125C, so the DMA engine must
   meet the 3.8 ns budget with no more slack than that.
 - Power at the new clock, with fill at slow_1p08V_125C (check-power): full-rate
-  capture 9.556 mW, half rate 5.683 mW (59.5%, 0.051 mW under 0.6 F), idle
-  0.593 mW (6.2%), against 8.622, 5.112 and 0.500 mW for ``pda``. At
+  capture 9.549 mW, half rate 5.666 mW (59.3%, 0.063 mW under 0.6 F), idle
+  0.580 mW (6.1%), against 8.732, 5.193 and 0.601 mW for ``pda``. At
   typ_1p20V_25C the sign-off command measured 48.7 mW over the whole workload
-  and 98.2 mW over the full-rate capture window (43.3 and 86.9 mW for
-  ``pda``), with a static drop of 0.036% and 0.061% of the supply (without the
+  and 98.2 mW over the full-rate capture window (43.4 and 87.0 mW for
+  ``pda``), with a static drop of 0.029% and 0.057% of the supply (without the
   fill's capacitance). Dynamic power scales with the clock, so the chip's
   supply must deliver about 13% more to the block at full rate.
-- Timing margins: setup +0.348 ns at slow_1p08V_125C (+0.347 ns with fill),
-  hold +0.103 ns at fast_1p32V_m40C (+0.106 ns with fill).
+- Timing margins: setup +0.368 ns at slow_1p08V_125C (+0.239 ns with fill),
+  hold +0.118 ns at fast_1p32V_m40C (+0.124 ns with fill).
 
 Release 1.6: the compact derivative
 -----------------------------------
 
 Release 1.6 adds the compact derivative ``pdac``: the 117.5 MHz block on an
 outline 15% smaller, for a chip that places it between the same neighbours.
-The figures of this section are those of release 1.7's layout of the
-derivative: run 52, ``make pdac-signoff`` from a clean checkout of commit
-ea8fabe, with the same parts as above (sign-off, fill-timing, check-clocks,
-check-power, port-slacks and the flow's reports of that layout), and runs 55
-(the kit's extra rules) and 56 (views).
+The figures of this section are those of release 1.8's layout of the
+derivative: run 68, ``make pdac-signoff`` from a clean checkout of commit
+73051c2, with the same parts as above (sign-off, fill-timing, check-clocks,
+check-power and the flow's reports of that layout), and runs 69 (port slacks,
+views and release run) and 70 (the kit's extra rules).
 
 What stays the same for the chip:
 
@@ -931,17 +957,19 @@ What differs:
   y 6.18 to 984.18; the TopMetal1 ring's sides at x 3.66 and 3,457.42 (VDD)
   and 10.66 and 3,450.42 (VSS). The chip's TopMetal2 lines cross 3,466 um of
   block.
-- Insertion delay and skew on ``clk`` (check-clocks, with fill): 1.571 to
-  2.100 ns at slow_1p08V_125C and 0.640 to 0.899 ns at fast_1p32V_m40C over
-  the 9,568 flops and SRAM clock pins; mean 1.949 ns at slow_1p08V_125C and
-  0.833 ns at fast_1p32V_m40C (sign-off), and a port skew of 0.368 ns against
-  the limit of 0.5 ns. ``pclk``: 0.569 to 0.588 ns and 0.224 to 0.247 ns, mean
-  0.571 and 0.240 ns. The means are 0.027 ns (``clk``) and 0.290 ns (``pclk``)
-  below ``pda``'s at the slow corner, so a chip that balanced its clock to
-  ``pda`` moves the derivative's clock pins that much later. The SRAM clocks
-  are built as in ``pda``, not early.
+- Insertion delay and skew on ``clk`` (check-clocks, with fill): 1.742 to
+  2.253 ns at slow_1p08V_125C and 0.690 to 0.970 ns at fast_1p32V_m40C over
+  the 9,568 flops and SRAM clock pins; mean 2.126 ns at slow_1p08V_125C and
+  0.915 ns at fast_1p32V_m40C (sign-off), and a port skew of 0.415 ns against
+  the limit of 0.5 ns. ``pclk``: 0.571 to 0.603 ns and 0.221 to 0.257 ns, mean
+  0.592 and 0.248 ns. At the slow corner the mean of ``clk`` is 0.150 ns below
+  ``pda``'s and that of ``pclk`` 0.007 ns above it, so a chip that balanced its
+  clocks to ``pda`` moves the derivative's ``clk`` pin 0.150 ns later and its
+  ``pclk`` pin 0.007 ns earlier. The pixel port registers take the clock 0.3
+  ns before the tree's latency (``flow/pdac.mk``), against 0.4 ns in ``pda``,
+  and the SRAM clocks are built as in ``pda``, not early.
 - Port timing, worst slack by group of ports in ``func`` (``make
-  pdac-port-slacks`` on run 52's layout, sign-off's extraction):
+  pdac-port-slacks`` in run 69 on run 68's layout, sign-off's extraction):
 
   .. list-table::
      :header-rows: 1
@@ -953,85 +981,87 @@ What differs:
        - Setup, fast
        - Hold, fast
      * - pixel inputs (``s_axis_tdata``, ``tvalid``, ``tuser``, ``tlast``)
-       - +2.193 ns
-       - +0.454 ns
-       - +3.851 ns
-       - +0.187 ns
-     * - ``s_axis_tready``
-       - +3.680 ns
-       - +0.928 ns
-       - +4.487 ns
-       - +0.259 ns
-     * - result outputs (``m_axis_tdata``, ``tvalid``, ``tlast``)
-       - +3.065 ns
-       - +0.639 ns
-       - +3.972 ns
-       - +0.210 ns
-     * - ``m_axis_tready``
-       - +1.554 ns
-       - +0.900 ns
-       - +3.305 ns
-       - +0.377 ns
-     * - APB inputs
-       - +9.779 ns
+       - +2.740 ns
        - +0.461 ns
-       - +10.371 ns
-       - +0.156 ns
+       - +3.997 ns
+       - +0.201 ns
+     * - ``s_axis_tready``
+       - +3.459 ns
+       - +1.162 ns
+       - +4.434 ns
+       - +0.320 ns
+     * - result outputs (``m_axis_tdata``, ``tvalid``, ``tlast``)
+       - +3.202 ns
+       - +0.580 ns
+       - +4.014 ns
+       - +0.189 ns
+     * - ``m_axis_tready``
+       - +1.058 ns
+       - +1.133 ns
+       - +3.118 ns
+       - +0.398 ns
+     * - APB inputs
+       - +9.749 ns
+       - +0.450 ns
+       - +10.361 ns
+       - +0.154 ns
      * - APB outputs
-       - +9.953 ns
-       - +0.476 ns
-       - +10.458 ns
-       - +0.162 ns
+       - +9.924 ns
+       - +0.504 ns
+       - +10.425 ns
+       - +0.175 ns
 
-  ``m_axis_tready`` keeps +1.554 ns of setup at slow_1p08V_125C, against
-  +1.470 ns in ``pda``.
-- Power, with fill at slow_1p08V_125C (check-power): full-rate capture 8.659
-  mW, half rate 5.140 mW (59.4%, 0.055 mW under 0.6 F), idle 0.522 mW (6.0%),
-  against 8.622, 5.112 and 0.500 mW for ``pda``. At typ_1p20V_25C the sign-off
-  command measured 43.3 mW over the whole workload and 86.9 mW over the
-  full-rate capture window, as for ``pda``, so the chip's supply delivers the
-  same to the block.
+  ``m_axis_tready`` keeps +1.058 ns of setup at slow_1p08V_125C, against
+  +1.270 ns in ``pda``.
+- Power, with fill at slow_1p08V_125C (check-power): full-rate capture 8.613
+  mW, half rate 5.102 mW (59.2%, 0.066 mW under 0.6 F), idle 0.526 mW (6.1%),
+  against 8.732, 5.193 and 0.601 mW for ``pda``. At typ_1p20V_25C the sign-off
+  command measured 43.2 mW over the whole workload and 86.8 mW over the
+  full-rate capture window, against 43.4 and 87.0 mW for ``pda``, so the
+  chip's supply delivers about the same to the block.
 - Static IR drop at typ_1p20V_25C, without the fill's capacitance (sign-off):
-  VDD 0.226 mV (0.019%) and VSS 0.346 mV (0.029%) over the whole workload,
-  VDD 0.443 mV (0.037%) and VSS 0.553 mV (0.046%) over the full-rate capture,
+  VDD 0.257 mV (0.021%) and VSS 0.347 mV (0.029%) over the whole workload,
+  VDD 0.531 mV (0.044%) and VSS 0.509 mV (0.042%) over the full-rate capture,
   against the block's share of 3%.
 - Spare cells: the same 40 groups by region, none used. During routing each
   group stood under a routing blockage on Metal3, four tracks high across the
   group and 2 um beyond its ends; the flow's final report step removes
   routing blockages, so the final DEF, the LEF and the GDS hold none, and a
   change in metal finds the tracks free without removing anything. Over every
-  group at least 11% of Metal2's tracks (``pixel_port_0``) and 25% of Metal3's
-  are free (``make pdac-check-spares``, against release 1.4's least of 9% on
-  Metal2 and 11% on Metal3).
+  group at least 29% of Metal2's tracks (``analysis_9``) and 25% of Metal3's
+  (``analysis_7``) are free (``make pdac-check-spares``, against release 1.4's
+  least of 9% on Metal2 and 11% on Metal3).
 - Density: the kit's extra and density rules find nothing but TM2.c on the
-  derivative's GDS (run 55); its global Activ and Metal2 densities, 36.02%
-  and 36.12%, stand about one point over the minimum of 35%, so fill that the
+  derivative's GDS (run 70); its global Activ and Metal2 densities, 36.02%
+  and 36.06%, stand about one point over the minimum of 35%, so fill that the
   chip adds round the block does not need to make up for it, but leaves it
   little room to take any away.
-- Timing margins: setup +0.681 ns at slow_1p08V_125C in sign-off's extraction
-  (+0.680 ns with fill), hold +0.117 ns at fast_1p32V_m40C (+0.116 ns with
+- Timing margins: setup +0.640 ns at slow_1p08V_125C in sign-off's extraction
+  (+0.637 ns with fill), hold +0.113 ns at fast_1p32V_m40C (+0.112 ns with
   fill).
 
 Known limits
 ------------
 
-No limit of the specification is missed on the layouts of release 1.7: the
+No limit of the specification is missed on the layouts of release 1.8: the
 sign-off command passed, and so did the project's own checks, on each level
-(runs 51, 52 and 58). What was not checked, and the smallest margins, are these:
+(runs 66, 67 and 68), and each level's release run passed with the record
+check (run 69). What was not checked, and the smallest margins, are these:
 
 - TopMetal2 is left empty for the chip, so the kit's global TopMetal2 density
   rule (TM2.c) fails on the block alone and stays open for the chip to meet.
+  It is the only marker of the kit's whole deck on each level (run 70).
   The SRAMs are black boxes in DRC and LVS.
 - The sign-off command's extraction reads no fill, so its own timing, power
   and IR drop leave the fill out. The project's extraction with fill (``make
   fill-rc``) stands in for it. Without the fill it equals the sign-off
   command's extraction line for line, and with the fill the capacitance at
-  slow_1p08V_125C rises by 1.99% on the clock nets and 7.25% on the other
-  signal nets (fill-rc, run 51). check-power, check-clocks, fill-timing and the
+  slow_1p08V_125C rises by 1.94% on the clock nets and 7.43% on the other
+  signal nets (fill-rc, run 66). check-power, check-clocks, fill-timing and the
   views read it. The chip's straps and fill on TopMetal2 over the block add
   coupling that neither extraction sees.
-- In the comparison of the layout with the RTL, 253 of 31,613 compare points
-  rest on 20,000 random cycles rather than proof (run 51, sign-off). Both
+- In the comparison of the layout with the RTL, 206 of 31,610 compare points
+  rest on 20,000 random cycles rather than proof (run 66, sign-off). Both
   equivalence checks compare with ``scan_en`` and ``test_mode`` low and leave
   out ``scan_out``, whose path check-scan covers by simulation.
 - The crossing check does not search the ``shift`` mode.
@@ -1044,11 +1074,12 @@ sign-off command passed, and so did the project's own checks, on each level
   analysis; the proofs of that ended without an answer (run 29).
 - At the fast corner the kit characterizes the SRAM at -55 C and the cells at
   -40 C, and the block is timed with both views as shipped.
-- The smallest margins inside the block are hold at fast_1p32V_m40C, +0.098 ns
-  without the fill and +0.101 ns with it (sign-off and fill-timing, run 51),
-  and the half-rate power, 0.061 mW under its limit at the slow corner. At the
-  ports, setup on ``m_axis_tready`` is +1.470 ns at slow_1p08V_125C and hold
-  on the APB inputs +0.141 ns at fast_1p32V_m40C (port-slacks, run 51).
+- The smallest margins inside the block are hold at fast_1p32V_m40C, +0.111 ns
+  without the fill and +0.112 ns with it (sign-off and fill-timing, run 66),
+  and the half-rate power, H 0.046 mW under 0.6 F at the slow corner
+  (check-power, run 66). At the ports, setup on ``m_axis_tready`` is +1.270 ns
+  at slow_1p08V_125C and hold on the APB inputs +0.156 ns at fast_1p32V_m40C
+  (port-slacks, run 69).
 
 Not provided
 ------------

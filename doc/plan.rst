@@ -7,10 +7,10 @@ frame, one analysis pass computes each pixel's mean and variance, flags hot,
 dead and noisy interior pixels, groups them into 8-connected clusters and sums
 the mean image by row and by column. The results leave as 64-bit records on the
 result stream. The block is a flat hard macro, ``pda``, on IHP SG13G2 at 117.5
-MHz, with eight two-port 512 x 32 SRAMs, 28,558 standard cells after synthesis
-(about 32,000 planned) and 9,666 flops. What is seen at its ports is specified
-in the Interface chapter. This chapter gives the implementation, its floorplan
-and its clocking.
+MHz, with eight two-port 512 x 32 SRAMs, 28,532 standard cells after synthesis
+(about 32,000 planned) and 9,667 flops (run 66). What is seen at its ports is
+specified in the Interface chapter. This chapter gives the implementation, its
+floorplan and its clocking.
 
 Figures measured on the design name the run that gave them (see runs/). Run 27
 is the whole sign-off run on the final layout, ``make signoff`` from a clean
@@ -31,9 +31,13 @@ kit's whole DRC deck in run 32. A figure named for run 27 or 28 is one of
 release 1.3's layout that the change left as it was. Release 1.7 mends two
 faults of the RTL (Design, Resets; Interface, Pixel input) and lays every level
 out again from it, ``pda`` on release 1.4's outline and pins, with one ECO for
-all three (runs 48 to 57; ``pda``'s sign-off is run 51). A figure of an earlier
-run describes the layout of that run. Limits are the specification's and are
-not changed by what a run measured.
+all three (runs 48 to 57; ``pda``'s sign-off is run 51). Release 1.8 lets the
+compute reset reach the APB domain only through the handshake's synchronizer
+(Design, Resets) and lays every level out again from a clean checkout of
+commit 73051c2 (runs 66 to 70; ``pda``'s sign-off is run 66, ``pda133``'s run
+67 and ``pdac``'s run 68). A figure of an earlier run describes the layout of
+that run. Limits are the specification's and are not changed by what a run
+measured.
 
 Data flow
 ---------
@@ -522,15 +526,16 @@ The trunk's own registers, the five enable flops and the four flops of the two
 ``clk`` reset synchronizers, run on every edge, as do the registers straight on
 the control root's net. The flow therefore places them beside the control root
 gate, so that their branch of the tree is short, and builds them, with the
-control's other registers, the lanes' registers and the 50 pixel port
-registers, 0.3 ns earlier than the tree's latency, as skew
+control's other registers and the lanes' registers, 0.3 ns earlier than the
+tree's latency, and the 50 pixel port registers 0.4 ns earlier, as skew
 (``PDA_CONTROL_CLOCK_EARLY``, ``PDA_LANE_CLOCK_EARLY`` and
 ``PDA_PORT_CLOCK_EARLY`` in ``flow/config.mk``, applied by
-``flow/clock_gates_hold.tcl``). Built at the full latency of the gated lanes
-and analysis, these branches held chains of buffers on nets that run on every
-edge (run 13). The enable flops then lie far from the lane and analysis root
-gates, and that wire is in the gate's setup path, which sign-off times. In run
-27 (final DEF) the root gates stand in the middle strip:
+``flow/clock_gates_hold.tcl``). The compact derivative builds its pixel port
+registers 0.3 ns early (``flow/pdac.mk``). Built at the full latency of the
+gated lanes and analysis, these branches held chains of buffers on nets that
+run on every edge (run 13). The enable flops then lie far from the lane and
+analysis root gates, and that wire is in the gate's setup path, which sign-off
+times. In run 27 (final DEF) the root gates stand in the middle strip:
 
 .. list-table::
    :header-rows: 1
@@ -1521,14 +1526,17 @@ after the clock tree before it is routed.
 Outcome
 ~~~~~~~
 
-This part reads release 1.5's layout of the grade (runs 34 to 41). Release 1.7
-lays it out again from the repaired RTL, with the derivative's ECO, which
-repairs hold to 0.15 ns in its own extraction. Its first layout (run 50) met
-the half-rate target by 0.002 mW, because 72 hold cells on the pixel inputs,
-which draw more at half rate than at full rate, added 0.099 mW to 2H - F; with
-the pixel port registers built 0.5 ns early (``flow/pda133.mk``) they fell to
-12, and the layout signed off in run 58 keeps 0.051 mW under 0.6 F. Its figures
-stand in the README and in the integration notes.
+This part reads release 1.5's layout of the grade (runs 34 to 41). Release 1.8
+lays it out again from the current RTL and signs it off in run 67, with the
+derivative's ECO, which repairs hold to 0.15 ns in its own extraction, and
+with the pixel port registers built 0.4 ns early, as in ``pda``
+(``flow/config.mk``). An earlier port clock needs fewer hold cells on the pixel
+inputs, which draw more at half rate than at full rate and count against the
+half-rate target, and the port skew limit of 0.5 ns bounds how early the
+registers may be built. The layout has a port skew of 0.414 ns, and its
+half-rate power stands 0.063 mW under 0.6 F at the slow corner (run 67,
+sign-off and check-power). Its figures stand in the README and in the
+integration notes.
 
 The first attempt met 7.50 ns, with no RTL change and none of the other two
 attempts that the grade allowed (run 34). The SRAM clock pins came out 0.50 to
@@ -1883,9 +1891,10 @@ Outcome
 ~~~~~~~
 
 This part reads release 1.6's layout of the derivative (runs 42 to 47). Release
-1.7 lays it out again from the repaired RTL with the same floorplan and
-settings and signs it off in run 52; its figures stand in the README and in
-the integration notes.
+1.8 lays it out again from the current RTL with the same floorplan and
+settings, the pixel port registers built 0.3 ns early (``flow/pdac.mk``), and
+signs it off in run 68. Its figures stand in the README and in the integration
+notes.
 
 The first attempt met the area limit with the floorplan above, release 1.4's
 placement density and layer adjustments, and no RTL change (runs 42 and 45).
